@@ -1,0 +1,164 @@
+Notchback-QAE design review
+===========================
+
+Before design work, concrete cases were worked through the plan against the
+requirements, and its budgets were recomputed. Findings R1 to R11 came from the
+first pass, and S1 to S6 from a second pass over the fixed plan. Each row gives
+the failing case, the fix now in the specification, and the run or model that
+covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Enqueue at ticket t, any operation, then dequeue at t on one queue in
+       consecutive cycles. The enqueue's sequence write lands on the edge that
+       captures the dequeue's read, so the dequeue sees an empty slot. The
+       ticket SRAM has the same gap.
+     - Forward the sequence into S2 from S3 and S4, and the ticket into S1 from
+       S2, S3 and S4, youngest first.
+     - ``+test=forwarding``, ``model/murphi/pipe.m``
+   * - R2
+     - high
+     - HOLD at 0 and a SnpUnique answered while an enqueue on the line sits
+       between commit and bank write. The bank write lands in a line no longer
+       owned, and the peer gets the old payload with the new sequence.
+     - Engine reads enter the pipeline at S0. A snoop or victim waits until no
+       operation on its line is in S1 to S4, S3 commits only on a line still
+       unique, and an operation issues only with a completion entry reserved.
+     - ``+test=snoop``, ``model/murphi/msg.m``
+   * - R3
+     - high
+     - A ring of 1,024 slots that a peer moves on by 65,536 operations while the
+       block is idle on it. The low 16 bits match again, and the block writes
+       over a newer slot.
+     - Compare by signed 16-bit difference, and correct the counters from the
+       64-bit sequences at every fill (as settled in S1).
+     - ``+test=peer_lap``, ``model/murphi/pipe.m``
+   * - R4
+     - high
+     - A core reset with a dirty line owned and a ReadUnique open cleared the
+       line states and miss entries, so CompData got no CompAck and the items
+       were lost. A mesh reset alone left the miss entries waiting for ever.
+     - The engine, line states, miss entries and CHI crossings move to the mesh
+       reset, which as a link reset drops lines and ends waiting operations with
+       LINK_ERROR. A flush with a done bit serves a planned mesh reset.
+     - ``+test=reset_q``, ``+test=reset_mesh``
+   * - R5
+     - high
+     - ``rst_q_n`` also reset the selector. In eff mode with clk_pa stopped, the
+       reset chose input 0 and clk_q never started again. The mesh side also
+       left reset first, read stale Gray pointers and raised ``cmd_ready``
+       early.
+     - The selector has its own power-on reset. A crossing FIFO leaves reset
+       only when both sides have, and a port opens only on the far side's
+       synchronized reset-done level.
+     - ``make selector``, ``+test=reset_q``, ``+test=reset_mesh``,
+       ``+test=clock_switch``
+   * - R6
+     - medium
+     - Non-blocking dequeues on an empty resident queue. Each EMPTY squashed the
+       three younger dequeues, giving 0.25 operations per cycle.
+     - A behind outcome keeps the counter, and the younger operations of the
+       same queue and counter take the same outcome. Only ahead and miss
+       outcomes squash.
+     - ``+test=full_empty``, ``+test=workload``, ``model/murphi/pipe.m``
+   * - R7
+     - medium
+     - Two ReadUniques with interleaved CompData beats. The DAT data FIFOs
+       carried no TxnID, DataID or response, so a beat could fill the wrong line
+       or the wrong pair of banks.
+     - A narrow header FIFO in each direction, pushed and popped with the four
+       data quarters.
+     - ``+test=interleave``
+   * - R8
+     - medium
+     - 17,000 scan flops at 0.36 um2 already take 6,200 um2, so the 7,500 um2
+       cell estimate was below its own floor, and the east column did not fit a
+       core 134 um high.
+     - Cells estimated at 8,500 um2 and a core of about 155 by 158 um,
+       recomputed after synthesis. Utilization is measured by the project's
+       script as the plan defines it.
+     - ``make synth`` (cell area), floorplan check in ``make ci``
+   * - R9
+     - medium
+     - 49.5 mW of SRAM and 25 mW of logic, near 4 W/mm2 over the FIFO and bank
+       column. One feed point per bump on a 40 um grid gives 3.3 to 4.2% drop.
+     - Each bump enters as points along the M9 straps under its 20 um pad, a
+       bump row lies over the FIFO and bank column, and logic power is counted.
+     - static IR drop in ``make signoff``
+   * - R10
+     - medium
+     - Test mux, clock gate, OR and a second test mux cost about 122 ps at SS,
+       and a tree across 170 um about 300 ps, for 422 ps against 420.
+     - The selector gates the raw clocks, one test mux remains in the clk_q
+       path, the tree root sits near the middle of the west edge, and power
+       clock gates sit at the leaves.
+     - insertion script in ``make signoff``
+   * - R11
+     - low
+     - The logic budget at 1.25 ns left out clock variation and skew, and the S2
+       path needed about 100 um of wire between the tags and the sequence SRAMs.
+     - The budget is stated as 0.79 ns, and tags, sequences and counters are
+       placed together.
+     - placed timing at SS in ``make place``, routed timing in ``make signoff``
+   * - S1
+     - high
+     - N = 8, and a peer enqueues and dequeues ticket 0 while the line is away,
+       leaving slot 0 at 8. Correcting by whole laps moved our tail from 0 to 8
+       and skipped tickets 1 to 7.
+     - Counters move only past tickets that a slot proves used, taking the
+       largest bound over the line's four slots and never moving backwards.
+     - ``+test=peer_lap``, ``model/murphi/pipe.m``
+   * - S2
+     - high
+     - Steady local traffic on a line with a snoop waiting. After the hold
+       window, new operations kept entering S1 to S4, so the snoop was never
+       answered.
+     - Once the window has ended, or no local operation waits, the line is
+       closed. Later lookups take the miss outcome, and the snoop is answered
+       when the older ones have passed S4.
+     - ``+test=snoop``, ``model/murphi/msg.m``
+   * - S3
+     - high
+     - A core reset while a fill or snoop read is in the pipeline cancels it and
+       leaves a line half filled, or cuts off a committed slot operation before
+       its bank write.
+     - S3 to S5 and every engine operation belong to the link reset. ``rst_q_n``
+       stops issue and cancels slot operations in S0 to S2, and later ones
+       finish their bank write.
+     - ``+test=reset_q``
+   * - S4
+     - high
+     - After a core reset the counters restart at 0, while resident lines still
+       hold sequences near 40,000. With no fill to correct them, the 16-bit
+       compare reads every slot as behind, and the queue answers FULL to every
+       enqueue and EMPTY to every dequeue.
+     - An automatic flush when ``rst_q_n`` releases, before the command port
+       opens. Software flushes before it reconfigures a queue, and a ``QCFG``
+       write zeroes head and tail.
+     - ``+test=reset_q``
+   * - S5
+     - medium
+     - A synchronizer output that clears asynchronously reaches
+       synchronous-reset flops at any point in the cycle, so some of them enter
+       reset a cycle before others, and the assertion edge is never timed.
+     - Two more flops without a clear follow each synchronizer, and their output
+       is the functional reset, so both edges are timed.
+     - ``+test=reset_q``, ``+test=reset_mesh``, ``+test=reset_reg``, timing in
+       ``make signoff``
+   * - S6
+     - medium
+     - With 256 dequeuers parked, one more blocking dequeue finds its ring
+       empty. It has no waiter entry, and retries of such dequeues from the
+       buffer could fill it and lock out wake-ups.
+     - It completes with WAIT_FULL, and one command buffer entry is kept for
+       wake-ups.
+     - ``+test=full_empty``

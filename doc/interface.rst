@@ -1,0 +1,474 @@
+Notchback-QAE interface specification
+=====================================
+
+Cores reach Notchback-QAE through the mesh stop. A command goes in on the
+command port, and one completion comes back for it on the completion port. The
+block reads and writes the rings in memory over a CHI-style link to the home
+node, and software sets up the queues through a register port on clk_reg. The
+command, completion and CHI ports are on the north edge and run on clk_mesh.
+Clocks, resets, the clock select, the register port and scan are on the west
+edge.
+
+
+Ports
+-----
+
+West edge, from top to bottom:
+
+===============  ===  =====  ========  =======================================
+port             dir  width  clock     use
+===============  ===  =====  ========  =======================================
+``clk_pa``       in   1                800 MHz, selector input 0
+``clk_pb``       in   1                400 MHz, selector input 1
+``clk_sel``      in   1      async     0 selects clk_pa, 1 selects clk_pb
+``clk_sel_ack``  out  1      async     1 while clk_pb drives clk_q
+``rst_por_n``    in   1      async     selector reset
+``clk_mesh``     in   1                1 GHz
+``rst_mesh_n``   in   1      async     mesh side and link reset
+``clk_reg``      in   1                100 MHz
+``rst_reg_n``    in   1      async     register port reset
+``rst_q_n``      in   1      async     core reset
+``reg_req``      in   1      clk_reg   register request
+``reg_wr``       in   1      clk_reg   1 for a write
+``reg_addr``     in   12     clk_reg   byte address, bits 1:0 ignored
+``reg_wdata``    in   32     clk_reg   write data
+``reg_ack``      out  1      clk_reg   acknowledge
+``reg_rdata``    out  32     clk_reg   read data, valid while ``reg_ack`` is 1
+``scan_clk``     in   1                100 MHz
+``test_mode``    in   1      static    1 in scan
+``scan_en``      in   1      scan_clk  shift enable
+``scan_in``      in   8      scan_clk  chain inputs
+``scan_out``     out  8      scan_clk  chain outputs
+===============  ===  =====  ========  =======================================
+
+North edge, all on clk_mesh, in the mesh stop's pin order from west to east,
+with bit 0 first in each bus:
+
+===================  ===  =====  ==================
+port                 dir  width  use
+===================  ===  =====  ==================
+``cmd_valid``        in   1      command port
+``cmd_ready``        out  1
+``cmd_data``         in   128
+``cpl_valid``        out  1      completion port
+``cpl_ready``        in   1
+``cpl_data``         out  96
+``chi_txreq_flitv``  out  1      REQ, block to home
+``chi_txreq_flit``   out  80
+``chi_txreq_lcrdv``  in   1
+``chi_rxrsp_flitv``  in   1      RSP, home to block
+``chi_rxrsp_flit``   in   39
+``chi_rxrsp_lcrdv``  out  1
+``chi_txrsp_flitv``  out  1      RSP, block to home
+``chi_txrsp_flit``   out  39
+``chi_txrsp_lcrdv``  in   1
+``chi_rxsnp_flitv``  in   1      SNP, home to block
+``chi_rxsnp_flit``   in   62
+``chi_rxsnp_lcrdv``  out  1
+``chi_rxdat_flitv``  in   1      DAT, home to block
+``chi_rxdat_flit``   in   297
+``chi_rxdat_lcrdv``  out  1
+``chi_txdat_flitv``  out  1      DAT, block to home
+``chi_txdat_flit``   out  297
+``chi_txdat_lcrdv``  in   1
+===================  ===  =====  ==================
+
+The north edge carries 1,055 pins and the west edge 108. ``scan_out`` has no
+function while ``test_mode`` is 0.
+
+
+Port timing
+-----------
+
+========================  ========  ===========  ===================
+ports                     clock     input delay  output delay
+========================  ========  ===========  ===================
+``cmd_*``, ``cpl_*``,     clk_mesh  40 ps min,   500 ps before the
+``chi_*``                           450 ps max   capture edge, 0 min
+``reg_*``                 clk_reg   5.5 ns max   5.5 ns, 0 min
+every port in shift mode  scan_clk  4 ns max     4 ns, 0 min
+========================  ========  ===========  ===================
+
+Delays count from the mean clock arrival at the block's port registers. Every
+port is driven by a BUFx4_ASAP7_75t_L and loaded with 10 fF. Every north-edge
+input goes straight into a register, and every north-edge output comes straight
+from one. ``clk_sel`` and the resets are asynchronous, ``clk_sel_ack`` changes
+on clk_pb, and ``test_mode`` is static in each mode.
+
+
+Command port
+------------
+
+A command is transferred when ``cmd_valid`` and ``cmd_ready`` are both 1 at a
+rising edge of clk_mesh. The mesh stop holds ``cmd_valid`` and ``cmd_data``
+until the transfer. ``cmd_ready`` does not depend on ``cmd_valid`` in the same
+cycle, and it drops when the command buffer and crossing are full.
+
+======  ============================================
+bits    field
+======  ============================================
+63:0    payload (enqueue only, ignored for dequeues)
+70:64   queue, 0 to 127
+72:71   opcode
+82:73   requester
+98:83   tag, returned unchanged
+127:99  reserved, ignored
+======  ============================================
+
+======  ====================  ==========================================================
+opcode  name                  effect
+======  ====================  ==========================================================
+0       enqueue               stores the payload at the tail, or completes FULL
+1       blocking dequeue      returns the head item, or parks until an item may be there
+2       non-blocking dequeue  returns the head item, or completes EMPTY
+3       reserved              completes BAD_REQUEST
+======  ====================  ==========================================================
+
+On resident lines the block sustains one completed operation per clk_q cycle.
+The workload run measures this as ``FIGURE resident_ops_per_cycle``, the
+completions per clk_q cycle over at least 2,000 cycles in which every line used
+is resident and the command input never starves. It must be at least 0.99, with
+enqueues and dequeues mixed, consecutive operations on one queue, and FULL and
+EMPTY outcomes included. There is no latency bound.
+
+
+Completion port
+---------------
+
+``cpl_valid`` stays 1 with ``cpl_data`` stable until a rising clk_mesh edge with
+``cpl_ready`` at 1. A reset of the completion crossing is the only exception
+(see Resets). ``cpl_valid`` does not depend on ``cpl_ready`` in the same cycle.
+
+=====  ===================================================
+bits   field
+=====  ===================================================
+63:0   payload, the dequeued item on an OK dequeue, else 0
+73:64  requester
+89:74  tag
+92:90  status
+94:93  opcode
+95     0
+=====  ===================================================
+
+====  ===========  =====================================================================
+code  status       meaning
+====  ===========  =====================================================================
+0     OK           the enqueue stored its payload, or the dequeue returned one
+1     FULL         the enqueue's slot has not been freed yet (the ring is full)
+2     EMPTY        the non-blocking dequeue's slot has not been written yet (the ring
+                   is empty)
+3     WAIT_FULL    the blocking dequeue found the ring empty, and all 256 waiter entries
+                   were in use
+4     LINK_ERROR   the operation was waiting for a line that a mesh reset dropped
+5     BAD_REQUEST  reserved opcode, or a queue whose ``QCFG.enable`` is 0
+6, 7  (reserved)   never sent
+====  ===========  =====================================================================
+
+Every accepted command completes exactly once, except the commands lost to a
+reset (see Resets). The completions of one queue leave in the order in which the
+operations made their last pass through the commit stage. So OK enqueues of a
+queue complete in tail ticket order, and OK dequeues in head ticket order. A
+blocking dequeue that parks completes only after a wake-up, and so possibly
+after later commands of its queue. BAD_REQUEST and LINK_ERROR completions are
+not ordered against the others of their queue. Across queues the order is free.
+
+An OK dequeue returns the payload stored with the same ticket, whether this
+block or another agent stored it.
+
+
+Queues in memory
+----------------
+
+Queue q has a ring of N = 2\ :sup:`k` slots, where k is ``QCFG.log2n``. Values 2
+to 14 are used as they are, 0 and 1 act as 2, and 15 acts as 14. The ring base
+is 64-byte aligned. Its address bits 47:40 come from ``WINDOW``, bits 39:32 from
+``QCFG`` and bits 31:6 from ``QBASE``. A ring must not cross a 2\ :sup:`40` byte
+boundary. Slot i lies at base + 16i and holds the 64-bit sequence at offset 0
+and the 64-bit payload at offset 8, both little-endian.
+
+Before software enables a queue, it sets the sequence of every slot i to i, and
+then writes ``QBASE`` and ``QCFG`` with ``enable`` set. The ``QCFG`` write sets
+the queue's head and tail to 0. Other agents may run the same slot protocol on
+the ring at any time, through the home node.
+
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on clk_reg. The master raises
+``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata`` stable, and holds
+them until it sees ``reg_ack`` at 1. ``reg_rdata`` is valid while ``reg_ack`` is
+1, and it carries no meaning for a write. The master then drops ``reg_req``, the
+block drops ``reg_ack``, and only then may a new request start.
+
+``ID`` and ``STATUS`` are answered on clk_reg. The other registers live on
+clk_q, and an access to them is acknowledged only after the clk_q side has made
+it. Such an access waits, with ``reg_ack`` at 0, while the clk_q side is in core
+reset. An access to ``WINDOW``, ``HOLD`` or ``NODE`` also waits while the link
+reset is asserted. Unmapped addresses are acknowledged normally, ignore writes
+and read 0. Bits not listed below read 0 and ignore writes.
+
+==========  ===========  ======  ======================================  ===========  ==============
+address     name         access  fields                                  reset value  cleared by
+==========  ===========  ======  ======================================  ===========  ==============
+0x000       ``ID``       RO      0x0AE0_0100                             constant
+0x004       ``CTRL``     RW      [0] enable, [1] flush                   0            ``rst_q_n``
+0x008       ``STATUS``   RO      [0] flush_done, [1] core_ready,         0            ``rst_reg_n``
+                                 [2] link_ready, [3] clk_sel_ack
+0x00C       ``WINDOW``   RW      [7:0] address bits 47:40 of every ring  0            ``rst_mesh_n``
+0x010       ``HOLD``     RW      [15:0] hold window, clk_q cycles        64           ``rst_mesh_n``
+0x014       ``POLL``     RW      [15:0] poll interval, clk_q cycles      0            ``rst_q_n``
+0x018       ``NODE``     RW      [6:0] own node ID, [14:8] home node ID  0            ``rst_mesh_n``
+0x400 + 8q  ``QBASE`` q  RW      [31:6] ring base bits 31:6              0            ``rst_q_n``
+0x404 + 8q  ``QCFG`` q   RW      [7:0] ring base bits 39:32,             0            ``rst_q_n``
+                                 [11:8] log2n, [31] enable
+==========  ===========  ======  ======================================  ===========  ==============
+
+``CTRL.enable`` lets the command buffer issue. While it is 0, commands are still
+accepted until the buffer is full, and fills, writebacks and snoops go on.
+Writing 1 to ``CTRL.flush`` starts a flush, and the bit reads 0.
+
+``STATUS`` holds synchronized copies of levels from other clocks, so each bit
+follows its source within three clk_reg cycles. ``flush_done`` is 0 from the
+start of a flush, the automatic one after a core reset included, until it ends,
+and 1 otherwise. ``core_ready`` is 1 when the clk_q side is out of core reset,
+and ``link_ready`` when the engine is out of link reset. ``clk_sel_ack`` copies
+the port of that name.
+
+``QBASE`` and ``QCFG`` read back as written, ``log2n`` included. Writing
+``QCFG`` of a queue also sets its head and tail to 0, by an operation through
+the pipeline, before the write is acknowledged.
+
+
+CHI link
+--------
+
+Every channel runs on link credits. A transmitter sends one flit, with ``flitv``
+at 1 for one clk_mesh cycle, for each credit it holds. A receiver grants a
+credit by holding ``lcrdv`` at 1 for one cycle. The block grants one credit for
+each free entry of its receive buffers, 4 on RSP, 4 on SNP and 8 on DAT, once
+the mesh side and the engine are out of reset, and a new one for each flit that
+leaves a buffer. On its transmit channels (REQ, RSP and DAT to the home) it
+holds at most 15 credits, and the mesh stop must not grant more than that.
+
+The flit layouts are ours. All IDs are 7 bits, transaction IDs and DBIDs 8 bits.
+
+========  ============  ========  ========  ========  ==========
+REQ bits  field         RSP bits  field     SNP bits  field
+========  ============  ========  ========  ========  ==========
+6:0       tgt_id        6:0       tgt_id    6:0       src_id
+13:7      src_id        13:7      src_id    14:7      txn_id
+21:14     txn_id        21:14     txn_id    19:15     opcode
+27:22     opcode        25:22     opcode    61:20     addr[47:6]
+30:28     size          27:26     resp_err
+78:31     addr[47:0]    30:28     resp
+79        exp_comp_ack  38:31     dbid
+========  ============  ========  ========  ========  ==========
+
+========  ==================================================
+DAT bits  field
+========  ==================================================
+6:0       tgt_id
+13:7      src_id
+21:14     txn_id
+25:22     opcode
+27:26     resp_err
+30:28     resp
+38:31     dbid
+40:39     data_id, 0 for bytes 0 to 31, 2 for bytes 32 to 63
+296:41    data, byte k of the beat at data[8k+7:8k]
+========  ==================================================
+
+=======  ===============  =====  =============
+channel  opcode           value  direction
+=======  ===============  =====  =============
+REQ      ReadUnique       0x07   block to home
+REQ      Evict            0x0D   block to home
+REQ      WriteBackFull    0x1B   block to home
+RSP      SnpResp          0x1    block to home
+RSP      CompAck          0x2    block to home
+RSP      Comp             0x4    home to block
+RSP      CompDBIDResp     0x5    home to block
+SNP      SnpShared        0x01   home to block
+SNP      SnpUnique        0x07   home to block
+SNP      SnpCleanInvalid  0x09   home to block
+DAT      SnpRespData      0x1    block to home
+DAT      CopyBackWrData   0x2    block to home
+DAT      CompData         0x4    home to block
+=======  ===============  =====  =============
+
+The resp field encodes I as 0b000, SC 0b001, UC 0b010, I_PD 0b100, SC_PD 0b101
+and UD_PD 0b110.
+
+In every flit it sends, the block puts ``NODE`` bits 6:0 in src_id, 0 in
+resp_err, and 0 in any field that the transaction below does not name. Requests
+go to the home node in ``NODE`` bits 14:8, with size 6 (64 bytes) and a
+line-aligned address. The block reads resp_err of incoming flits but takes no
+action on it.
+
+============  ==============================================================================
+transaction   flits
+============  ==============================================================================
+miss          REQ ReadUnique (txn_id = miss entry 0 to 7, exp_comp_ack 1). The home answers
+              with two DAT CompData beats (txn_id = that miss entry, resp UC or UD_PD, its
+              own dbid and src_id), DataID 0 and 2, in either order and possibly interleaved
+              with other misses' beats. After both, RSP CompAck (tgt_id = the CompData
+              src_id, txn_id = its dbid).
+dirty victim  REQ WriteBackFull (txn_id = 8 + writeback entry, exp_comp_ack 0). The home
+              answers RSP CompDBIDResp. Two DAT CopyBackWrData beats follow (tgt_id = the
+              CompDBIDResp src_id, txn_id = its dbid, resp UD_PD).
+clean victim  REQ Evict (txn_id = 8 + writeback entry). The home answers RSP Comp.
+snoop         SNP from the home. One RSP SnpResp or two DAT SnpRespData beats answer it,
+              with tgt_id = the snoop's src_id and txn_id = the snoop's txn_id.
+============  ==============================================================================
+
+===============  =======================  =======================  =============
+snoop            line held clean          line held dirty          line not held
+===============  =======================  =======================  =============
+SnpShared        SnpResp SC, line kept    SnpRespData SC_PD, line  SnpResp I
+                 but no longer unique     kept, clean, not unique
+SnpUnique,       SnpResp I, line dropped  SnpRespData I_PD, line   SnpResp I
+SnpCleanInvalid                           dropped
+===============  =======================  =======================  =============
+
+A line is dirty when it was filled as UD_PD or when an operation has committed
+on it since its fill. A line whose ReadUnique has not yet received both CompData
+beats is not held. Line data always carries each slot's 64-bit sequence up to
+date. Slot p of a line lies in the beat with DataID 0 for p = 0 and 1, and 2 for
+p = 2 and 3. Within the beat, slot p has its sequence at data[128m+63:128m] and
+its payload at data[128m+127:128m+64], where m = p mod 2.
+
+The block keeps these rules:
+
+* At most eight ReadUniques are open, at most one per line, and no ReadUnique is
+  sent for a line whose WriteBackFull or Evict is still open. At most eight
+  writebacks and evicts are open (txn_id 8 to 15).
+* CompAck follows both CompData beats, and CopyBackWrData follows CompDBIDResp.
+* Each snoop gets exactly one response. A snoop to a line that is not held is
+  answered with SnpResp I without waiting for any operation. A snoop to a held
+  line is answered within the hold window rules below and never waits on the
+  completion port.
+* Line data leaves the block only for a line that it owns, or one whose writeback
+  is open.
+
+The home node must keep these:
+
+* CompData goes only to an open ReadUnique, with resp UC or UD_PD.
+* No snoop is sent for a line between its CompData and the matching CompAck, and
+  at most one snoop per line is outstanding to the block.
+* Every WriteBackFull gets CompDBIDResp and every Evict gets Comp.
+
+A snoop to a held line is answered once no operation on the line is between S1
+and S4. If the line was filled less than ``HOLD`` clk_q cycles ago and local
+operations are waiting for it, the answer may wait until ``HOLD`` cycles after
+the fill. ``HOLD`` is an upper bound, and the block may answer sooner. Snoops to
+different lines may be answered in any order.
+
+
+Resets
+------
+
+Each reset must be asserted for at least four cycles of every clock that it
+resets, with those clocks running. ``rst_por_n`` is asserted only at power-on,
+with clk_pa and clk_pb running, and clk_q is stopped while it is asserted. At
+power-on, ``rst_q_n`` and ``rst_mesh_n`` must stay asserted until at least four
+clk_q cycles after ``rst_por_n`` releases. The other three resets may then be
+released in any order, and each port opens when the logic behind it is ready.
+
+No port accepts a transfer while the logic behind it is in reset. While a reset
+holds a port closed, its ready, valid, ``flitv`` and ``lcrdv`` outputs and
+``reg_ack`` are 0. The table gives what each reset alone shows at the ports.
+
+=============  ==================================  =================================  ====================
+port           ``rst_q_n`` alone                   ``rst_mesh_n`` alone               ``rst_reg_n`` alone
+=============  ==================================  =================================  ====================
+``cmd_ready``  0, until the automatic flush after  0, until the mesh side and engine  unaffected
+               release has finished                are out of reset
+``cpl_valid``  0, an offered completion is         0, an offered completion is        unaffected
+               withdrawn                           withdrawn
+CHI channels   unaffected, fills, writebacks and   all 0, credits void on both sides  unaffected
+               snoop answers go on
+``reg_ack``    clk_q registers wait, ``ID`` and    ``WINDOW``, ``HOLD`` and ``NODE``  0, requests ignored
+               ``STATUS`` answer                   wait, the rest answer
+``STATUS``     ``core_ready`` 0                    ``link_ready`` 0                   may read 0 for three
+                                                                                      cycles after release
+=============  ==================================  =================================  ====================
+
+A core reset loses the commands in the crossing, in the command buffer and in
+the waiter lists, and the completions not yet taken. None of them completes. An
+operation that had reached the commit stage when the reset came still takes
+effect in the ring, although its completion is lost. The queue table is cleared,
+so every queue is disabled until software writes its ``QBASE`` and ``QCFG``
+again. When the reset releases, the block writes back every line it owns before
+``cmd_ready`` rises, so memory holds every committed slot write. The counters
+restart at 0 with the ``QCFG`` write, and the correction at each fill brings
+them forward one line at a time. The first operations on a queue after a core
+reset can therefore take up to N/4 fills and retries. Software that does not
+need the ring's contents can set the ring up afresh instead.
+
+A mesh reset loses the commands and completions in the crossing and the
+operations in the pipeline. Commands already in the command buffer complete
+after the reset ends, with LINK_ERROR if they were waiting for a fill and
+normally otherwise. Owned lines are dropped without a writeback. After an
+unplanned mesh reset the rings whose lines were held are therefore undefined,
+and software must set their slots up again and write their ``QCFG``. Before a
+planned mesh reset, software stops sending commands, waits for their
+completions, clears ``CTRL.enable`` and flushes. Parked dequeuers survive a mesh
+reset. The mesh stop must drop its credits for this link whenever ``rst_mesh_n``
+is asserted, and the block grants its receive credits again after the reset.
+
+A register reset drops an access in progress. If the access had already reached
+clk_q, it is made there and only its acknowledge is lost.
+
+After each reset, the first access is served at once. A command with
+``cmd_valid`` at 1 in the first cycle that ``cmd_ready`` is 1 is taken. The home
+may send a flit in the cycle after it sees the first credit. A register request
+raised at the first clk_reg edge after ``rst_reg_n`` releases is served.
+
+
+Requests that meet
+------------------
+
+====================================  ============================================================
+case                                  outcome
+====================================  ============================================================
+enqueue and dequeue of one ticket,    They take effect in issue order, which on resident lines
+both from the command port            with no retry pending for the queue is their order at the
+                                      command port. If the enqueue goes first, the dequeue returns
+                                      its payload. If the dequeue goes first, it completes EMPTY,
+                                      or it parks and the enqueue's commit wakes it.
+our operation and another agent's on  The agent that first holds the line unique goes first. Both
+one ticket                            results follow the slot protocol, and the order is free.
+snoop against operations on its line  Every operation that commits before the snoop is answered
+                                      is in the snooped data. An operation that looks the line
+                                      up after the line is closed misses and waits for a refill.
+two misses on one line                One ReadUnique is sent, and both operations wait for it.
+miss on a line whose writeback or     The ReadUnique is sent after the writeback or evict has
+evict is open                         finished.
+snoop to a line whose ReadUnique is   SnpResp I, the fill goes on.
+open
+snoop to a line whose WriteBackFull   Any snoop gets SnpRespData I_PD with both beats of the
+is open                               line's data. The two CopyBackWrData beats that follow carry
+                                      resp I, and the home ignores their data.
+snoop to a line whose Evict is open   SnpResp I.
+victim choice against operations      A line with an operation pending is never chosen.
+wake-up against a new dequeue of the  The order is free. Whichever issues first takes the item.
+same queue                            The other parks again if it blocks, or completes EMPTY.
+poll and enqueue wake-up of one       The waiter is woken once.
+waiter
+``QBASE`` or ``QCFG`` write against   Not allowed while the queue has commands outstanding,
+traffic                               parked dequeuers included, or lines resident. Commands
+                                      accepted after the write's ``reg_ack`` see the new entry
+                                      and counters from 0.
+``CTRL.enable`` write                 Operations issued before the write complete. The new value
+                                      applies to every issue after ``reg_ack``.
+``HOLD`` or ``POLL`` write            ``HOLD`` applies to fills after ``reg_ack``, ``POLL`` from
+                                      the next interval.
+``WINDOW`` or ``NODE`` write          Not allowed while a line is owned or a transaction is open.
+flush against traffic                 Issue of slot operations pauses, issued operations finish,
+                                      open fills complete, and every owned line is written back
+                                      or evicted. ``flush_done`` then rises and issue resumes.
+                                      Commands are accepted meanwhile until the buffer is full,
+                                      and snoops are answered. A flush write during a flush has
+                                      no further effect.
+====================================  ============================================================

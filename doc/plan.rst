@@ -1,0 +1,685 @@
+Notchback-QAE specification
+===========================
+
+Notchback-QAE runs enqueue and dequeue operations on lock-free multi-producer,
+multi-consumer rings that live in coherent memory. One block serves the sixteen
+cores of a cluster, and the SoC carries eight of them. A core sends a command
+over the mesh, the block takes a ticket from the queue's head or tail counter,
+checks the ring slot for that ticket, writes or reads it, and sends a completion
+back. The rings stay ordinary memory, so software on any core, or the block of
+another cluster, can work on the same ring at the same time by the same rules.
+
+The block keeps the head and tail counters of 128 queues and holds the ring
+lines it works on in a four-way cache of 256 lines. It owns every line it holds
+in the unique state, which it obtains through a CHI-style request-node port.
+Holding the line unique makes the sequence compare and the slot write one atomic
+step, and that is what keeps the ring lock-free for the other agents. The slot
+sequence decides what an operation may do, never our own counter alone. On
+resident lines the block completes one operation per core cycle at 800 MHz.
+
+The block is flat. Its one level is named ``qae``, with top module ``qae``, and
+all 21 SRAM macros are placed in it. There are no hardened partitions. The
+ports, formats and registers are specified in the Notchback-QAE interface
+specification, and the faults found in this plan before design work are kept in
+the Notchback-QAE design review.
+
+
+Slot protocol
+-------------
+
+A ring holds N = 2\ :sup:`k` slots, with k from 2 to 14, so N is 4 to 16,384.
+Slot i lies at byte address base + 16i and holds a 64-bit sequence followed by a
+64-bit payload. Software sets the sequence of every slot to its own index before
+it enables the queue. Tickets are 64 bits wide.
+
+An enqueue takes ticket t from the tail counter and works on slot t mod N. It
+may write only when the slot's sequence equals t. It then writes the payload and
+sequence t+1, and the tail becomes t+1. A dequeue takes ticket t from the head
+counter and works on the same slot. It may read only when the sequence equals
+t+1. It returns the payload and writes sequence t+N, and the head becomes t+1.
+
+Here is a ring of four slots, just set up by software. The sequences are listed
+for slots 0 to 3.
+
+===  ============================  =========  ====  ====  =================================
+no.  operation                     sequences  tail  head  result
+===  ============================  =========  ====  ====  =================================
+0    set up                        0 1 2 3    0     0
+1    enqueue A, ticket 0           1 1 2 3    1     0     stored
+2    enqueue B, ticket 1           1 2 2 3    2     0     stored
+3    dequeue, ticket 0             4 2 2 3    2     1     returns A
+4    dequeue, ticket 1             4 5 2 3    2     2     returns B
+5    dequeue, ticket 2             4 5 2 3    2     2     empty, slot 2 holds 2 and not 3
+6    enqueue C, D at tickets 2, 3  4 5 3 4    4     2     stored
+7    enqueue E, F at tickets 4, 5  5 6 3 4    6     2     stored in the freed slots 0 and 1
+8    enqueue G, ticket 6           5 6 3 4    6     2     full, slot 2 holds 3 and not 6
+===  ============================  =========  ====  ====  =================================
+
+Suppose instead that, before step 8, another agent had dequeued C at ticket 2
+and stored its own item at ticket 6. Slot 2 would then hold 7, and G at ticket 6
+would find the slot ahead of our counter. We move the tail on by one and try
+again with ticket 7. In the block, the counter correction at a fill usually
+catches this first.
+
+The block compares only the low 16 bits. It takes the signed 16-bit difference d
+between the slot's sequence and the value that the ticket expects (t for an
+enqueue, t+1 for a dequeue). A match is d = 0, behind is d < 0 and ahead is d >
+0. This is exact while our counter is less than 2\ :sup:`15` away from the slot,
+and the counter correction at every fill keeps it within one lap.
+
+A 64-byte line holds four slots, and the slot position within the line is p =
+t[1:0], because every ring base is 64-byte aligned and N is at least 4. The line
+address (bits 47:6) is ``{WINDOW[7:0], base[39:6] + ((t mod N) >> 2)}``. Every
+ring therefore lies in one 1 TiB window, set by one register, and the tags need
+address bits 39 to 12 only.
+
+
+Units
+-----
+
+==================  ==================================================================  ========================
+unit                job                                                                 storage
+==================  ==================================================================  ========================
+``qae_mesh_if``     north-edge port registers, CHI link credits, flop FIFOs for         flops, eight 64x64
+                    command, completion, REQ, RSP, SNP and DAT headers, and the eight
+                    DAT quarter FIFOs (``qae_dat_fifo``)
+``qae_cmd_buf``     command buffer of ``CMD_DEPTH`` entries, age matrix, retry arbiter  flops
+``qae_ticket``      head and tail counters of 128 queues, ticket forwarding             two 128x64
+``qae_slot_pipe``   slot address, sequence compare, bank access, completion             two 128x64, four 256x128
+``qae_waiter``      parked dequeuers, one linked list per queue                         one 256x34
+``qae_own``         tags, line states, fills, writebacks, snoops, hold window, flush    four 64x28
+``qae_regs``        register port on clk_reg, crossing into clk_q, queue table          flops
+``qae_clk_sel``     interlocked glitch-free selector from clk_pa and clk_pb to clk_q    flops, clock gates
+``qae_reset_sync``  one reset synchronizer per clock and reset                          flops
+==================  ==================================================================  ========================
+
+``qae_core`` groups the five operation-side units on clk_q. SRAMs, clock gates,
+synchronizers and clock muxes sit behind wrappers (``qae_ram_*``,
+``qae_clock_gate``, ``qae_sync``, ``qae_clk_mux``). ``CMD_DEPTH`` is the one
+sizing parameter. It is planned at 16 and may be set from 8 to 20 after the
+first synthesis, to bring the instance count nearest 50,000.
+
+A command crosses from clk_mesh into clk_q in a flop FIFO and waits in the
+command buffer until the arbiter issues it. The buffer issues the oldest ready
+entry. An operation issues only when a completion FIFO entry is reserved for it,
+so the pipeline never stalls on the completion port and a snoop never waits for
+``cpl_ready``. One buffer entry is kept for wake-ups of parked dequeuers.
+
+
+Pipeline
+--------
+
+Slot operations and the engine's own operations share one six-stage pipeline on
+clk_q.
+
+=====  ========  =============================================================================
+stage  name      work
+=====  ========  =============================================================================
+S0     issue     oldest ready entry chosen, ticket SRAM and queue table read
+S1     ticket    ticket from the SRAM or forwarded, line address, set and slot position,
+                 tag and sequence SRAMs read
+S2     lookup    four tags compared, the four ways' sequences at that position compared with
+                 the ticket in parallel, then selected by the hit way
+S3     commit    outcome decided on a line that is still unique, counter and sequence written,
+                 younger operations squashed where needed
+S4     bank      an enqueue writes its slot, a dequeue reads it
+S5     complete  completion pushed into the crossing
+=====  ========  =============================================================================
+
+A resident line is written four cycles after issue, well inside the seven that
+the requirements allow. The sequence SRAMs are organised by set and slot
+position rather than by line. One 64-bit word holds the four ways' 16-bit
+sequences of one position in one set, so S1 can read them together with the tags
+before the way is known, and every update is a masked 16-bit write.
+
+A two-port SRAM read returns the word as it was before the edge that captured
+its address, and a write on that same edge is not seen. So we forward from every
+older operation whose write was not yet in the SRAM when our read was captured.
+
+=============  =======  ==============================  =====================
+value          read in  forwarded from, youngest first  matched on
+=============  =======  ==============================  =====================
+head or tail   S1       S2, S3, S4                      queue and counter
+slot sequence  S2       S3, S4                          set, position and way
+=============  =======  ==============================  =====================
+
+For example, take an enqueue at ticket t, any other operation, and a dequeue at
+ticket t, issued in three consecutive cycles. The enqueue writes sequence t+1 at
+the end of its S3, on the same edge that captures the dequeue's sequence read.
+Without forwarding from S4 the dequeue would read t and report the ring empty.
+An operation in S2 has not committed yet, so we forward its ticket plus one as
+if it will, and the outcome rules below repair the guess.
+
+Two loops must close in one cycle. Consecutive operations on one queue need the
+previous ticket plus one in S1. The sequence written in S3 must reach the
+compare in S2, and the S3 outcome also steers the squash and the next issue
+choice. The S2 lookup and this S3 loop are the paths to watch in timing.
+
+
+Outcomes
+--------
+
+The S3 outcome decides what happens to the operation and to the younger
+operations of its queue.
+
+=======  ===================  =====================  ====================  ==================
+outcome  enqueue              blocking dequeue       non-blocking dequeue  younger operations
+=======  ===================  =====================  ====================  ==================
+match    OK, tail + 1,        OK with payload,       OK with payload,      go on
+         wakes a waiter       head + 1               head + 1
+behind   FULL                 parks (WAIT_FULL if    EMPTY                 same outcome, see
+                              no waiter entry free)                        below
+ahead    tail + 1, retries    head + 1, retries      head + 1, retries     squashed
+miss     waits for the fill,  waits for the fill,    waits for the fill,   squashed
+         retries              retries                retries
+=======  ===================  =====================  ====================  ==================
+
+A counter moves only at a commit, by one on an ahead outcome, or by the
+correction at a fill. A behind outcome keeps the counter. The younger operations
+of the same queue and counter then take the same outcome in age order without a
+second pass. Had they gone round again they would read the same counter and the
+same slot, and nothing can change that slot while we hold the line. The
+exception is an operation on the other counter that commits between the two,
+because it can change the slot. The younger operation's guessed ticket is then
+wrong, so it is squashed and retries. Ahead and miss outcomes squash the younger
+operations of the queue that took tickets after them, and those return to the
+buffer in age order. This keeps the completions of each queue in ticket order,
+and it keeps a queue that reports FULL or EMPTY at one operation per cycle.
+
+A tag miss, or a line that is held but no longer unique, or a line closed to new
+operations, all count as a miss. A command with the reserved opcode, or for a
+queue that is not enabled, completes with BAD_REQUEST and takes no ticket. The
+status codes are listed in the interface specification.
+
+
+Counter correction at a fill
+----------------------------
+
+While a line is away, other agents can move its slots on by any amount. At every
+fill the engine therefore reads the 64-bit sequence s of each of the line's four
+slots, at ring index i, and raises the queue's counters to what that slot proves
+has been used.
+
+=======================  ==============================  ==========================
+slot condition           meaning                         new lower bounds
+=======================  ==============================  ==========================
+s mod N = i mod N        free for ticket s               tail and head >= s - N + 1
+s mod N = (i + 1) mod N  holds the item of ticket s - 1  tail >= s, head >= s - N
+=======================  ==============================  ==========================
+
+Each counter becomes the largest of its old value and the four slots' bounds.
+Counters never move backwards. Take N = 8 with our tail at 0, and a peer that
+enqueues and dequeues ticket 0 while the line is away. Slot 0 now holds sequence
+8, which is free for ticket 8, so our tail moves to 1 and not to 8. Tickets 1 to
+7 have not been used and must not be skipped. A counter that these bounds leave
+short still reaches the right value through ahead outcomes, one ticket a pass.
+
+A dequeue updates only the 16-bit sequence, while an enqueue writes the full
+64-bit sequence into the bank with the payload. When a line leaves, each slot's
+64-bit sequence is brought up to date by adding the 16-bit difference to the
+bank's copy. At most one dequeue can follow the last bank write of a slot, so
+the difference stays below N, which is exact for every legal ring size.
+
+
+Ownership engine
+----------------
+
+The engine holds the four tag SRAMs (address bits 39:12, set from address bits
+11:6), a state per line (valid, unique, dirty) in flops, eight miss entries and
+the writeback entries. A miss allocates a miss entry and sends ReadUnique. At
+most one miss entry exists per line, and a later miss on the same line waits on
+it. The two 256-bit CompData beats fill the four banks and the sequence SRAMs,
+and CompAck follows both beats. A line filled as UD_PD is dirty from the start.
+
+A victim is chosen among lines with no pending operation. It is written back
+with WriteBackFull when dirty, or dropped with Evict when clean. A ReadUnique is
+never sent for a line whose writeback or evict is still open.
+
+Fills, snoop reads and writeback reads of the banks and sequence SRAMs enter the
+pipeline at S0 as operations of their own, ahead of slot operations, so they
+never collide with slot operations on the SRAM ports. A snoop or a victim waits
+until no operation on its line is between S1 and S4, and S3 commits only on a
+line that is still unique. Since an operation issues only with a completion
+entry reserved, the drain after S3 never waits on the completion port.
+
+The hold window limits ownership ping-pong between producers. A snoop to a line
+that was filled less than ``HOLD`` clk_q cycles ago, while local operations for
+it are waiting, is answered when the window ends. When the window has ended, or
+no local operation waits, the line is closed to new operations. An operation
+that looks the line up after that takes the miss outcome, returns to the buffer
+and waits for a refill. The snoop is answered once no older operation on the
+line is between S1 and S4. The window is a time bound and never an event, so
+under steady local traffic a snoop is still answered. The engine may end a
+window early, and a bench must treat ``HOLD`` as an upper bound only.
+
+A flush (``CTRL.flush``) pauses issue of slot operations, lets the issued ones
+finish, waits for open fills, writes back or evicts every owned line and then
+sets ``STATUS.flush_done``. Issue then resumes. When ``rst_q_n`` releases, the
+engine runs the same flush before the command port opens, because lines resident
+from before the core reset can carry sequences far from the new counters.
+
+
+Waiter lists
+------------
+
+A blocking dequeue that finds its ring empty parks. The waiter unit keeps one
+linked list per queue in the 256x34 SRAM, each entry holding requester, request
+tag and next index, with head and tail pointers in flops and a free list. A
+parked dequeue holds no ticket. A committed enqueue wakes the oldest parked
+dequeuer of its queue, which re-enters the command buffer through the kept entry
+and issues like a new blocking dequeue. If it finds the ring empty again, it
+parks again.
+
+Our own enqueues wake waiters, but the enqueues of other agents are seen only by
+polling. When ``POLL`` is not zero, the waiter unit wakes the head of the next
+non-empty list every ``POLL`` clk_q cycles, taking the queues in turn. A
+blocking dequeue that would park when all 256 entries are in use completes with
+WAIT_FULL instead.
+
+
+Memories
+--------
+
+All 21 macros come from the ASAP7 fake-SRAM set. Their pins lie on one edge on
+M4, so they are placed R0 or mirrored, never rotated, with the pin edge towards
+their logic.
+
+======================  ====================  ==================  ============  =====  ==========
+function                wrapper               kit macro           size (um)     count  area (um2)
+======================  ====================  ==================  ============  =====  ==========
+head and tail counters  ``qae_ram_rf128x64``  fakeregfile_128x64  8.36 x 33.6   2      562
+slot sequences          ``qae_ram_rf128x64``  fakeregfile_128x64  8.36 x 33.6   2      562
+tags                    ``qae_ram_tag``       fakeram7_64x28      14.63 x 6.0   4      351
+slot banks              ``qae_ram_bank``      fakeram_256x128     16.72 x 84.0  4      5,618
+waiter lists            ``qae_ram_waiter``    fakeram7_256x34     8.93 x 42.0   1      375
+DAT crossings           ``qae_ram_rf64x64``   fakeregfile_64x64   8.36 x 28.0   8      1,873
+total                                                                           21     9,340
+======================  ====================  ==================  ============  =====  ==========
+
+The counter SRAMs hold one 64-bit counter per queue. A sequence SRAM row is
+``{set[5:0], position[0]}``, with positions 0 and 1 in one macro and 2 and 3 in
+the other, and each word is ``{way3, way2, way1, way0}`` at 16 bits each. Bank p
+holds slot position p of line ``{way, set}`` at row ``way * 64 + set``, as
+``{sequence[63:0], payload[63:0]}``. A tag SRAM serves one way. Each of the
+eight 64x64 macros carries one 64-bit quarter of a DAT beat, four for each
+direction, and the DAT header runs beside them in a flop FIFO.
+
+The macros' timing views are typical only (0.7 V, 25 C). They take a 10% derate,
+and every timing figure that rests on them in this document is an estimate. Some
+ship no usable simulation model, so each has a behavioural model of our own with
+the kit's pin names.
+
+
+Clocks
+------
+
+========  =================  =============================================
+clock     period             source
+========  =================  =============================================
+clk_pa    1.25 ns            performance PLL, selector input 0
+clk_pb    2.5 ns             always-on fabric PLL, selector input 1
+clk_q     1.25 ns or 2.5 ns  selector output, then a test mux and one tree
+clk_mesh  1.0 ns             mesh stop
+clk_reg   10 ns              system control
+scan_clk  10 ns              tester, through a test mux into every domain
+========  =================  =============================================
+
+clk_q runs all the core logic and every SRAM except the clk_mesh side of the DAT
+FIFOs. clk_pa and clk_pb are asynchronous to each other, and clk_mesh and
+clk_reg are asynchronous to everything.
+
+The selector follows the interlocked scheme in the section on glitch-free clock
+selection in the guide to timing, clock control, reset and clock-domain
+crossing. ``clk_sel`` first passes a two-flop synchronizer in each source
+domain. Side A then requests with ``~sel & ~en_b`` and side B with ``sel &
+~en_a``, and each request passes two flops of its own clock to give ``en_a`` or
+``en_b``. An integrated clock gate on each raw source clock takes the enable,
+and its latch changes only while that clock is low. One kit OR2 cell joins the
+two gated clocks. The flops take test-muxed copies of clk_pa and clk_pb and
+clear asynchronously on ``rst_por_n``. ``clk_sel_ack`` is ``en_b``.
+
+A switch from A to B takes at most two clk_pa cycles to synchronize ``clk_sel``,
+two more to drop ``en_a``, two clk_pb cycles to raise ``en_b`` and one to the
+first gated edge. That is 4 x 1.25 + 3 x 2.5 = 12.5 ns, or 5 clk_pb cycles. The
+switch back takes 4 clk_pb cycles to drop ``en_b`` and 3 clk_pa cycles for the
+new side, 13.75 ns or 5.5 clk_pb cycles, against the 8 allowed. A synchronizer
+whose first flop resolves late adds one cycle of its clock. If all three
+synchronizers on the path of the switch back resolve late, that switch takes 20
+ns, exactly the 8 clk_pb cycles allowed. The simulation shows the nominal
+figures. Every clk_q pulse is a whole phase of one source, so none is narrower
+than the 0.625 ns high time of clk_pa. The selector bench measures both figures.
+
+Each clock root (clk_mesh, clk_reg and the selector output) has a test mux that
+passes scan_clk when ``test_mode`` is 1. The selector's clock gates take the raw
+clocks, and only its synchronizer flops see test-muxed copies. Clock gates for
+power sit at the leaves of the trees and take ``scan_en`` on their test pin.
+
+
+Resets
+------
+
+Every reset is asynchronous and active low. Each one is synchronized in every
+clock that it resets by a ``qae_reset_sync``. Two flops with an asynchronous
+clear assert at once and release on the clock, and two more flops on the same
+clock without a clear follow them. The output of the last flop is the functional
+reset, used synchronously. Both edges of every functional reset are therefore
+timed paths. Only these first two flops and the selector's flops have an
+asynchronous clear, and they stay off the scan chains. In test mode the
+asynchronous clears are held off (the reset input is ORed with ``test_mode``).
+
+==============  ==========================  ==================================================
+reset           synchronized in             resets
+==============  ==========================  ==================================================
+``rst_por_n``   clk_pa, clk_pb (selector)   the clock selector only
+``rst_q_n``     clk_q                       command buffer, waiter lists, queue table,
+                                            ``CTRL`` and ``POLL``, slot operations in S0 to S2
+``rst_mesh_n``  clk_mesh, and clk_q as the  mesh side and credits, and on clk_q the ownership
+                link reset                  engine, line states, miss entries, S3 to S5, every
+                                            engine operation, ``WINDOW``, ``HOLD``, ``NODE``
+``rst_reg_n``   clk_reg                     register port side
+==============  ==========================  ==================================================
+
+The command and completion FIFOs are reset while either ``rst_mesh_n`` or
+``rst_q_n`` is asserted, and the CHI FIFOs and DAT FIFOs while ``rst_mesh_n``
+is. Each FIFO leaves reset only when both its sides have.
+
+No port accepts a transfer while the logic behind it is in reset. ``cmd_ready``
+rises only when the mesh side, the clk_q side and the engine are out of reset
+and the flush after a core reset has finished. That condition is a level
+(``core_open``) from clk_q, synchronized into clk_mesh. Receive credits on the
+CHI link are granted only when the mesh side and the engine are out of reset. An
+access to a clk_q register is acknowledged only when the clk_q side has made it.
+
+A core reset alone (``rst_q_n``) clears the command buffer, the waiter lists and
+the queue table, and stops issue. Slot operations in S0 to S2 are cancelled, and
+those in S3 and later finish their bank write, so no slot is left torn. The
+engine keeps its lines and goes on answering snoops and taking fills. When the
+reset releases, the engine flushes every owned line, and only then does the
+command port open. Commands and completions in the crossing are lost. clk_q
+keeps running through a core reset, because ``rst_q_n`` never reaches the
+selector.
+
+A mesh reset alone (``rst_mesh_n``) resets the mesh side and, as a link reset,
+the engine. Every owned line is dropped without a writeback, so its data is
+lost, and a planned mesh reset must follow a flush. Operations waiting for a
+fill complete with LINK_ERROR once the reset ends. Other commands in the buffer
+carry on. The contents of the command and completion FIFOs are lost.
+
+A register reset alone (``rst_reg_n``) resets the register port side only. An
+access already passed to clk_q is completed there, and its acknowledge is
+dropped.
+
+``rst_por_n`` is asserted at power-on while both PLLs run, and never during
+operation. With it on its own, a core reset can never stop or glitch clk_q.
+
+
+Modes
+-----
+
+All three modes run on the one layout.
+
+=========  ==================================  =============================================
+mode       clocks                              case analysis
+=========  ==================================  =============================================
+``perf``   clk_pa, clk_pb, clk_q from clk_pa,  ``test_mode`` 0, ``scan_en`` 0, selector on A
+           clk_mesh, clk_reg
+``eff``    clk_pa, clk_pb, clk_q from clk_pb,  ``test_mode`` 0, ``scan_en`` 0, selector on B
+           clk_mesh, clk_reg
+``shift``  scan_clk                            ``test_mode`` 1, ``scan_en`` 1
+=========  ==================================  =============================================
+
+Every crossing between asynchronous clocks goes through a synchronizer, a Gray
+pointer or a held-data handshake, and is constrained with a maximum delay of the
+faster clock's period and no hold check.
+
+
+Scan
+----
+
+There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. The ports are in
+the RTL from the start with the outputs tied low, and the chains are stitched by
+location after the first global placement. A chain stays within one clock
+domain. The kit's scan flop has only an inverted output, so a chain inverts at
+every stage, and no scan flop has an asynchronous clear. This is why the reset
+synchronizers' first flops and the selector's flops are left off the chains.
+
+
+Ports, registers and the link
+-----------------------------
+
+The interface specification gives the bit layouts of commands, completions,
+registers and flits, the handshakes, the port timing and the outcome wherever
+two requests meet. In outline:
+
+* The command port carries queue, opcode (enqueue, blocking dequeue,
+  non-blocking dequeue), a 64-bit payload, requester and tag. The completion
+  returns requester, tag, status and the dequeued payload.
+* The statuses are OK, FULL, EMPTY, WAIT_FULL, LINK_ERROR and BAD_REQUEST.
+* The register port on clk_reg holds the control and status registers, the ring
+  window, the hold window, the poll interval, the node IDs, and a base and a
+  configuration register for each of the 128 queues. Writing a queue's
+  configuration also sets its head and tail to 0, by an operation through the
+  pipeline.
+* The link uses a small CHI subset, with flit layouts of our own. The block sends
+  ReadUnique, WriteBackFull, Evict and CompAck, receives SnpShared, SnpUnique and
+  SnpCleanInvalid, and answers them with SnpResp or SnpRespData. Line data always
+  carries every slot's 64-bit sequence up to date.
+
+
+Floorplan
+---------
+
+The macros take 9,340 um2. Of the 50,000 instances about 17,000 are flops.
+Nearly every flop becomes a scan flop of 0.36 um2, so the flops alone cover
+6,200 um2. The count below comes from bit widths and is an estimate until the
+first synthesis replaces it.
+
+==========================================================  ======
+group                                                       flops
+==========================================================  ======
+command buffer, 16 entries, and age matrix                  2,700
+queue table, 128 x 39 bits                                  5,000
+waiter list pointers, 128 x 2 x 9 bits                      2,300
+pipeline stages and forwarding                              1,600
+line states (256 x 3), miss and writeback entries           1,500
+north-edge port registers                                   1,100
+flop FIFOs for command, completion, REQ, RSP, SNP, headers  2,300
+registers, synchronizers, selector                          500
+total                                                       17,000
+==========================================================  ======
+
+The other 33,000 cells average about 0.07 um2, which with taps gives about 8,500
+um2 of standard cells.
+
+We define utilization as standard-cell area, taps included, over the core area
+less the macro footprint, and a script of the project measures it this way. The
+sign-off report counts the macros as cells too and will read near 73%. At 56%
+the core needs 9,340 + 8,500 / 0.56 = 24,500 um2. The east column needs the FIFO
+row (28 um), a channel of at least 10 um, the banks (84 um), the DAT port logic
+under the pins and the halos, about 140 um in all. We take a core of about 155
+um wide by 158 um high, which gives an aspect of 1.02 against the 1.3 allowed.
+The outline is computed again from the synthesized area and fixed at RTL freeze.
+
+::
+
+                            north edge: mesh stop ports
+     +---------------------------------------------------------------------+
+     | cmd, cpl, REQ, RSP, SNP logic         | DAT port logic              |
+     |                                       | [Fi Fi Fi Fi] [Fo Fo Fo Fo] |
+     | ownership engine                      |    channel >= 10 um         |
+   W | register   command buffer   [waiter]  | [B0][B1]  slot   [B2][B3]   |
+     | block      retry arbiter              |           pipe              |
+     | clock sel  [T][T] counters  [S][S]    |                             |
+     |                            [tag x4]   |                             |
+     +---------------------------------------------------------------------+
+       T counters, S sequences, B banks, Fi and Fo DAT FIFOs in and out
+
+The DAT FIFOs sit under the DAT pins and the banks directly below them, so the
+512-bit fill and snoop path runs a short vertical distance. The channel between
+the FIFO row and the banks is there because the north edge is most crowded at
+that point. Counters, sequences and tags lie together between the command buffer
+and the banks, which keeps the S2 lookup short. Macros keep halos wide enough
+for their pin escapes, and rows beside them are tall enough to take taps.
+
+The north edge carries 1,055 pins on M5 and M7, in the mesh stop's order. From
+west to east come the command port, the completion port, then REQ out, RSP in,
+RSP out, SNP in, DAT in and DAT out. Each CHI group runs flitv, the flit from
+bit 0, then lcrdv, and the interface specification lists every pin. At two-track
+spacing the 155 um edge offers 1,614 slots on M5 (0.048 um pitch) and 1,210 on
+M7 (0.064 um pitch). The 598 DAT pins fall over the east column of about 80 um,
+where they use 41% of the slots, and the other 457 use about a third of the west
+part. The west edge carries 108 pins on M4 and M6. Signals use M1 to M7.
+
+The power grid has rails on M1 and M2, straps on M5 and M6 that also take the
+SRAMs' M4 pins, and the main mesh on M8 and M9. No pins or straps are needed on
+the east and south edges.
+
+
+Clock tree
+----------
+
+The clk_q path from the pin runs through the port buffer, the selector's clock
+gate and OR, one test mux and the tree. The cells before the tree cost about 90
+ps at SS in LVT, which leaves about 330 ps of the 420 ps insertion limit for a
+tree whose root sits near the middle of the west edge. A tree reaching across
+about 170 um costs about 300 ps. clk_mesh enters on the west edge too and must
+reach the north edge and the FIFO row, about 300 ps of tree behind one test mux,
+against 350 ps. These are estimates from cell delays, and the insertion script
+measures the routed trees. Skew is held to 80 ps in each domain.
+
+
+Budgets
+-------
+
+=================  ========================================================
+item               value
+=================  ========================================================
+setup uncertainty  clk_q 38 ps in perf and 75 ps in eff, clk_pa 38 ps,
+                   clk_pb 75 ps, clk_mesh 30 ps, clk_reg 300 ps,
+                   scan_clk 300 ps
+hold uncertainty   10 ps on every clock
+skew               80 ps per domain
+insertion          350 ps on clk_mesh, 420 ps on clk_q through selector and
+                   test mux
+SLVT share         at most 35% of cells
+static IR drop     3% per rail
+=================  ========================================================
+
+The port budgets are given in the interface specification. At 1.25 ns, a path
+from an SRAM is the worst case. Its share of the period goes as follows.
+
+=========================================  =====
+item                                       ps
+=========================================  =====
+period                                     1,250
+SRAM clock to output, with the 10% derate  -240
+setup uncertainty                          -38
+scan flop setup                            -31
+on-chip variation on the clock paths       -30
+skew                                       -80
+left for logic and wire                    831
+after the 5% data derate (831 / 1.05)      791
+=========================================  =====
+
+This leaves 0.79 ns for logic and wire, or some 14 LVT gate levels at SS. The
+SRAM figure comes from the typical view, so the whole budget is an estimate. The
+eff mode doubles the period and adds 37 ps of uncertainty, so perf binds.
+
+The port budgets count from the mean clock arrival at the port registers. An
+input then has 1,000 - 450 - 30 = 520 ps, less the register's setup, from its
+pin to its register, and an output has 1,000 - 500 - 30 = 470 ps from its
+register's clock to its pin. Every north-edge port therefore meets a flop close
+to its pin. The register port keeps 10 - 5.5 - 0.3 = 4.2 ns each way and is
+easy.
+
+For IR drop the SRAMs count at 5 mW per 256x128, 2 mW per 64x64 and 1.5 mW for
+each other macro, 4 x 5 + 8 x 2 + 9 x 1.5 = 49.5 mW. The logic adds about 25 mW
+at 800 MHz, an estimate that the workload run's activity replaces. That is about
+75 mW over 24,500 um2, or 3 W/mm2 on average, and near 4 W/mm2 over the FIFO and
+bank column, which holds 36 mW of SRAM. The feed is taken at bumps on a 40 um
+grid for each rail, about 16 per rail over the core. With one feed point per
+bump the drop would be about 3.3 to 4.2% (Notchback-QAE design review, R9). So
+each bump enters as points along the M9 straps under its 20 um pad, with a bump
+row over the FIFO and bank column, which roughly halves the spreading drop in
+M9. We estimate about 2% against the 3% allowed on each rail. The IR analysis of
+the sign-off run will measure it.
+
+
+Verification
+------------
+
+Two Murphi models under ``make model`` check the protocol. They run outside CI,
+and each must finish within five minutes.
+
+* ``model/murphi/msg.m`` covers the messages. It holds this block, a peer
+  requester and the home node on one line, over the CHI subset above, with the
+  hold window as a small counter, the close rule, the flush, a core reset with
+  its automatic flush, and a link reset. A message that a state does not expect
+  is an error. It checks that there is at most one unique owner, that the block
+  reads or writes a slot only while unique, that every reader gets the last
+  value written, that a snoop is answered within the hold window and the
+  pipeline drain, and that snoops, requests, operations and flushes all finish.
+* ``model/murphi/pipe.m`` covers the slot pipeline cycle by cycle. It has one
+  queue on a ring of four slots in one line, the stages S0 to S4, the counter
+  and sequence tables with the SRAM read-before-write timing, the forwarding
+  window, the squash rules and the counter correction at a fill, with a peer
+  that uses tickets while the line is away. It checks that completions come in
+  ticket order, that a slot is written only when its sequence matches the
+  ticket, that the compare never aliases, that the correction never passes an
+  unused ticket, that the 64-bit sequence is rebuilt exactly, and that every
+  command completes.
+
+Both models are kept small, and they leave things out. In the message model the
+two CompData beats travel as one message, each channel holds one message in
+place of link credits, the peer's own traffic with the home is atomic, and a
+link reset comes only while no message is in flight. The pipeline model has a
+single queue, so the queue compare of the forwarding match is not exercised. Its
+tickets stop at 16 and its sequence SRAM counts modulo 16, standing in for the
+16-bit field. S5 is folded into S4, snoops are reduced to the line leaving once
+S1 to S4 hold none of its operations, and blocking dequeues, the waiter lists
+and polling are left out. Neither model covers more than one line, several miss
+entries, the register port or the clock crossings. Every counterexample found
+while they are written becomes a bench test. Two patches under ``tests/cases/``
+plant the forwarding gap into the pipeline model and a stale snoop answer into
+the message model, and ``make model-faults`` expects both models to fail with
+them.
+
+A Python reference model of this specification (``model/qae_ref.py``) gives the
+expected completions. The self-checking top-level bench is written from this
+specification and not from the RTL. Every run checks that each accepted
+operation completes once, in ticket order per queue, with the right status and
+payload, that no line leaves the block unless it was owned, the CHI rules, that
+no port accepts while the logic behind it is in reset, and that no control
+output is unknown after reset.
+
+======================  ================================================================
+run                     content
+======================  ================================================================
+``+test=workload``      sustained traffic on resident lines, prints
+                        ``FIGURE resident_ops_per_cycle X``, gives the activity for
+                        power
+``+test=forwarding``    one queue at issue distances 1, 2 and 3, enqueue and dequeue
+                        of one ticket
+``+test=full_empty``    full and empty rings, parked dequeuers, wake-ups, polling,
+                        a full waiter list, throughput with FULL and EMPTY outcomes
+``+test=snoop``         snoops inside and after the hold window, against traffic,
+                        with ``cpl_ready`` held low, steady polling against a snoop
+``+test=peer_lap``      a peer that shares a ring and laps it by more than 2^16 slots
+``+test=interleave``    several misses with CompData beats interleaved and reordered,
+                        writebacks and evicts
+``+test=reset_q``       core reset alone in mid-traffic with sequences above 32,768,
+                        and an access in the first cycle after
+``+test=reset_mesh``    mesh reset alone in mid-traffic, access in the first cycle after
+``+test=reset_reg``     register reset alone in mid-traffic, access in the first cycle
+                        after
+``+test=clock_switch``  switches between clk_pa and clk_pb under load
+``+test=registers``     register map, flush, register writes against traffic
+``+test=random``        random mix of every operation and snoop (``+seed=1``)
+======================  ================================================================
+
+The selector has a bench of its own (``make selector``). Under repeated
+switching with load on clk_q it measures each switch time in cycles of the
+slower source (at most 8) and the narrowest clk_q high or low pulse (at least
+0.625 ns). The project's own scripts cover a scan shift simulation through every
+chain, a four-state run in which no control output is unknown after reset, skew
+and insertion per domain, utilization as defined above, and the SLVT share.
