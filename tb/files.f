@@ -1,0 +1,2 @@
+tb/qae_tb_pkg.sv
+tb/qae_tb.sv
