@@ -1,0 +1,292 @@
+#!/usr/bin/env python3
+"""Holds the placed layout of level qae and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import json
+import os
+import re
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from outline import read_lef_sizes, read_settings  # noqa: E402
+
+NORTH_ORDER = [
+    "cmd_valid", "cmd_ready", "cmd_data", "cpl_valid", "cpl_ready", "cpl_data",
+    "chi_txreq_flitv", "chi_txreq_flit", "chi_txreq_lcrdv",
+    "chi_rxrsp_flitv", "chi_rxrsp_flit", "chi_rxrsp_lcrdv",
+    "chi_txrsp_flitv", "chi_txrsp_flit", "chi_txrsp_lcrdv",
+    "chi_rxsnp_flitv", "chi_rxsnp_flit", "chi_rxsnp_lcrdv",
+    "chi_rxdat_flitv", "chi_rxdat_flit", "chi_rxdat_lcrdv",
+    "chi_txdat_flitv", "chi_txdat_flit", "chi_txdat_lcrdv",
+]
+NORTH_PREFIXES = ("cmd_", "cpl_", "chi_")
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+ALLOWED_MACRO_ORIENTATIONS = {"N", "FN", "S", "FS"}
+REPEATER = re.compile(r"^(BUFx|INVx|CKINV|HB\dx)")
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+        self.passes = []
+
+    def expect(self, ok, what):
+        (self.passes if ok else self.failures).append(what)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, flags=re.S | re.M)
+    if not match:
+        sys.exit(f"check_floorplan: no {name} section in the DEF")
+    return [s.strip() for s in match.group(1).split(";") if s.strip().startswith("-")]
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY \d+ STEP (\S+)", text, flags=re.M):
+        x, y, sites, step = (float(v) for v in match.groups())
+        rows.append((x / units, y / units, sites, step / units))
+
+    components = {}
+    for statement in section(text, "COMPONENTS"):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", statement)
+        components[unescape(words[1])] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    pins = {}
+    for statement in section(text, "PINS"):
+        name = statement.split()[1]
+        if "+ SPECIAL" in statement:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (\S+) (\S+) \)", statement)
+        pins[unescape(name)] = {
+            "net": unescape(re.search(r"\+ NET (\S+)", statement).group(1)),
+            "layer": layer.group(1) if layer else None,
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+        }
+
+    nets = {}
+    routed_layers = set()
+    for statement in section(text, "NETS"):
+        name = unescape(statement.split()[1])
+        nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", statement)
+                      if not re.match(r"^-?\d+$", a)]
+        routed_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d|Pad)", statement))
+    return die, rows, components, pins, nets, routed_layers
+
+
+def layer_index(layer):
+    return LAYER_ORDER.index(layer) if layer in LAYER_ORDER else -1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--outline", required=True, help="outline.json of the floorplan stage")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--place-script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "place.tcl"))
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    outline = json.load(open(args.outline))
+    lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    macro_masters = settings["macro_masters"].split()
+    lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
+    lefs += [os.path.join(lef_dir, f"{macro}.lef") for macro in macro_masters]
+    sizes, _ = read_lef_sizes(lefs)
+    die, rows, components, pins, nets, routed_layers = read_def(args.def_file)
+    check = Check()
+
+    # outline and utilization
+    core = outline["core_um"]
+    row_box = (min(r[0] for r in rows), min(r[1] for r in rows),
+               max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + float(settings["row_height"]))
+    check.expect(all(abs(a - b) < 0.06 for a, b in zip(row_box, core)),
+                 f"rows span the planned core {core} (rows {[round(v, 3) for v in row_box]})")
+    check.expect(abs(die[2] - outline["die_um"][2]) < 0.001 and abs(die[3] - outline["die_um"][3]) < 0.001,
+                 f"die {die[2]:.3f} x {die[3]:.3f} um is the planned outline")
+    width, height = core[2] - core[0], core[3] - core[1]
+    aspect = max(width / height, height / width)
+    check.expect(aspect <= float(settings["aspect_limit"]) + 1e-9, f"aspect {aspect:.3f} at most {settings['aspect_limit']}")
+
+    unknown = sorted({c["master"] for c in components.values() if c["master"] not in sizes})
+    check.expect(not unknown, f"every master has a LEF size (unknown: {unknown[:5]})")
+    macros = {n: c for n, c in components.items() if c["master"] in macro_masters}
+    cells = {n: c for n, c in components.items() if c["master"] in sizes and c["master"] not in macro_masters
+             and not c["master"].startswith(("FILLER", "DECAP"))}
+    macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
+    cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())
+    utilization = cell_area / (width * height - macro_area)
+    target = float(settings["utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+    check.expect(abs(utilization - target) <= tolerance,
+                 f"utilization {utilization:.3f} (cells {cell_area:.0f} um2 over core {width * height:.0f} "
+                 f"less macros {macro_area:.0f} um2) within {target} +- {tolerance}")
+    planned = sum(int(count) for count in settings["macro_counts"].split())
+    check.expect(len(macros) == planned, f"all {planned} planned macros placed ({len(macros)} found)")
+
+    # macros: orientation, inside the core, halos kept free of cells
+    halo_x = float(settings["macro_halo_x"])
+    halo_y = float(settings["macro_halo_y"])
+    boxes = []
+    for name, macro in sorted(macros.items()):
+        w, h = sizes[macro["master"]]
+        check.expect(macro["status"] in ("FIXED", "FIRM", "PLACED"), f"macro {name} is placed")
+        if macro["x"] is None:
+            continue
+        check.expect(macro["orient"] in ALLOWED_MACRO_ORIENTATIONS,
+                     f"macro {name} is upright ({macro['orient']}), never turned 90 degrees")
+        if macro["orient"] in ALLOWED_MACRO_ORIENTATIONS:
+            box = (macro["x"], macro["y"], macro["x"] + w, macro["y"] + h)
+        else:
+            box = (macro["x"], macro["y"], macro["x"] + h, macro["y"] + w)
+        check.expect(box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6
+                     and box[3] <= core[3] + 1e-6, f"macro {name} lies inside the core")
+        boxes.append((name, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)))
+    intruders = []
+    for name, cell in cells.items():
+        if cell["x"] is None:
+            intruders.append((name, "unplaced"))
+            continue
+        w, h = sizes[cell["master"]]
+        for macro, (x0, y0, x1, y1) in boxes:
+            if cell["x"] < x1 - 1e-6 and cell["x"] + w > x0 + 1e-6 and cell["y"] < y1 - 1e-6 and cell["y"] + h > y0 + 1e-6:
+                intruders.append((name, macro))
+                break
+    check.expect(not intruders, f"no cell is unplaced or inside a macro halo of {halo_x} x {halo_y} um "
+                                f"({len(intruders)} found, first {intruders[:3]})")
+
+    # pins: sides, layers and the north order
+    north_layers = settings["north_layers"].split()
+    west_layers = settings["west_layers"].split()
+    wrong_side = []
+    for name, pin in pins.items():
+        if pin["x"] is None:
+            wrong_side.append((name, "unplaced"))
+            continue
+        if name.startswith(NORTH_PREFIXES):
+            if abs(pin["y"] - die[3]) > 0.2 or pin["layer"] not in north_layers:
+                wrong_side.append((name, pin["layer"], pin["x"], pin["y"]))
+        elif abs(pin["x"] - die[0]) > 0.2 or pin["layer"] not in west_layers:
+            wrong_side.append((name, pin["layer"], pin["x"], pin["y"]))
+    check.expect(not wrong_side, f"ports cmd_, cpl_ and chi_ on the north edge on {north_layers}, the rest on the "
+                                 f"west edge on {west_layers} ({len(wrong_side)} wrong, first {wrong_side[:3]})")
+
+    def north_key(name):
+        match = re.match(r"^(.*?)(?:\[(\d+)\])?$", name)
+        base, bit = match.group(1), int(match.group(2) or 0)
+        return (NORTH_ORDER.index(base), bit) if base in NORTH_ORDER else None
+
+    north_names = [n for n in pins if n.startswith(NORTH_PREFIXES)]
+    unordered = [n for n in north_names if north_key(n) is None]
+    north = sorted((p["x"], n) for n, p in pins.items() if north_key(n) is not None and p["x"] is not None)
+    keys = [north_key(n) for _, n in north]
+    check.expect(keys == sorted(keys) and not unordered and len(keys) == len(north_names) == 1054,
+                 f"the 1,054 north pins run west to east in the mesh stop's order "
+                 f"({len(keys)} found, {len(unordered)} outside the order)")
+
+    # routing layers, from the settings, the placement script and any routes in the DEF
+    top_signal = settings["signal_layers"].split("-")[1]
+    top_clock = settings["clock_layers"].split("-")[1]
+    check.expect(layer_index(top_signal) <= layer_index("M7") and layer_index(top_clock) <= layer_index("M7"),
+                 f"signal layers {settings['signal_layers']} and clock layers {settings['clock_layers']} end at M7 or below")
+    script = open(args.place_script).read()
+    check.expect(re.search(r"set_routing_layers -signal \$signal_layers -clock \$clock_layers", script) is not None,
+                 "the placement script sets those routing layers")
+    high = sorted(l for l in routed_layers if layer_index(l) > layer_index("M7"))
+    check.expect(not high, f"no signal route above M7 ({high})")
+    high_pins = sorted({p["layer"] for p in pins.values() if layer_index(p["layer"]) > layer_index("M7")})
+    check.expect(not high_pins, f"no signal pin above M7 ({high_pins})")
+
+    # scan chains: scan_in[i] to scan_out[i] through SI and QN, one clock domain each
+    pin_nets = {n: p["net"] for n, p in pins.items()}
+    net_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+
+    def clock_root(net, depth=0):
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN" or depth > 32:
+                continue
+            master = components.get(inst, {}).get("master", "")
+            if (pin == "Y" and REPEATER.match(master)) or (pin == "GCLK" and master.startswith("ICG")):
+                source = net_of.get((inst, "CLK" if master.startswith("ICG") else "A"))
+                return clock_root(source, depth + 1) if source else net
+        return net
+
+    # Repair may buffer the scan path, so SI pins are looked for through buffers and inverters.
+    def buffered(net):
+        return scan_loads(net, with_nets=True)[1]
+
+    def scan_loads(net, with_nets=False):
+        found, pending, seen = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in nets.get(current, []):
+                master = components.get(inst, {}).get("master", "")
+                if pin == "SI":
+                    found.append(inst)
+                elif pin == "A" and REPEATER.match(master) and (inst, "Y") in net_of:
+                    pending.append(net_of[(inst, "Y")])
+        return (found, seen) if with_nets else found
+
+    chains = int(settings["scan_chains"])
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    stitched = set()
+    for index in range(chains):
+        net = pin_nets.get(f"scan_in[{index}]")
+        end = pin_nets.get(f"scan_out[{index}]")
+        members = []
+        while net is not None and end not in buffered(net) and len(members) <= len(scan_flops):
+            loads = scan_loads(net)
+            if len(loads) != 1:
+                break
+            members.append(loads[0])
+            net = net_of.get((loads[0], "QN"))
+        domains = {clock_root(net_of.get((flop, "CLK"))) for flop in members}
+        check.expect(net is not None and end in buffered(net) and members,
+                     f"chain {index} runs from scan_in[{index}] to scan_out[{index}] ({len(members)} flops)")
+        check.expect(len(domains) == 1, f"chain {index} stays in one clock domain ({sorted(domains)[:4]})")
+        check.expect(not stitched & set(members), f"chain {index} shares no flop with another chain")
+        last = members[-1] if members else ""
+        check.expect(not fnmatch.fnmatchcase(last, settings["sync_first_stage"]),
+                     f"chain {index} does not end on a synchronizer's first stage ({last})")
+        stitched |= set(members)
+    missing = scan_flops - stitched
+    check.expect(scan_flops and not missing, f"all {len(scan_flops)} scan flops are on a chain ({len(missing)} are not)")
+    plain = sorted(n for n, c in components.items() if re.match(r"DFFHQNx\d", c["master"]))
+    excluded = settings["scan_exclude"].split()
+    strays = [n for n in plain if not any(fnmatch.fnmatchcase(n, pattern) for pattern in excluded)]
+    check.expect(not strays, f"every plain flop lies in a block kept off the chains ({len(strays)} do not, first {strays[:3]})")
+
+    for item in check.passes:
+        print(f"pass: {item}")
+    for item in check.failures:
+        print(f"FAIL: {item}")
+    print(f"{len(check.passes)} passed, {len(check.failures)} failed")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

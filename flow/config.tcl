@@ -1,0 +1,46 @@
+# Layout settings of level qae, by stage
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28 fakeram_256x128 fakeram7_256x34}
+set macro_counts {4 8 4 4 1}
+
+# floorplan
+set utilization 0.56
+set utilization_tolerance 0.03
+set aspect_limit 1.3
+set core_margin 2.16
+set macro_halo_x 1.944
+set macro_halo_y 1.08
+set port_strip 14.04
+set fifo_channel 7.02
+set bank_channel 14.04
+set fifo_bank_channel 14.04
+set pair_channel 14.04
+# A strip of rows beside a macro is kept at least this tall, so that it gets taps.
+set min_row_run 14.04
+set channel_density 50
+
+# pins
+set north_layers {M5 M7}
+set west_layers {M4 M6}
+set west_pin_pitch 0.576
+
+# placement
+# Signals stay off M1, which holds the cells' own pins and the rails.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.3
+set place_density 0.68
+
+# scan
+set scan_chains 8
+set scan_enable_fanout 24
+# The clock selector and the reset synchronizers keep their own flops, off the chains.
+set scan_exclude {u_clk_sel* u_rst_*}
+set sync_first_stage *u_sync_*meta*

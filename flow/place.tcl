@@ -1,0 +1,105 @@
+# Placement of level qae with scan insertion
+
+source [file join [file dirname [info script]] kit.tcl]
+source $flow_dir/scan.tcl
+
+read_db $build_dir/3_pdn.odb
+# The constraint messages are kept, to find constraints that match nothing.
+utl::redirectStringBegin
+set sdc_failed [catch {read_sdc $sdc_file} sdc_error]
+set sdc_messages [utl::redirectStringEnd]
+puts $sdc_messages
+if {$sdc_failed} {
+  error $sdc_error
+}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# scan flops, then a first placement to order the chains by
+scan_swap
+global_connect
+global_placement -density $place_density
+
+scan_stitch $scan_chains
+scan_enable_tree $scan_enable_fanout
+global_connect
+
+# placement for timing and routes, then legal sites
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# The channel blockages only steer global placement. The legalizer counts the taps under them as
+# faults, so they go before it.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+# congestion and slack from a global route
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/4_place_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_design_area
+
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def
+
+# gates of the flow: constraints that match nothing, unconstrained endpoints, illegal macros, loose supplies
+set problems {}
+foreach line [split $sdc_messages "\n"] {
+  if {[string match -nocase "*not found*" $line]} {
+    lappend problems "constraint matches nothing: $line"
+  }
+}
+
+utl::redirectStringBegin
+set setup_failed [catch {check_setup -verbose -unconstrained_endpoints} setup_error]
+set unconstrained [utl::redirectStringEnd]
+puts $unconstrained
+if {$setup_failed} {
+  lappend problems "the endpoint check did not run: $setup_error"
+} elseif {[regexp {([0-9]+) unconstrained endpoints} $unconstrained -> count]} {
+  lappend problems "$count unconstrained endpoints"
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend problems "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MY MX R180} || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] || [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+    lappend problems "macro [$inst getName] is turned, outside the core or not fixed"
+  }
+  foreach {other other_box} $macro_boxes {
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend problems "macros [$inst getName] and $other overlap"
+    }
+  }
+  lappend macro_boxes [$inst getName] $box
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+if {[llength $problems] > 0} {
+  foreach problem $problems {
+    puts "place: $problem"
+  }
+  error "place: [llength $problems] problems, the placed design is not accepted"
+}

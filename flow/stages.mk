@@ -1,0 +1,68 @@
+# Layout stages of level qae: floorplan, power grid, placement
+#
+# A stage reruns when the content of one of its inputs changes. Each stage keeps a list of its
+# inputs' checksums, rewritten only when a checksum differs, and the stage's result depends on it.
+
+QAE_BUILD ?= build/qae
+PNR ?= openroad
+LAYOUT_THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+kit_lef := $(FLOW_HOME)/platforms/asap7/lef
+outline_lefs := $(foreach vt,L R SL,$(kit_lef)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28 fakeram_256x128 fakeram7_256x34,$(kit_lef)/$(macro).lef)
+
+layout_common := flow/stages.mk flow/kit.tcl flow/config.tcl
+layout_sdc_file ?= constraints/perf.sdc
+layout_sdc := $(sort $(layout_sdc_file) constraints/perf.sdc constraints/common.tcl)
+
+floorplan_inputs := $(QAE_BUILD)/1_synth.v $(layout_sdc) $(layout_common) \
+  flow/outline.py flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
+pdn_inputs := $(QAE_BUILD)/2_floorplan.odb $(layout_common) flow/pdn.tcl
+place_inputs := $(QAE_BUILD)/3_pdn.odb $(layout_sdc) $(layout_common) flow/place.tcl flow/scan.tcl
+
+layout_env = BUILD_DIR=$(QAE_BUILD) NETLIST=$(QAE_BUILD)/1_synth.v SDC_FILE=$(layout_sdc_file) THREADS=$(LAYOUT_THREADS)
+
+.PHONY: floorplan pdn place picture check-floorplan check-floorplan-bad layout-force
+
+floorplan: $(QAE_BUILD)/2_floorplan.odb
+pdn: $(QAE_BUILD)/3_pdn.odb
+place: $(QAE_BUILD)/4_place.def
+picture: $(QAE_BUILD)/4_place.png
+
+$(QAE_BUILD)/%.inputs: layout-force
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out layout-force,$^) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(QAE_BUILD)/floorplan.inputs: $(floorplan_inputs)
+$(QAE_BUILD)/pdn.inputs: $(pdn_inputs)
+$(QAE_BUILD)/place.inputs: $(place_inputs)
+
+$(QAE_BUILD)/2_floorplan.odb: $(QAE_BUILD)/floorplan.inputs
+	python3 flow/outline.py --netlist $(QAE_BUILD)/1_synth.v --settings flow/config.tcl \
+	  $(addprefix --lef ,$(outline_lefs)) --tcl $(QAE_BUILD)/outline.tcl --json $(QAE_BUILD)/outline.json
+	$(layout_env) $(PNR) -threads $(LAYOUT_THREADS) -exit flow/floorplan.tcl > $(QAE_BUILD)/2_floorplan.log 2>&1 \
+	  || { tail -20 $(QAE_BUILD)/2_floorplan.log; rm -f $@; exit 1; }
+
+$(QAE_BUILD)/3_pdn.odb: $(QAE_BUILD)/pdn.inputs
+	$(layout_env) $(PNR) -threads $(LAYOUT_THREADS) -exit flow/pdn.tcl > $(QAE_BUILD)/3_pdn.log 2>&1 \
+	  || { tail -20 $(QAE_BUILD)/3_pdn.log; rm -f $@; exit 1; }
+
+$(QAE_BUILD)/4_place.def: $(QAE_BUILD)/place.inputs
+	$(layout_env) $(PNR) -threads $(LAYOUT_THREADS) -exit flow/place.tcl > $(QAE_BUILD)/4_place.log 2>&1 \
+	  || { tail -20 $(QAE_BUILD)/4_place.log; rm -f $@; exit 1; }
+
+$(QAE_BUILD)/4_place.png: $(QAE_BUILD)/4_place.def flow/picture.py
+	QT_QPA_PLATFORM=offscreen openroad -python flow/picture.py --def $< --out $@ \
+	  > $(QAE_BUILD)/4_place_picture.log 2>&1 || { tail -20 $(QAE_BUILD)/4_place_picture.log; exit 1; }
+
+check-floorplan: $(QAE_BUILD)/4_place.def
+	python3 flow/check_floorplan.py --def $< --outline $(QAE_BUILD)/outline.json --settings flow/config.tcl
+
+# Each fault written by the case under tests/cases must make the check fail; this target passes only then.
+check-floorplan-bad: $(QAE_BUILD)/4_place.def
+	python3 tests/cases/floorplan_bad/make_bad.py $< $(QAE_BUILD)/floorplan_bad \
+	  --outline $(QAE_BUILD)/outline.json --settings flow/config.tcl
