@@ -1,0 +1,119 @@
+# Tool commands of the qae build: gatesyn, laypnr, poppy, eqcheck
+
+GATESYN := gatesyn
+PNR := laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+EQCHECK_THREADS := 4
+EQCHECK_WALL_S := 1800
+
+tool_versions = $(shell $(GATESYN) --version; $(PNR) --version; $(POPPY) --version; $(EQCHECK) --version)
+
+# synthesis
+synth_log := $(QAE_BUILD)/1_synth.log
+
+define run_synthesis
+	@mkdir -p $(QAE_BUILD)
+	rm -rf $(QAE_BUILD)/synth_stages
+	$(GATESYN) tools/synth.tcl $(QAE_BUILD) > $(synth_log) 2>&1 || { tail -30 $(synth_log); exit 1; }
+	@grep -E 'FLOW-04[0-6]' $(synth_log)
+endef
+
+# selector bench
+# The kit's Verilog models exist only for RVT, so a run-time copy renamed to
+# LVT stands in for the two kit cells that the selector instantiates.
+selector_files := rtl/qae_sync.sv rtl/qae_clock_gate.sv rtl/qae_clk_sel.sv tb/qae_clk_sel_tb.sv
+kit_models := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+define run_selector
+	@mkdir -p $(QAE_BUILD)/selector
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(kit_models)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(kit_models)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v > $(QAE_BUILD)/selector/kit_cells_lvt.v
+	$(POPPY) sim $(selector_files) -v $(QAE_BUILD)/selector/kit_cells_lvt.v --top qae_clk_sel_tb --seed 1 \
+	  > $(QAE_BUILD)/selector/run.log 2>&1 || { tail -30 $(QAE_BUILD)/selector/run.log; exit 1; }
+	@grep -E 'FIGURE|BENCH' $(QAE_BUILD)/selector/run.log
+	@! grep -q 'BENCH FAIL' $(QAE_BUILD)/selector/run.log
+	@grep -E '^BENCH (PASS|FAIL)' $(QAE_BUILD)/selector/run.log | tail -1 | grep -qx 'BENCH PASS'
+endef
+
+# Equivalence. The synthesized netlist is proved against the RTL, guided by
+# the stages of its synthesis, and each later netlist against the synthesized
+# one, register by register. A one-step proof of a placed netlist against the
+# RTL ran past 17 minutes, while the two steps take little over one.
+# eqcheck refuses paths through links and inputs in its own folder, so each
+# job runs in the real folder with every input one level down.
+empty :=
+space := $(empty) $(empty)
+comma := ,
+eq_lib_list = $(subst $(space),$(comma)$(space),$(foreach lib,$(ss_liberty),'$(lib)'))
+
+eq_job_common = "verilog_design1_top: 'qae'" "verilog_design2_top: 'qae'" \
+  "liberty_files: [$(eq_lib_list)]" "clock: ['clk_pa', 'clk_pb', 'clk_mesh', 'clk_reg', 'scan_clk']" \
+  "control_rule: off" "constants: {scan_en: 0}" "threads: $(EQCHECK_THREADS)" \
+  "budget_wall_s: $(EQCHECK_WALL_S)" "report_json: 'report.json'" "log_file: 'eqcheck.log'"
+
+# $(1): synthesized netlist, $(2): job folder
+define run_equiv_rtl
+	@test -s $(1) || { echo "eqcheck: no netlist $(1)"; exit 1; }
+	rm -rf $(2) && mkdir -p $(2)/in
+	@echo "$(GATESYN) ref --top qae ... -o $(2)/in/ref.v"
+	@$(GATESYN) ref --top qae $(addprefix --lib ,$(ss_liberty)) --remove-port scan_out \
+	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(rtl_files) > $(2)/ref.log 2>&1 \
+	  || { tail -20 $(2)/ref.log; exit 1; }
+	python3 tools/strip_ports.py --port scan_out $(1) $(2)/in/net.v
+	cp -r $(QAE_BUILD)/synth_stages $(2)/in/stages
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "reset: {rst_por_n: 0, rst_q_n: 0, rst_mesh_n: 0, rst_reg_n: 0}" \
+	  "reset_cycles: 6" \
+	  "hints: ['in/stages']" \
+	  $(eq_job_common) > $(2)/job.yaml
+	cd $(2) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -15 run.log; exit 1; }
+	@grep -i 'verdict' $(2)/run.log | tail -1 | cut -c1-200
+endef
+
+# $(1): synthesized netlist, $(2): later netlist, $(3): job folder
+define run_equiv_netlists
+	@test -s $(1) && test -s $(2) || { echo "eqcheck: missing $(1) or $(2)"; exit 1; }
+	rm -rf $(3) && mkdir -p $(3)/in
+	python3 tools/strip_ports.py --port scan_out $(1) $(3)/in/synth.v
+	python3 tools/strip_ports.py --port scan_out $(2) $(3)/in/net.v
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/synth.v']" \
+	  "  - ['in/net.v']" \
+	  "registers: paired" \
+	  $(eq_job_common) > $(3)/job.yaml
+	cd $(3) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -15 run.log; exit 1; }
+	@grep -i 'verdict' $(3)/run.log | tail -1 | cut -c1-200
+endef
+
+# four-state check of the control outputs after reset
+# gatesyn writes models of the Liberty cells, but none of clock gates, so the
+# kit's RVT gate model is renamed to the LVT cell that the RTL instantiates.
+xcheck_dir := $(QAE_BUILD)/xcheck
+xcheck_tb := scripts/xcheck/qae_xcheck_tb.sv
+
+define run_xcheck_models
+	@mkdir -p $(xcheck_dir)
+	@echo "$(GATESYN) models ... -o $(xcheck_dir)/cells.v"
+	@$(GATESYN) models $(addprefix --lib ,$(filter-out $(foreach macro,$(macros),%/$(macro).lib),$(ss_liberty))) \
+	  -o $(xcheck_dir)/cells.v > $(xcheck_dir)/models.log 2>&1 || { tail -20 $(xcheck_dir)/models.log; exit 1; }
+	{ awk '/^primitive altos_latch/,/^endprimitive/' $(kit_models)/asap7sc7p5t_INVBUF_RVT_TT_201020.v; \
+	  awk '/^`timescale/ {scale = $$0} /^module ICGx2_ASAP7_75t_R/ {print scale; keep = 1} keep {print} /^endmodule/ {keep = 0}' \
+	    $(kit_models)/asap7sc7p5t_SEQ_RVT_TT_220101.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g'; } > $(xcheck_dir)/icg.v
+	@grep -q 'module ICGx2_ASAP7_75t_L' $(xcheck_dir)/icg.v || { echo "xcheck: no clock gate model"; exit 1; }
+endef
+
+# $(1): name of the run, $(2): design files
+define run_xcheck
+	$(POPPY) sim -nospecify $(2) $(xcheck_dir)/cells.v $(xcheck_dir)/icg.v models/*.sv $(xcheck_tb) \
+	  --top qae_xcheck_tb > $(xcheck_dir)/$(1).log 2>&1 || { grep -v warning $(xcheck_dir)/$(1).log | tail -15; exit 1; }
+	@grep -qx 'XCHECK PASS' $(xcheck_dir)/$(1).log || { echo "xcheck: $(1) did not pass"; exit 1; }
+	@echo "xcheck: $(1) passed"
+endef
