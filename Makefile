@@ -1,0 +1,149 @@
+# Notchback-QAE, level qae
+
+QAE_BUILD ?= build/qae
+SIGNOFF_BUILD ?= build/signoff
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+kit_lib := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+macros := fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28 fakeram_256x128 fakeram7_256x34
+rtl_files := $(shell sed -e 's/[#].*//' rtl/files.f)
+sdc_files := constraints/perf.sdc constraints/eff.sdc constraints/shift.sdc constraints/common.tcl
+
+# SS views of every flavour the layout may use, macros last
+ss_liberty := $(foreach vt,LVT RVT SLVT,\
+  $(kit_lib)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(kit_lib)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(kit_lib)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(kit_lib)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(kit_lib)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,$(macros),$(kit_lib)/$(macro).lib)
+
+.PHONY: all synth floorplan place model selector test ci signoff early equiv checks \
+  ci-bench ci-mutants check-slvt check-slvt-bad check-cells check-cells-bad hash-force \
+  power-sources equiv-synth equiv-place early-synth ci-steps \
+  xcheck xcheck-rtl xcheck-synth xcheck-bad xcheck-case \
+  signoff-steps signoff-run
+.DELETE_ON_ERROR:
+
+all: synth place
+
+include tools/tools.mk
+include flow/stages.mk
+include model/model.mk
+
+# Content stamps: a stage depends on the list of its inputs' checksums, which
+# is rewritten only when a checksum changes, so dates alone redo nothing.
+$(QAE_BUILD)/%.hash: hash-force
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out hash-force,$^); echo '$(hash_extra)'; } > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
+# synthesis
+$(QAE_BUILD)/synth.hash: hash_extra = $(tool_versions)
+$(QAE_BUILD)/synth.hash: rtl/files.f $(rtl_files) $(sdc_files) tools/synth.tcl tools/tools.mk
+
+$(QAE_BUILD)/1_synth.v: $(QAE_BUILD)/synth.hash
+	$(run_synthesis)
+
+synth: $(QAE_BUILD)/1_synth.v
+
+# equivalence of the synthesized netlist with the RTL, and of the placed one with it
+$(QAE_BUILD)/place_netlist.hash: $(QAE_BUILD)/4_place.def scripts/def_netlist.tcl
+
+$(QAE_BUILD)/4_place.v: $(QAE_BUILD)/place_netlist.hash
+	BUILD_DIR=$(QAE_BUILD) $(PNR) -exit scripts/def_netlist.tcl > $(QAE_BUILD)/4_place_netlist.log 2>&1 \
+	  || { tail -20 $(QAE_BUILD)/4_place_netlist.log; exit 1; }
+
+equiv_dir := $(shell mkdir -p $(QAE_BUILD) && readlink -f $(QAE_BUILD))/equiv
+
+equiv: equiv-synth equiv-place
+
+equiv-synth: $(QAE_BUILD)/1_synth.v
+	$(call run_equiv_rtl,$(QAE_BUILD)/1_synth.v,$(equiv_dir)/synth)
+
+equiv-place: $(QAE_BUILD)/4_place.v $(QAE_BUILD)/1_synth.v
+	$(call run_equiv_netlists,$(QAE_BUILD)/1_synth.v,$(QAE_BUILD)/4_place.v,$(equiv_dir)/place)
+
+# selector bench
+selector:
+	$(run_selector)
+
+# own checks
+checks: check-slvt check-cells xcheck
+
+$(QAE_BUILD)/xcheck.hash: hash_extra = $(tool_versions)
+$(QAE_BUILD)/xcheck.hash: tools/tools.mk
+
+$(QAE_BUILD)/xcheck/icg.v: $(QAE_BUILD)/xcheck.hash
+	$(run_xcheck_models)
+
+xcheck: xcheck-rtl xcheck-synth
+
+xcheck-rtl: $(QAE_BUILD)/xcheck/icg.v
+	$(call run_xcheck,rtl,$(rtl_files))
+
+xcheck-synth: $(QAE_BUILD)/xcheck/icg.v $(QAE_BUILD)/1_synth.v
+	$(call run_xcheck,synth,$(QAE_BUILD)/1_synth.v)
+
+xcheck-bad: $(QAE_BUILD)/xcheck/icg.v
+	@if $(MAKE) --no-print-directory xcheck-case; then \
+	  echo "xcheck-bad: a design with an unreset control output passed"; exit 1; \
+	else echo "xcheck-bad: rejected, as it must be"; fi
+
+xcheck-case:
+	$(call run_xcheck,bad,tests/cases/xcheck_unreset.sv)
+
+check-slvt: $(QAE_BUILD)/4_place.def
+	python3 scripts/slvt_share.py --max-pct 35 $<
+
+check-cells: $(QAE_BUILD)/1_synth.v
+	python3 scripts/cell_count.py --report $(QAE_BUILD)/cell_count.txt $<
+
+# Each check must reject its bad case under tests/cases.
+check-slvt-bad:
+	@if python3 scripts/slvt_share.py --max-pct 35 tests/cases/slvt_heavy.v; then \
+	  echo "check-slvt-bad: a netlist with too many SLVT cells passed"; exit 1; \
+	else echo "check-slvt-bad: rejected, as it must be"; fi
+
+check-cells-bad:
+	@if python3 scripts/cell_count.py tests/cases/cells_missing_macro.v; then \
+	  echo "check-cells-bad: a netlist without all SRAM macros passed"; exit 1; \
+	else echo "check-cells-bad: rejected, as it must be"; fi
+
+# IR feed points from the power grid, committed with their generator
+power-sources: $(QAE_BUILD)/4_place.def scripts/power_sources.py
+	python3 scripts/power_sources.py --def $< --out signoff/qae.power.toml
+
+# sign-off
+ci-bench:
+	signoff run signoff/qae.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/ci-bench
+
+ci-mutants: ci-bench
+	signoff run signoff/qae.toml --only mutants --out $(SIGNOFF_BUILD)/ci-mutants
+
+early: $(QAE_BUILD)/4_place.def
+	signoff run signoff/qae.toml --early $< --out $(SIGNOFF_BUILD)/early
+
+early-synth: $(QAE_BUILD)/1_synth.v
+	signoff run signoff/qae.toml --early $< --out $(SIGNOFF_BUILD)/early-synth
+
+# The whole CI run goes on past a failing step, so that one run shows every
+# failure, and still exits with an error.
+test: ci
+
+ci:
+	$(MAKE) -k -j2 ci-steps
+
+ci-steps: ci-bench ci-mutants synth place equiv early check-floorplan \
+  checks check-slvt-bad check-cells-bad xcheck-bad
+
+# The whole sign-off, outside CI: every stage, the command, and the project's
+# own checks, each run even when another fails.
+signoff:
+	$(MAKE) -k -j2 signoff-steps
+
+signoff-steps: signoff-run checks selector
+
+signoff-run: synth place
+	signoff run signoff/qae.toml --out $(SIGNOFF_BUILD)/qae
