@@ -104,6 +104,12 @@ rising edge of clk_mesh. The mesh stop holds ``cmd_valid`` and ``cmd_data``
 until the transfer. ``cmd_ready`` does not depend on ``cmd_valid`` in the same
 cycle, and it drops when the command buffer and crossing are full.
 
+The command port holds 23 commands that have not issued. The command buffer has
+8 entries (``CMD_DEPTH``), one of which is kept for wake-ups of parked
+dequeuers, and the crossing into clk_q holds 16. So with ``CTRL.enable`` at 0
+the port takes exactly 23 commands, and ``cmd_ready`` then stays low until issue
+resumes. Every one of them completes once after that.
+
 ======  ============================================
 bits    field
 ======  ============================================
@@ -416,6 +422,10 @@ planned mesh reset, software stops sending commands, waits for their
 completions, clears ``CTRL.enable`` and flushes. Parked dequeuers survive a mesh
 reset. The mesh stop must drop its credits for this link whenever ``rst_mesh_n``
 is asserted, and the block grants its receive credits again after the reset.
+The mesh stop and the home must reset with the block, or the link must be quiet
+(no CHI transaction or snoop open) when ``rst_mesh_n`` is asserted, because a
+response that arrives after the reset, such as CompData for a ReadUnique sent
+before it, finds no record of its request.
 
 A register reset drops an access in progress. If the access had already reached
 clk_q, it is made there and only its acknowledge is lost.

@@ -96,14 +96,18 @@ unit                job                                                         
 ``qae_core`` groups the five operation-side units on clk_q. SRAMs, clock gates,
 synchronizers and clock muxes sit behind wrappers (``qae_ram_*``,
 ``qae_clock_gate``, ``qae_sync``, ``qae_clk_mux``). ``CMD_DEPTH`` is the one
-sizing parameter. It is planned at 16 and may be set from 8 to 20 after the
-first synthesis, to bring the instance count nearest 50,000.
+sizing parameter. It may be set from 8 to 20, and it is chosen after the first
+synthesis to bring the instance count nearest 50,000. That synthesis counted
+87,620 cells with 16 entries and 82,905 with 8. Both lie far above the 50,000
+planned, so ``CMD_DEPTH`` is 8, the smallest depth allowed.
 
 A command crosses from clk_mesh into clk_q in a flop FIFO and waits in the
 command buffer until the arbiter issues it. The buffer issues the oldest ready
 entry. An operation issues only when a completion FIFO entry is reserved for it,
 so the pipeline never stalls on the completion port and a snoop never waits for
-``cpl_ready``. One buffer entry is kept for wake-ups of parked dequeuers.
+``cpl_ready``. One buffer entry is kept for wake-ups of parked dequeuers, so
+commands can hold at most 7 of the 8 entries. The interface specification gives
+the depth of the command port that follows from this.
 
 
 Pipeline
@@ -147,8 +151,14 @@ For example, take an enqueue at ticket t, any other operation, and a dequeue at
 ticket t, issued in three consecutive cycles. The enqueue writes sequence t+1 at
 the end of its S3, on the same edge that captures the dequeue's sequence read.
 Without forwarding from S4 the dequeue would read t and report the ring empty.
-An operation in S2 has not committed yet, so we forward its ticket plus one as
-if it will, and the outcome rules below repair the guess.
+
+Ticket forwarding is speculative. An operation in S2 has not committed yet, so
+S1 takes the ticket plus one of the youngest older operation of the same queue
+and counter in S2 to S4, whatever that operation's outcome turns out to be, and
+the outcome rules below repair the guess. Sequence forwarding is exact, because
+it takes the value actually written in S3, or failing that the one in S4. Tag
+reads are not forwarded. An operation that looks its line up right behind the
+line's fill therefore misses and retries.
 
 Two loops must close in one cycle. Consecutive operations on one queue need the
 previous ticket plus one in S1. The sequence written in S3 must reach the
@@ -181,13 +191,16 @@ second pass. Had they gone round again they would read the same counter and the
 same slot, and nothing can change that slot while we hold the line. The
 exception is an operation on the other counter that commits between the two,
 because it can change the slot. The younger operation's guessed ticket is then
-wrong, so it is squashed and retries. Ahead and miss outcomes squash the younger
+wrong, so it does not take the behind outcome. It is squashed and retries, with
+every younger operation of its queue. Ahead and miss outcomes squash the younger
 operations of the queue that took tickets after them, and those return to the
 buffer in age order. This keeps the completions of each queue in ticket order,
 and it keeps a queue that reports FULL or EMPTY at one operation per cycle.
 
 A tag miss, or a line that is held but no longer unique, or a line closed to new
-operations, all count as a miss. A command with the reserved opcode, or for a
+operations, all count as a miss. An operation that missed in S2 but finds its
+line resident in S3, filled in between for an older operation, returns to the
+buffer ready to issue again, and no second fill is sent. A command with the reserved opcode, or for a
 queue that is not enabled, completes with BAD_REQUEST and takes no ticket. The
 status codes are listed in the interface specification.
 
@@ -214,6 +227,16 @@ enqueues and dequeues ticket 0 while the line is away. Slot 0 now holds sequence
 7 have not been used and must not be skipped. A counter that these bounds leave
 short still reaches the right value through ahead outcomes, one ticket a pass.
 
+The correction is written into the ticket SRAM at the fill's S3. An operation of
+the same queue that read the counter around that edge without seeing the
+correction would hold the old value, and an ahead outcome could then move the
+counter back past the correction. The RTL forwards the corrected counters from
+the fill in S2 to S4 like any other ticket write, and a fill waits at S0, for up
+to two cycles, while S1 or S2 holds an operation of its queue. No slot operation
+issues while it waits. The pipeline model takes a different route to the same
+end, described under Verification. The peer run covers a fill that moves a
+counter with operations right behind it.
+
 A dequeue updates only the 16-bit sequence, while an enqueue writes the full
 64-bit sequence into the bank with the payload. When a line leaves, each slot's
 64-bit sequence is brought up to date by adding the 16-bit difference to the
@@ -230,6 +253,8 @@ the writeback entries. A miss allocates a miss entry and sends ReadUnique. At
 most one miss entry exists per line, and a later miss on the same line waits on
 it. The two 256-bit CompData beats fill the four banks and the sequence SRAMs,
 and CompAck follows both beats. A line filled as UD_PD is dirty from the start.
+A line that a SnpShared left shared is never upgraded in place. An operation on
+it misses, and the engine drops the shared copy and sends a new ReadUnique.
 
 A victim is chosen among lines with no pending operation. It is written back
 with WriteBackFull when dirty, or dropped with Evict when clean. A ReadUnique is
@@ -243,18 +268,26 @@ line that is still unique. Since an operation issues only with a completion
 entry reserved, the drain after S3 never waits on the completion port.
 
 The hold window limits ownership ping-pong between producers. A snoop to a line
-that was filled less than ``HOLD`` clk_q cycles ago, while local operations for
-it are waiting, is answered when the window ends. When the window has ended, or
-no local operation waits, the line is closed to new operations. An operation
-that looks the line up after that takes the miss outcome, returns to the buffer
-and waits for a refill. The snoop is answered once no older operation on the
-line is between S1 and S4. The window is a time bound and never an event, so
-under steady local traffic a snoop is still answered. The engine may end a
-window early, and a bench must treat ``HOLD`` as an upper bound only.
+that is unique, was filled less than ``HOLD`` clk_q cycles ago and has local
+operations waiting is held until the window ends. When the window has ended, or
+the line is not unique, or no local operation waits, the line is closed to new
+operations at once. An operation that looks the line up after that takes the
+miss outcome, returns to the buffer and waits for a refill. The snoop is
+answered once no older operation on the line is between S1 and S4. The window is
+a time bound and never an event, so under steady local traffic a snoop is still
+answered. The engine may end a window early, and a bench must treat ``HOLD`` as
+an upper bound only.
+
+Both halves of this rule are needed. Without the close, three operations that
+take turns on the line can keep S3 and S4 busy for ever, and the snoop is never
+answered. With it, the message model bounds the answer at the hold window plus
+two cycles. Answering before S3 and S4 have drained would let an S4 bank write
+land in a line that is no longer unique (Notchback-QAE design review, R2).
 
 A flush (``CTRL.flush``) pauses issue of slot operations, lets the issued ones
 finish, waits for open fills, writes back or evicts every owned line and then
-sets ``STATUS.flush_done``. Issue then resumes. When ``rst_q_n`` releases, the
+sets ``STATUS.flush_done``. No ReadUnique is sent during a flush. Issue then
+resumes. When ``rst_q_n`` releases, the
 engine runs the same flush before the command port opens, because lines resident
 from before the core reset can carry sequences far from the new counters.
 
@@ -471,8 +504,8 @@ Floorplan
 
 The macros take 9,340 um2. Of the 50,000 instances about 17,000 are flops.
 Nearly every flop becomes a scan flop of 0.36 um2, so the flops alone cover
-6,200 um2. The count below comes from bit widths and is an estimate until the
-first synthesis replaces it.
+6,200 um2. The count below comes from bit widths, with the 16 buffer entries
+first planned, and is an estimate until the first synthesis replaces it.
 
 ==========================================================  ======
 group                                                       flops
@@ -629,28 +662,76 @@ and each must finish within five minutes.
   unused ticket, that the 64-bit sequence is rebuilt exactly, and that every
   command completes.
 
+One run of ``make model`` gave these figures, with no error in either model.
+
+===========================  ==========  ===========  ====  ======
+model                        states      rules fired  time  covers
+===========================  ==========  ===========  ====  ======
+``model/murphi/msg.m``       686,163     3,390,270    8 s   8 of 8
+``model/murphi/pipe.m``      2,458,693   5,666,468    29 s  4 of 4
+===========================  ==========  ===========  ====  ======
+
+Writing the models turned up these cases, and each is now a rule above or a
+bench test.
+
+* The pipeline model found the R1 case again when forwarding from S4 was left
+  out. With an enqueue at ticket 0, one empty issue cycle and a dequeue at ticket
+  0, the dequeue reads sequence 0 in S2 while the enqueue is in S4, and it
+  completes EMPTY. The forwarding run covers this case at issue distance 2.
+* The fill's counter correction has no forwarding path in the pipeline model.
+  An operation of the same queue issued on the fill's commit edge read the old
+  counter, and an ahead outcome then moved the counter back past the
+  correction. In the model the fill's commit squashes the younger operations of
+  its queue and holds issue on that edge, as a miss does. The RTL forwards the
+  correction and holds the fill at S0 instead, as described under the counter
+  correction, and the model does not check that variant. The peer run covers it.
+* In the message model, a snoop answered before S3 and S4 drain let a bank write
+  land in a line that was no longer unique, and without the close rule a snoop
+  could wait for ever. Both led to the hold window rule under the ownership
+  engine.
+* A link reset while a ReadUnique is open leaves CompData arriving at a block
+  that has forgotten the request. The message model allows a link reset only
+  while no CHI transaction or snoop is open, and the interface specification
+  requires the mesh stop and the home to reset with the block.
+
+The models contain the decisions stated above: speculative ticket forwarding
+and exact sequence forwarding, the squash that replaces an inherited behind
+outcome, a miss that finds its line resident by S3, tag reads without
+forwarding, no upgrade in place from SC, no ReadUnique during a flush, the flush
+after a core reset before the command port opens, and the hold window. They
+also answer any snoop during an open WriteBackFull with SnpRespData I_PD, as the
+interface specification states.
+
 Both models are kept small, and they leave things out. In the message model the
 two CompData beats travel as one message, each channel holds one message in
-place of link credits, the peer's own traffic with the home is atomic, and a
-link reset comes only while no message is in flight. The pipeline model has a
-single queue, so the queue compare of the forwarding match is not exercised. Its
-tickets stop at 16 and its sequence SRAM counts modulo 16, standing in for the
-16-bit field. S5 is folded into S4, snoops are reduced to the line leaving once
-S1 to S4 hold none of its operations, and blocking dequeues, the waiter lists
-and polling are left out. Neither model covers more than one line, several miss
-entries, the register port or the clock crossings. Every counterexample found
-while they are written becomes a bench test. Two patches under ``tests/cases/``
-plant the forwarding gap into the pipeline model and a stale snoop answer into
-the message model, and ``make model-faults`` expects both models to fail with
-them.
+place of link credits, the peer's own exchanges with the home are atomic, the
+home never passes dirty data, and the hold window runs from 0 to 2 cycles with
+at most three local operations. The pipeline model has a single queue, so the
+queue compare of the forwarding match is not exercised, and three commands a
+run. Its sequences stop at 10, to which it was cut down after a first size
+passed 240 million states in 15 minutes, and its sequence SRAM counts modulo 16
+on a ring of four slots, standing in for the 16-bit field. Its peer moves only
+while the pipeline is empty, S5 is folded into S4, a snoop is just the line
+leaving once S1 to S4 hold none of its operations, and blocking dequeues, the
+waiter lists and polling are left out. Neither model covers more than one line,
+several miss entries, the register port or the clock crossings. For liveness
+both show only that an answer can always be reached, not that it always comes,
+and the snoop is the one event with a hard bound.
+
+Three patches under ``tests/cases/`` plant faults, and ``make model-faults``
+expects each model to end in an error with them. A stale snoop answer must fail
+the message model's check that a slot is written only while the line is unique,
+a missing close rule its bound on snoop age, and the forwarding gap the
+pipeline model's check for a stale sequence at S3.
 
 A Python reference model of this specification (``model/qae_ref.py``) gives the
 expected completions. The self-checking top-level bench is written from this
 specification and not from the RTL. Every run checks that each accepted
 operation completes once, in ticket order per queue, with the right status and
 payload, that no line leaves the block unless it was owned, the CHI rules, that
-no port accepts while the logic behind it is in reset, and that no control
-output is unknown after reset.
+no port accepts while the logic behind it is in reset, that every clocked output
+changes only at a rising edge of its own clock, and that no control output is
+unknown after reset.
 
 ======================  ================================================================
 run                     content
@@ -663,17 +744,28 @@ run                     content
 ``+test=full_empty``    full and empty rings, parked dequeuers, wake-ups, polling,
                         a full waiter list, throughput with FULL and EMPTY outcomes
 ``+test=snoop``         snoops inside and after the hold window, against traffic,
-                        with ``cpl_ready`` held low, steady polling against a snoop
+                        with ``cpl_ready`` held low, steady polling against a snoop,
+                        three snoops in flight, flushes against upgrades from SC,
+                        snoops to lines not held inside and outside ``WINDOW``
 ``+test=peer_lap``      a peer that shares a ring and laps it by more than 2^16 slots
 ``+test=interleave``    several misses with CompData beats interleaved and reordered,
-                        writebacks and evicts
+                        writebacks and evicts, snoops during an open writeback or
+                        evict, UD_PD fills that must leave by WriteBackFull and UC
+                        fills by Evict, one miss for each of the 7 buffer entries
+                        that commands can use
 ``+test=reset_q``       core reset alone in mid-traffic with sequences above 32,768,
-                        and an access in the first cycle after
-``+test=reset_mesh``    mesh reset alone in mid-traffic, access in the first cycle after
+                        and an access in the first cycle after, every queue disabled
+                        by a core reset
+``+test=reset_mesh``    mesh reset alone in mid-traffic, access in the first cycle
+                        after, the command port depth unchanged across mesh resets,
+                        LINK_ERROR for all 7 commands waiting for fills, with one
+                        miss each and with three behind another's miss
 ``+test=reset_reg``     register reset alone in mid-traffic, access in the first cycle
                         after
 ``+test=clock_switch``  switches between clk_pa and clk_pb under load
-``+test=registers``     register map, flush, register writes against traffic
+``+test=registers``     register map, flush, register writes against traffic, the
+                        command port depth with issue off, BAD_REQUEST from a queue
+                        disabled through ``QCFG``
 ``+test=random``        random mix of every operation and snoop (``+seed=1``)
 ======================  ================================================================
 
