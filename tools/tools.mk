@@ -117,3 +117,32 @@ define run_xcheck
 	@grep -qx 'XCHECK PASS' $(xcheck_dir)/$(1).log || { echo "xcheck: $(1) did not pass"; exit 1; }
 	@echo "xcheck: $(1) passed"
 endef
+
+# ---------------------------------------------------------------------------
+# scan shift through every chain
+# The cell models come from the SS Liberty at each run. They leave out the
+# clock gate, whose own model lies beside the testbench. The simulation runs
+# even when tracing fails, so that a broken chain also shows in the shift.
+SCAN_THREADS := 4
+SCAN_WALL_S := 1800
+scan_shift_files := scripts/scan_shift/clock_gate_cells.v models/*.sv scripts/scan_shift/qae_scan_shift_tb.sv
+
+# $(1): netlist, $(2): run folder
+define run_scan_shift
+	@test -s $(1) || { echo "scan-shift: no netlist $(1)"; exit 1; }
+	rm -rf $(2) && mkdir -p $(2)
+	@echo "$(GATESYN) models ... -o $(2)/cells.v"
+	@$(GATESYN) models $(addprefix --lib ,$(filter-out $(foreach macro,$(macros),%/$(macro).lib),$(ss_liberty))) \
+	  -o $(2)/cells.v > $(2)/models.log 2>&1 || { tail -20 $(2)/models.log; exit 1; }
+	@trace=0; python3 scripts/scan_shift/scan_chains.py $(1) --plusargs $(2)/chains.args \
+	  --report $(2)/chains.txt > $(2)/trace.log 2>&1 || trace=1; \
+	grep -E '^TRACE|Error|error' $(2)/trace.log; \
+	sim=0; timeout $(SCAN_WALL_S) $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(SCAN_THREADS) \
+	  --build-threads $(SCAN_THREADS) $(1) $(2)/cells.v $(scan_shift_files) --top qae_scan_shift_tb \
+	  -f $(2)/chains.args > $(2)/shift.log 2>&1 || sim=1; \
+	grep -E '^(CHAIN|SCAN)' $(2)/shift.log; \
+	test $$sim = 0 || grep -v -i -E 'warning|^(CHAIN|SCAN) ' $(2)/shift.log | tail -5; \
+	test $$trace = 0 && test $$sim = 0 && grep -qx 'SCAN PASS' $(2)/shift.log \
+	  || { echo "scan-shift: $(1) failed"; exit 1; }
+	@echo "scan-shift: $(1) passed"
+endef
