@@ -31,6 +31,7 @@ all: synth place
 include tools/tools.mk
 include flow/stages.mk
 include model/model.mk
+include scripts/scan_shift/scan_shift.mk
 
 # Content stamps: a stage depends on the list of its inputs' checksums, which
 # is rewritten only when a checksum changes, so dates alone redo nothing.
@@ -143,7 +144,7 @@ ci-steps: ci-bench ci-mutants synth place equiv early check-floorplan \
 signoff:
 	$(MAKE) -k -j2 signoff-steps
 
-signoff-steps: signoff-run checks selector
+signoff-steps: signoff-run checks selector scan-shift
 
 signoff-run: synth place
 	signoff run signoff/qae.toml --out $(SIGNOFF_BUILD)/qae
