@@ -66,7 +66,10 @@ each one loses:
   command port again, and software must set the queues up again.
 * A mesh reset drops every line the block owns without writing it back. The
   mesh stop must drop its link credits for the block whenever ``rst_mesh_n`` is
-  asserted.
+  asserted. The home node and the mesh stop must be reset with the block, or
+  the link must be quiet (no CHI transaction or snoop of the block open), since
+  a CompData or snoop that arrives after the reset finds no state that expects
+  it. The message model allows a link reset only on a quiet link.
 * A register reset loses the access in progress.
 
 A planned mesh reset must follow a flush, or the items in the owned lines are
