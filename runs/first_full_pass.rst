@@ -124,17 +124,17 @@ of capacity in place of 90%, and the repair at global route mends only real
 hold misses (margin 0, against 15 ps in the trees' stage), which cut its hold
 buffers from 2,856 to 1,720.
 
-==========================  ===========  ===========
-item                        R7           R8
-==========================  ===========  ===========
-overflow, first route       not kept     0
-overflow after repair       not kept     0
-router violations           0            0
-setup, sign-off             +23.7 ps     +73.9 ps
-hold, sign-off              +12.1 ps     +5.1 ps
-IR drop VDD / VSS           2.14 / 3.03% 1.98 / 2.63%
-standard-cell area          14,656 um2   14,395 um2
-==========================  ===========  ===========
+==========================  ============  ============
+item                        R7            R8
+==========================  ============  ============
+overflow, first route       not kept      0
+overflow after repair       not kept      0
+router violations           0             0
+setup, sign-off             +23.7 ps      +73.9 ps
+hold, sign-off              +12.1 ps      +5.1 ps
+IR drop VDD / VSS           2.14 / 3.03%  1.98 / 2.63%
+standard-cell area          14,656 um2    14,395 um2
+==========================  ============  ============
 
 The third whole sign-off run, on R8, passed. Its record is the sign-off record
 of the first full pass.

@@ -63,6 +63,25 @@ IR drop, VDD      1.98%        13.9 mV at the tag macro u_core.u_own.g_tag[3]
 IR drop, VSS      2.63%        18.4 mV at the FIFO macro u_mesh_if.g_dat_out[3]
 ================  ===========  ==========================================================
 
+Worst setup and hold slack of each mode at each corner, from the timing
+reports of the same run (``timing/MODE/CORNER`` in its output folder), in ps:
+
+=====  ========  ========  ========  =======  =======  =======
+mode   setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
+=====  ========  ========  ========  =======  =======  =======
+perf   +73.9     +206.5    +265.4    +44.9    +27.3    +13.9
+eff    +88.6     +206.5    +265.4    +44.9    +27.3    +13.9
+shift  +4,981    +5,212    +5,335    +44.9    +19.8    +5.1
+=====  ========  ========  ========  =======  =======  =======
+
+In perf and eff the worst paths at TT and FF run from ``cpl_ready`` into the
+completion register, and the worst hold at FF is the S4 sequence register into
+the write data of bank 2. The eff figure at SS is that same ``cpl_ready`` path
+on clk_mesh, since clk_q at 400 MHz has more slack. In shift the worst hold at
+every corner is the input ``chi_rxdat_flit[132]``, and the worst path
+that starts and ends inside the block has +7.0 ps at FF (a Gray pointer into
+its synchronizer, which scan_clk times in this mode).
+
 The SRAM macros have typical views only, so the timing of paths that touch
 them, their power and the IR drop are estimates. The kit has no antenna rules
 and no LVS deck for the cells' devices, so the antenna check had nothing to

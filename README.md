@@ -43,6 +43,7 @@ Targets and results
 -------------------
 
 Figures are from the sign-off run of R8 unless the run column says otherwise.
+The worst slack of each mode at each corner is tabled in `runs/signoff.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,8 +56,8 @@ Figures are from the sign-off run of R8 unless the run column says otherwise.
 | insertion delay | clk_mesh 350 ps, clk_q 420 ps | clk_mesh 317.5 ps, clk_q 368.5 ps at SS | `make check-clock-tree` on R8 |
 | Vt mix | SLVT at most 35% of cells | 1.5% | `make check-slvt` on R8 |
 | static IR drop | 3% per rail | VDD 1.98%, VSS 2.63% (SRAM power as specified, an estimate) | sign-off R8 |
-| selector switch | within 8 cycles of the slower source | 5.40 cycles | `make selector` |
-| narrowest clk_q pulse | 0.625 ns | 0.625 ns | `make selector` |
+| selector switch | within 8 cycles of the slower source | 5.40 cycles | `make selector` (`runs/selector.rst`) |
+| narrowest clk_q pulse | 0.625 ns | 0.625 ns | `make selector` (`runs/selector.rst`) |
 | aspect | at most 1.3 | 1.002 | `make check-floorplan` |
 | starting utilization | 56% | 56.0% at the outline, 57.9% placed | `make check-floorplan` on R8 |
 | instances | about 50,000 | 82,905 synthesized, 97,344 placed and routed | synthesis, sign-off R8 |
