@@ -172,6 +172,13 @@ views, and the top must apply them from the SDC. The SRAM timing inside the
 Liberty views rests on typical-only macro views with a 10% derate, so those
 figures are estimates.
 
+In the sign-off of R8, the worst hold slack at FF of a path that starts and
+ends inside the block was 13.9 ps in ``perf`` and ``eff`` and 7.0 ps in
+``shift``, where scan_clk also times the crossings. Flat timing of the chip,
+with this block's netlist and SPEF, can read such paths a few ps worse than
+the block's own run, so a hold miss found there should be compared with these
+figures before the block's layout is changed.
+
 Each mode file sources ``common.tcl`` from its own folder, and ``common.tcl``
 sources ``/opt/signoff/sdc.tcl``, the sign-off's procedures for port budgets.
 That file must be present at this path wherever the constraints are read. On a
