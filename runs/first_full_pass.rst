@@ -143,7 +143,22 @@ The hold repair is the largest single cost in cells. Each round pads endpoints
 that meet hold only narrowly, and the counts were 2,355 hold buffers after the
 trees, 2,105 at global route, 1,945 in the perf ECO and 3,231 in the shift ECO
 of R6. The fakeram inputs need 50 ps of hold at every corner and take part of
-this. The rest has not been studied.
+this.
+
+A later look at the routed layout of R8 asked whether the repair padded hold
+because its sessions load the slow and fast corners together, which can give a
+generated clock the wrong corner's latency. It does not. The final database was
+timed in perf with its SPEF twice, once with the fast corner alone and once
+with both corners loaded, and the clk_q latency at FF was the same in both
+(31.5 to 36.4 ps at the source, 177.1 to 241.4 ps at the registers), as was the
+worst hold slack (+15.4 ps). Over the 28,033 endpoints the two sessions' hold
+slacks at FF differed by -5.6 to +8.9 ps, 0.0 ps on average. In the fast-corner
+session 17,490 endpoints meet hold by less than 30 ps and only 2,148 by less
+than 20 ps. The repair's log says that it pads endpoints that meet hold only
+narrowly, as an allowance for coupling and variation (4,968 endpoints in the
+perf ECO of R8), and the band from 20 to 30 ps fits that, although no single
+endpoint's buffers were traced. The padding stays, because the repair can leave
+it out only by letting hold miss by the same amount.
 
 Not run in this pass: the clock tree check on R5 (it ran on R6, all domains
 passing), and the scan shift simulation on the R5 netlist (it ran on R6, all

@@ -134,5 +134,8 @@ Open points
   (`runs/mutants.rst`).
 * The planted faults of the floorplan check (`make check-floorplan-bad`, 11
   minutes) and the Murphi models (`make model`) run outside CI.
-* The hold repair adds about 6,450 buffers, a good part of them padding for
-  endpoints that already meet hold. This has not been studied further.
+* The hold repair adds about 6,450 buffers, much of it padding for endpoints
+  that meet hold narrowly, and 15,342 endpoints end with 20 to 30 ps of hold at
+  FF in perf. Timing with the fast corner alone showed that the padding is not
+  caused by the repair loading both corners together
+  (`runs/first_full_pass.rst`). It is kept.
