@@ -99,8 +99,9 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Test mux, clock gate, OR and a second test mux cost about 122 ps at SS,
        and a tree across 170 um about 300 ps, for 422 ps against 420.
      - The selector gates the raw clocks, one test mux remains in the clk_q
-       path, the tree root sits near the middle of the west edge, and power
-       clock gates sit at the leaves.
+       path, and the tree root sits near the middle of the west edge. The
+       design has no clock gates for power, so the selector's two are the only
+       gates in any clock path.
      - insertion script in ``make signoff``
    * - R11
      - low

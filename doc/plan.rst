@@ -384,8 +384,10 @@ than the 0.625 ns high time of clk_pa. The selector bench measures both figures.
 
 Each clock root (clk_mesh, clk_reg and the selector output) has a test mux that
 passes scan_clk when ``test_mode`` is 1. The selector's clock gates take the raw
-clocks, and only its synchronizer flops see test-muxed copies. Clock gates for
-power sit at the leaves of the trees and take ``scan_en`` on their test pin.
+clocks, and only its synchronizer flops see test-muxed copies. The design has
+no clock gates for power. Registers with an enable hold their value through a
+multiplexer, about 18,000 of them (run record "First synthesis and the command
+buffer depth"), and gating them is left for a later release.
 
 
 Resets
