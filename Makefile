@@ -23,7 +23,7 @@ ss_liberty := $(foreach vt,LVT RVT SLVT,\
   ci-bench ci-mutants check-slvt check-slvt-bad check-cells check-cells-bad hash-force \
   power-sources equiv-synth equiv-place early-synth ci-steps \
   xcheck xcheck-rtl xcheck-synth xcheck-bad xcheck-case \
-  signoff-steps signoff-run
+  signoff-steps signoff-run release
 .DELETE_ON_ERROR:
 
 all: synth place
@@ -149,5 +149,13 @@ signoff:
 
 signoff-steps: signoff-run checks selector scan-shift check-clock-tree check-floorplan
 
+SIGNOFF_FLAGS ?=
+
 signoff-run: gds
-	signoff run signoff/qae.toml --out $(SIGNOFF_BUILD)/qae
+	signoff run signoff/qae.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/qae
+
+# A release is the whole sign-off with the release bars, where nothing may be
+# open and extra benches do not count, followed by the hand-off views.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
