@@ -33,6 +33,7 @@ include flow/stages.mk
 include flow/handoff.mk
 include model/model.mk
 include scripts/scan_shift/scan_shift.mk
+include tools/hold_buffers.mk
 
 # Content stamps: a stage depends on the list of its inputs' checksums, which
 # is rewritten only when a checksum changes, so dates alone redo nothing.
