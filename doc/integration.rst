@@ -27,7 +27,7 @@ clock         frequency  source
 
 All of them are asynchronous to each other. The core clock clk_q is made inside
 the block by a glitch-free selector from clk_pa or clk_pb, and it never leaves
-the block. No port is timed on it.
+the block. No functional port is timed on it.
 
 The power controller drives ``clk_sel`` (0 for clk_pa, 1 for clk_pb) and reads
 ``clk_sel_ack``, which is 1 while clk_pb drives clk_q. The selector needs edges
@@ -42,23 +42,44 @@ followed the last change. A switch takes at most 8 clk_pb cycles.
 Resets
 ------
 
-==============  ========================================================
-reset           what it resets
-==============  ========================================================
-``rst_por_n``   the clock selector, at power-on only
-``rst_q_n``     the operation side on clk_q (core reset)
-``rst_mesh_n``  the mesh side and the link to the home node (link reset)
-``rst_reg_n``   the register port
-==============  ========================================================
+Every reset is asynchronous and active low, and the block synchronizes it in
+each clock that it resets. A reset must be asserted for at least four cycles of
+each of those clocks, with the clocks running.
 
-At power-on, hold all four resets and start both PLLs. Release ``rst_por_n``
-once clk_pa and clk_pb run, and clk_q starts from the source that ``clk_sel``
-selects. Once clk_q runs, release the other three resets in any order. The
-interface specification, section Resets, gives the wait and the shortest
-assertion of each reset. Software then waits for ``STATUS.core_ready`` and
-``STATUS.link_ready``, sets up ``NODE``, ``WINDOW``, ``HOLD``, ``POLL`` and the
-queues, and sets ``CTRL.enable``. ``cmd_ready`` rises by itself once the block
-is ready.
+==============  =======================================  ====================  ===================
+reset           what it resets                           synchronized in       shortest assertion
+==============  =======================================  ====================  ===================
+``rst_por_n``   the clock selector, at power-on only     clk_pa, clk_pb        10 ns
+``rst_q_n``     the operation side (core reset)          clk_q, clk_mesh       4 clk_q cycles
+``rst_mesh_n``  the mesh side and the link to the home   clk_mesh, clk_q       4 clk_q cycles
+                node (link reset)
+``rst_reg_n``   the register port                        clk_reg               40 ns
+==============  =======================================  ====================  ===================
+
+``rst_q_n`` reaches clk_mesh only through the command and completion FIFOs,
+which are reset while either ``rst_q_n`` or ``rst_mesh_n`` is asserted. In
+``eff`` a clk_q cycle is 2.5 ns.
+
+At power-on the block is brought up as follows:
+
+1. Assert all four resets, hold ``test_mode`` and ``scan_en`` at 0 and
+   ``clk_sel`` steady, and start clk_pa, clk_pb, clk_mesh and clk_reg.
+2. Once clk_pa and clk_pb run, keep ``rst_por_n`` asserted for at least 10 ns
+   more and then release it. clk_q starts a few cycles of the selected source
+   later. Both selector sides leave reset with their synchronizers at 0, which
+   enables the clk_pa side first. With ``clk_sel`` at 1, clk_q therefore runs a
+   few clk_pa cycles before the selector moves it to clk_pb, so clk_pa must run
+   at this release whatever ``clk_sel`` is. ``clk_sel_ack`` equal to
+   ``clk_sel`` shows that the selection has settled.
+3. Keep ``rst_q_n`` and ``rst_mesh_n`` asserted until at least four clk_q
+   cycles after the release of ``rst_por_n``, and ``rst_reg_n`` for at least
+   40 ns with clk_reg running. Then release the three in any order.
+4. Software waits for ``STATUS.core_ready`` and ``STATUS.link_ready``, sets up
+   ``NODE``, ``WINDOW``, ``HOLD``, ``POLL`` and the queues (``QBASE`` and
+   ``QCFG`` of each), and sets ``CTRL.enable``. ``cmd_ready`` rises by itself
+   once the mesh side, the core and the engine are out of reset and the flush
+   after the core reset has finished. The block grants its CHI receive credits
+   once the mesh side and the engine are out of reset.
 
 Each reset can also be used alone. The mesh stop and software must plan for what
 each one loses:
@@ -88,28 +109,209 @@ parked. After an unplanned mesh reset, the rings whose lines were held must be
 set up again.
 
 
-Power
------
-
-The block has one supply pair and no power domains. For the static IR analysis
-the SRAMs count at 5 mW per 256x128, 2 mW per 64x64 and 1.5 mW for each other
-macro, 49.5 mW in all, and the logic at about 25 mW at 800 MHz (an estimate).
-The feed is assumed to come from bumps on a 40 um grid for each rail. Each bump
-enters the block as points along the M9 straps under its 20 um pad, and one bump
-row lies over the FIFO and bank column in the north-east of the block. The
-block's own drop, from those points, is held to 3% on each rail. The drop in the
-package and in the chip's grid above the bumps adds to it and belongs to the
-chip's budget. A different bump plan needs a new IR run of the block.
-
-
 Layers and pins
 ---------------
 
 Signals use M1 to M7, and M8 and M9 carry the block's power mesh, so no chip
-routing can cross the block. North-edge pins are on M5 and M7, in the mesh
-stop's order from west to east. West-edge pins are on M4 and M6. The block
+routing can cross the block. The north edge carries 1,054 pins on M5 and M7,
+in the mesh stop's order, and the west edge 108 pins on M4 and M6. The block
 should be placed with its north edge towards the mesh stop, so that the
 north-edge wires stay short enough for the port budgets.
+
+The north pins are spread evenly over two spans. The command, completion, REQ,
+RSP and SNP pins take the edge from the west end of the core to the column of
+banks and DAT FIFOs, and the 598 DAT pins take the part above that column, so
+the DAT pins sit closer together. The west pins run down from the middle of the
+edge at a pitch of 0.576 um, with the clocks at the top, so that the clock
+roots sit near the middle of the edge. Every pin lies on a routing track of its
+layer, so the spacing of two neighbours varies a little around the mean pitch
+of the tables.
+
+The tables below are generated from the final DEF by ``scripts/edge_pins.py``
+(``make pin-tables``), which rewrites the part between its two comment lines.
+Positions are pin centres in um from the south-west corner of the die, and the
+pitch is the mean over a bus. Each pin reaches into the die from its edge by
+the depth given in the last table.
+
+.. edge pin tables, generated by scripts/edge_pins.py (make pin-tables) from the final DEF
+
+North edge, from west to east (1,054 pins, x in um):
+
+=========================  ======  ====  ======  ========  ========  ==========
+port                       dir     pins  layers  west end  east end  pitch (um)
+=========================  ======  ====  ======  ========  ========  ==========
+``cmd_valid``              input   1     M5      2.268
+``cmd_ready``              output  1     M7      2.448
+``cmd_data[127:0]``        input   128   M5, M7  2.652     27.088    0.1924
+``cpl_valid``              output  1     M5      27.228
+``cpl_ready``              input   1     M7      27.472
+``cpl_data[95:0]``         output  96    M5, M7  27.612    45.904    0.1925
+``chi_txreq_flitv``        output  1     M5      46.092
+``chi_txreq_flit[79:0]``   output  80    M5, M7  46.288    61.452    0.1919
+``chi_txreq_lcrdv``        input   1     M7      61.648
+``chi_rxrsp_flitv``        input   1     M5      61.836
+``chi_rxrsp_flit[38:0]``   input   39    M5, M7  62.032    69.328    0.1920
+``chi_rxrsp_lcrdv``        output  1     M5      69.564
+``chi_txrsp_flitv``        output  1     M7      69.712
+``chi_txrsp_flit[38:0]``   output  39    M5, M7  69.948    77.244    0.1920
+``chi_txrsp_lcrdv``        input   1     M7      77.456
+``chi_rxsnp_flitv``        input   1     M5      77.628
+``chi_rxsnp_flit[61:0]``   input   62    M5, M7  77.840    89.532    0.1917
+``chi_rxsnp_lcrdv``        output  1     M7      89.744
+``chi_rxdat_flitv``        input   1     M5      89.916
+``chi_rxdat_flit[296:0]``  input   297   M5, M7  90.064    137.040   0.1587
+``chi_rxdat_lcrdv``        output  1     M5      137.244
+``chi_txdat_flitv``        output  1     M7      137.360
+``chi_txdat_flit[296:0]``  output  297   M5, M7  137.532   184.572   0.1589
+``chi_txdat_lcrdv``        input   1     M7      184.720
+=========================  ======  ====  ======  ========  ========  ==========
+
+West edge, from south to north (108 pins, y in um):
+
+===================  ======  ====  ======  =========  =========  ==========
+port                 dir     pins  layers  south end  north end  pitch (um)
+===================  ======  ====  ======  =========  =========  ==========
+``scan_out[7:0]``    output  8     M4, M6  32.080     36.108     0.5754
+``scan_in[7:0]``     input   8     M4, M6  36.688     40.716     0.5754
+``scan_en``          input   1     M6      41.296
+``test_mode``        input   1     M4      41.868
+``scan_clk``         input   1     M6      42.448
+``reg_rdata[31:0]``  output  32    M4, M6  43.020     60.880     0.5761
+``reg_ack``          output  1     M4      61.452
+``reg_wdata[31:0]``  input   32    M4, M6  62.032     79.884     0.5759
+``reg_addr[11:0]``   input   12    M4, M6  80.464     86.796     0.5756
+``reg_wr``           input   1     M6      87.376
+``reg_req``          input   1     M4      87.948
+``rst_q_n``          input   1     M6      88.528
+``rst_reg_n``        input   1     M4      89.100
+``clk_reg``          input   1     M6      89.680
+``rst_mesh_n``       input   1     M4      90.252
+``clk_mesh``         input   1     M6      90.832
+``rst_por_n``        input   1     M4      91.404
+``clk_sel_ack``      output  1     M6      91.984
+``clk_sel``          input   1     M4      92.556
+``clk_pb``           input   1     M6      93.136
+``clk_pa``           input   1     M4      93.708
+===================  ======  ====  ======  =========  =========  ==========
+
+Pin shapes:
+
+=====  =====  ====  ==================  =========================
+edge   layer  pins  width x depth (um)  closest on the layer (um)
+=====  =====  ====  ==================  =========================
+north  M5     527   0.024 x 0.084       0.288
+north  M7     527   0.032 x 0.070       0.256
+west   M4     54    0.024 x 0.084       1.152
+west   M6     54    0.032 x 0.070       1.152
+=====  =====  ====  ==================  =========================
+
+Bit 0 of each bus is its westmost pin on the north edge and its northmost pin on the west edge.
+Along the north edge the pins alternate between M5 and M7.
+Along the west edge the pins alternate between M4 and M6.
+
+.. end of the generated edge pin tables
+
+
+Port timing
+-----------
+
+The port budgets are those of the Notchback-QAE interface specification,
+section Port timing, and ``common.tcl`` and ``qae_shift.sdc`` apply them. The
+constraints drive every input with a BUFx4_ASAP7_75t_L and load every output
+with 10 fF.
+
+========================  ========  =========================  =========================
+ports                     clock     input, after the edge      output, before the edge
+========================  ========  =========================  =========================
+``cmd_*``, ``cpl_*``,     clk_mesh  450 ps max, 40 ps min      500 ps max, 0 min
+``chi_*``
+``reg_*``                 clk_reg   5.5 ns max, 0 min          5.5 ns max, 0 min
+other ports in ``shift``  scan_clk  4 ns max, 0 min            4 ns max, 0 min
+========================  ========  =========================  =========================
+
+In ``shift`` the clocks, the resets, ``clk_sel``, ``test_mode`` and ``scan_en``
+carry no port delay.
+
+An input delay is the time after the launching edge at which the data reaches
+the pin, and an output delay the time that the outside needs before the
+capturing edge. Both count from the mean arrival of the clock at the block's
+own registers, not from the clock pin. The constraints take this reference from
+the sign-off's procedure ``at_mean_arrival``, which names as reference pin the
+register clock pin nearest the mean latency of all registers of that clock, with
+the SRAM macros and clock gates left out. The reference needs propagated
+clocks, so ``::clock_tree_built`` must be set to 1 before the constraints are
+read on a layout with clock trees (see Hand-off views). Without trees the delays
+count from the ideal clock edge.
+
+On clk_mesh, with 30 ps of setup uncertainty, the block keeps 1,000 - 450 - 30
+= 520 ps from an input pin to its register, less the register's setup, and
+1,000 - 500 - 30 = 470 ps from a register's clock to its output pin. The top
+must launch and capture with the clock as the block's registers see it. At SS
+in run R8 the clk_mesh registers see the clock 275.4 to 317.5 ps after the pin,
+and the clk_reg registers 288.6 to 310.8 ps after it (``make check-clock-tree``,
+``perf``).
+
+The asynchronous ports and the scan ports outside ``shift`` have plain bounds
+between the pin and the flop behind or before it, with clock latency ignored and
+no hold check:
+
+=======================================================  =========================================
+path                                                     maximum delay
+=======================================================  =========================================
+``clk_sel``, ``rst_por_n`` into clk_pa                   1,250 ps
+``clk_sel``, ``rst_por_n`` into clk_pb                   2,500 ps
+``rst_q_n``, ``rst_mesh_n`` into clk_q                   1,250 ps in ``perf``, 2,500 ps in ``eff``
+``rst_q_n``, ``rst_mesh_n`` into clk_mesh                1,000 ps
+``rst_reg_n`` into clk_reg                               10,000 ps
+to ``clk_sel_ack``                                       2,500 ps
+from ``scan_in`` and to ``scan_out``, outside ``shift``  4,000 ps
+``clk_sel`` and the resets into scan_clk, in ``shift``   10,000 ps
+=======================================================  =========================================
+
+
+Power
+-----
+
+The block has one supply pair and no power domains. Its supply pins are the M9
+straps of ``VDD`` and ``VSS``, which run north to south, 2 um wide, with the
+straps of each rail 10.08 um apart. The static IR figures of the block assume
+that the chip feeds it from bumps on a square grid of each rail:
+
+=================  ==================================  ==================================
+item               ``VDD``                             ``VSS``
+=================  ==================================  ==================================
+bump pitch         40 um in x and y                    40 um in x and y
+bump centres, x    13.474 + 40i um, i = 0 to 4         33.474 + 40i um, i = 0 to 3
+bump centres, y    13.690 + 40j um, j = 0 to 4         33.690 + 40j um, j = 0 to 3
+bumps              25                                  16
+feed points        300                                 192
+=================  ==================================  ==================================
+
+The ``VDD`` grid is centred on the die, and the ``VSS`` grid is offset from it
+by half a pitch in x and y. Only bumps whose centre lies on the die are counted.
+Each bump has a 20 um pad and enters the block at the two M9 straps of its rail
+that lie under the pad, at six points 4 um apart along each strap, which makes
+12 feed points a bump. The analysis holds every feed point at the supply.
+``scripts/power_sources.py`` (``make power-sources``) writes these points from
+the M9 straps of the DEF. A different bump plan needs a new IR run of the block.
+
+In the sign-off of R8 the static analysis ran at the workload's power in
+``perf`` at TT, 157 mW, with the supply at 0.7 V. The SRAM power in it rests on
+the macros' typical-only views, so the figures are estimates.
+
+======  ============  ========  ==============================================
+rail    worst drop    of 0.7 V  where
+======  ============  ========  ==============================================
+VDD     13.9 mV       1.98%     tag SRAM ``u_core.u_own.g_tag[3]``
+VSS     18.4 mV       2.63%     DAT FIFO ``u_mesh_if.g_dat_out[3]`` in the
+                                north-east corner, 27 um from the nearest
+                                ``VSS`` bump
+======  ============  ========  ==============================================
+
+The specification allows a static drop of 3% on each rail, and the block's own
+drop from the feed points takes 1.98% of it on ``VDD`` and 2.63% on ``VSS``. No
+document gives a budget for the drop in the package and in the chip's grid
+above the bumps. That drop adds to the block's figures.
 
 
 Scan

@@ -13,9 +13,11 @@ clk_pb) and `shift` (scan).
 
 ![Routed layout of level qae](runs/layout.png)
 
-The picture is the routed layout of run R8 in `runs/runs.rst`, drawn by
-`flow/picture.py` (`make gds`): 186.9 x 187.4 um, north edge up, with the mesh
-ports on the north edge and the register, clock and scan ports on the west.
+The picture is the floorplan of run R8 in `runs/runs.rst`, drawn by
+`flow/floorplan_picture.py` from the final DEF (`make pictures`, part of `make
+gds`): 186.9 x 187.4 um, north edge up, with the SRAM macros by function, the
+placed standard cells, and the port groups of the north and west edges. Routing
+and supply straps are left out.
 
 Status
 ------
@@ -96,8 +98,8 @@ the content of one of its inputs changes.
 The build needs the `signoff` command, which is the project's sign-off, and the
 synthesis, layout, simulation and equivalence tools listed with their versions
 in `tools/README.rst`, which also tells which tool runs each step. Besides
-these it uses OpenROAD (pictures), KLayout's Python module (`$PYTHON_EXE`, for
-the GDS merge), Verilator, rumur (`make model`) and the ASAP7 platform under
+these it uses OpenROAD (the routed picture), KLayout's Python module
+(`$PYTHON_EXE`, for the GDS merge and the floorplan picture), Verilator, rumur (`make model`) and the ASAP7 platform under
 `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 Repository
