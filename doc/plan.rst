@@ -329,7 +329,10 @@ DAT crossings           ``qae_ram_rf64x64``   fakeregfile_64x64   8.36 x 28.0   
 total                                                                           21     9,340
 ======================  ====================  ==================  ============  =====  ==========
 
-The counter SRAMs hold one 64-bit counter per queue. A sequence SRAM row is
+The counter SRAMs hold one 64-bit counter per queue. Both are read together, and
+only on an edge that takes an operation at S0, either a slot operation from the
+buffer or an engine operation. Nothing else reads them, and the queue
+initialization after a ``QCFG`` write only writes them. A sequence SRAM row is
 ``{set[5:0], position[0]}``, with positions 0 and 1 in one macro and 2 and 3 in
 the other, and each word is ``{way3, way2, way1, way0}`` at 16 bits each. Bank p
 holds slot position p of line ``{way, set}`` at row ``way * 64 + set``, as
