@@ -35,6 +35,7 @@ include flow/pictures.mk
 include model/model.mk
 include scripts/scan_shift/scan_shift.mk
 include tools/hold_buffers.mk
+include tools/assertions.mk
 
 # Content stamps: a stage depends on the list of its inputs' checksums, which
 # is rewritten only when a checksum changes, so dates alone redo nothing.
@@ -142,7 +143,7 @@ ci:
 	$(MAKE) -k -j2 ci-steps
 
 ci-steps: ci-bench ci-mutants synth place equiv early check-floorplan \
-  checks check-slvt-bad check-cells-bad xcheck-bad
+  checks check-slvt-bad check-cells-bad xcheck-bad assertion-cases
 
 # The whole sign-off, outside CI: every stage, the command, and the project's
 # own checks, each run even when another fails.
