@@ -121,3 +121,164 @@ is a synchronized reset whose last two flops have no clear, so it can read
 released for two cycles before the clear reaches them, and the assertions then
 judge random state. Sign-off's RTL runs start from zeros and its gate runs carry
 no assertions, so no check sees this. It is left as found.
+
+
+Checks for the last three survivors
+===================================
+
+The three survivors of the previous section now each fail a check. Two of them
+change nothing at a port, so their checks look inside the design. They live in
+a second bench (``[[extra_bench]]`` in the sign-off configuration), which is
+the top-level bench with ``tb/qae_tb_probes.sv`` added and runs the clock-switch
+and forwarding runs. The probes attach with ``bind`` to kit cell and macro
+types rather than to instance names, because the mutants run on a flat netlist
+that keeps the names of cells and macros but not of nets. Only the clock
+selector instantiates ``OR2x2_ASAP7_75t_L`` and ``ICGx2_ASAP7_75t_L``, and of
+the four ``fakeregfile_128x64`` macros only the two under ``u_ticket`` are
+judged. A run fails at once if a probe did not attach (one clk_q probe, two gate
+probes and two ticket probes are expected).
+
+=============  ==================================  ===============================================
+probe          bound to                            fails when
+=============  ==================================  ===============================================
+clk_q pulse    ``OR2x2_ASAP7_75t_L``, pin Y        a clk_q high or low time is below 0.625 ns
+gated clocks   ``OR2x2_ASAP7_75t_L``, pins A, B    both gated clocks are high at once
+gate enables   ``ICGx2_ASAP7_75t_L``, pin ENA      both clock gates are enabled at once
+ticket reads   ``fakeregfile_128x64``, ren_in      a ticket SRAM is read while the block is idle
+=============  ==================================  ===============================================
+
+The clock probes judge nothing while ``rst_por_n`` is asserted, and pulse widths
+count only from the first clk_q edge after it releases, because the flops and
+latches hold whatever the random start gave them until the reset has acted.
+
+Survivor 10 drops ``~enable_b`` from side A's request, so after a switch back to
+clk_pa both gates are enabled for a few clk_pb cycles. The gate enable probe
+fails on it at 1,323 ns, at the first switch back. In this bench the edges of
+clk_pb always fell inside high phases of clk_pa, so the OR of both clocks gave
+no narrow pulse and the pulse probe alone passed the mutant. The clock-switch
+run now makes clk_pb 1 ps slow in each half period (2.502 ns, inside the 1%
+that sign-off allows), so that its phase sweeps a whole clk_pa period over the
+run. The pulse probe alone then fails on the mutant with a low time of
+0.303 ns. On the real RTL the narrowest high and low times stay at 0.625 ns.
+
+Survivor 12 reads the head ticket SRAM in every cycle. A ticket SRAM may be
+read only for an issued operation or an engine request, so the ticket probe
+fails on any read while the bench sees the block idle. The bench counts the
+block idle once all of the following have held for 50 ns (the work inside
+trails the ports by a few clk_q cycles):
+
+* every reset is released, the port checks are on and ``cmd_ready`` is 1, so the
+  automatic flush after a core reset is over,
+* no command is at the port, waiting to enter or outstanding (parked dequeuers
+  included), and no completion is offered,
+* no snoop is open or waiting to go out, and no fill, writeback or evict
+  answer is waiting, open or on its way in either direction,
+* no flush was asked for since the last ``STATUS`` read that showed
+  ``flush_done``,
+* no operation was given up after a reset in this run, because such an
+  operation may still sit in the block.
+
+The probe fails on the mutant at 770 ns in both runs. On the real RTL none of
+the twelve runs reads a ticket SRAM while idle. The clock-switch run is idle
+for only 29 clk_q cycles, all before its first command, and the forwarding run
+adds about 2,000 cycles between its bursts, with queue initializations among
+them.
+
+Survivor 92 was described wrongly in the previous section. The mutated netlist
+ORs the mutant into the write enable of the hold line table, so the entry at
+``hold_next`` takes, on every clk_q edge, the line of the lowest miss entry in
+the CompAck state, or of entry 0 when none is. After eight fills inside one
+hold window that entry is the oldest one still counting, and it then names
+another line with the first line's queue and remaining count. A snoop to that
+line is held while a command of the first queue waits in the buffer, even if
+the line was filled with ``HOLD`` at 0, which the interface specification does
+not allow (``HOLD`` applies to fills after its write, and a snoop may wait only
+within ``HOLD`` cycles of the fill). The mesh reset run now fills ten lines of
+one ring with ``HOLD`` at 8,000, writes 0, fills one line of a second ring
+through miss entry 0, stops issue with a command of the first ring waiting and
+snoops the second line. The real RTL answers after 41 ns and the mutant after
+9,488 ns. The bench allows 150 clk_q cycles, as it does for a snoop after the
+window in the snoop run.
+
+The mesh reset run also gained the case that the previous section named: a
+mesh reset while a snoop is held for a line inside its hold window, with a
+dequeue of that line waiting in the command buffer (``CTRL.enable`` at 0). The
+bench requires that the snoop is still unanswered when the reset comes, that
+no answer to it follows, that the line is dropped without a writeback and a new
+snoop to it gets SnpResp I promptly, that ``HOLD`` reads 64 again, and that the
+dequeue completes exactly once after issue resumes and not with LINK_ERROR. The
+real RTL completes it EMPTY, because the enqueue before it was lost with the
+line. This case cannot see survivor 92, since the link reset clears every hold
+entry.
+
+Each new check was seen to fail on a fault planted by hand in a copy of the
+RTL outside the repository, and to pass on the real RTL:
+
+=========================================  ======================  ============  =================================
+planted fault                              check                   run           result
+=========================================  ======================  ============  =================================
+request_a without ``~enable_b`` (10)       gate enables            clock_switch  fails at 1,323 ns
+the same, gate probe removed               gated clocks            clock_switch  fails at 1,325 ns
+the same, only the pulse probe left        clk_q pulse             clock_switch  fails at 2,142 ns, low 0.303 ns
+head SRAM ``rd_en`` tied to 1 (12)         ticket reads            clock_switch  fails at 770 ns
+the same                                   ticket reads            forwarding    fails at 770 ns
+hold lines written on every edge (92)      snoop after HOLD 0      reset_mesh    fails, answer after 9,488 ns
+every buffered command link-errored        held dequeue            reset_mesh    fails, LINK_ERROR
+snoop state kept across the link reset     voided snoop            reset_mesh    fails, answer to no open snoop
+hold window never hit                      snoop held at reset     reset_mesh    fails, answered before the reset
+=========================================  ======================  ============  =================================
+
+Figures of ``signoff run signoff/qae.toml --only design,bench,coverage,mutants``
+on this bench (same draw as before). The middle column is sign-off's figure
+for the top-level bench alone, which is what a ``--release`` run counts:
+
+=============  ========================  ========================  ========================
+draw           previous bench            this bench alone          with the probe bench
+=============  ========================  ========================  ========================
+all modules    28 of 30 caught (93.3%)   28 of 30 caught (93.3%)   30 of 30 caught (100%)
+control logic  19 of 20 caught (95%)     20 of 20 caught (100%)    20 of 20 caught (100%)
+=============  ========================  ========================  ========================
+
+Coverage is unchanged at 99.1% of lines and 97.4% of branches. The twelve runs
+take 3.1 s of simulation against 2.6 s before, by the wall-clock lines of their
+logs on a loaded machine, and the two probe runs 0.14 s. The gate-level runs
+(``--only gatesim``) pass all 24 runs.
+
+A ``--release`` run was not made, and the selector's own bench was not run
+again. The probe bench does not run on the gate netlists. The ticket check is
+only as strong as the bench's idle windows, which are short in the clock-switch
+run. The interface specification leaves open what a mesh reset does to a snoop
+that the block is holding (the bench takes it as void), and whether a command
+that waits in the buffer for its retry after its fill has arrived counts as
+waiting for a fill, so the case above keeps its dequeue from issuing at all. It
+also gives no bound for a snoop answer outside a hold window, so the 150-cycle
+figure is the bench's own. Reading the hold logic also showed that the RTL holds
+a snoop when any command of the line's queue waits in the buffer, while the
+specification allows the wait only when operations wait for the line itself.
+
+
+Assertions from a random start
+==============================
+
+The assertions of ``qae_cdc_fifo``, ``qae_dat_fifo``, ``qae_waiter`` and the
+link credit checks of ``qae_mesh_if`` now start only once their reset has been
+low at three clock edges in a row. One edge was not enough: a random start can
+show the reset low and then high, and a simulator that sees no edge of the
+asynchronous clear at time zero clears the synchronizer's second flop only at
+the first clock edge. The flags that track this are read by nothing but the
+assertions, and synthesis gives the same netlist byte for byte as before.
+
+The top-level bench, built with Verilator as sign-off builds it, ran its twelve
+runs from random flop values (``+verilator+rand+reset+2``) for seeds 1 to 32.
+Before the change 17 of the 32 seeds failed a run, all on these assertions at
+1 ns. After it none failed. With only the crossing FIFO and waiter assertions
+gated, 7 seeds still failed, on the DAT FIFOs and the link checks, which is why
+those were gated too.
+
+``make assertion-cases`` (in CI) runs the FIFO and waiter assertions in small
+benches under ``tests/cases`` from eight random starts each, and then plants a
+push while full, a pop while empty and a park queue overflow, each of which must
+fail on its own assertion. The same target plants a read of each counter SRAM
+without an operation, which must fail the new counter read assertion in
+``qae_ticket``. Sign-off's mutant runs simulate a netlist without assertions, so
+that assertion does not count towards the mutant figures above.

@@ -45,6 +45,15 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_256x34"
 model = ["models/fakeram7_256x34.sv"]
 
+# The same bench with probes bound to the clock selector's kit cells and to the ticket SRAM
+# macros. They attach by cell and macro type, so they find the same instances in the RTL and in
+# the flat netlist that the mutants run on.
+[[extra_bench]]
+top = "qae_tb"
+files = ["tb/qae_tb_pkg.sv", "tb/qae_tb.sv", "tb/qae_tb_probes.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=clock_switch", "+test=forwarding"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
