@@ -216,7 +216,7 @@ Port timing
 -----------
 
 The port budgets are those of the Notchback-QAE interface specification,
-section Port timing, and ``common.tcl`` and ``qae_shift.sdc`` apply them. The
+section Port timing, and the hand-off SDC of each mode applies them. The
 constraints drive every input with a BUFx4_ASAP7_75t_L and load every output
 with 10 fF.
 
@@ -235,13 +235,15 @@ carry no port delay.
 An input delay is the time after the launching edge at which the data reaches
 the pin, and an output delay the time that the outside needs before the
 capturing edge. Both count from the mean arrival of the clock at the block's
-own registers, not from the clock pin. The constraints take this reference from
-the sign-off's procedure ``at_mean_arrival``, which names as reference pin the
-register clock pin nearest the mean latency of all registers of that clock, with
-the SRAM macros and clock gates left out. The reference needs propagated
-clocks, so ``::clock_tree_built`` must be set to 1 before the constraints are
-read on a layout with clock trees (see Hand-off views). Without trees the delays
-count from the ideal clock edge.
+own registers, not from the clock pin. The project's constraints pick as
+reference pin (``-reference_pin``) the register clock pin nearest the mean
+latency of all registers of that clock, with the SRAM macros and clock gates
+left out, at each corner. The hand-off SDC names one such register for each
+clock, the one nearest the mean at SS, TT and FF together
+(``u_mesh_if.u_cmd_fifo.storage[13][50]`` on clk_mesh,
+``u_regs.cross_wdata[0]`` on clk_reg and ``u_regs.table_base[12][32]`` on
+scan_clk), so that one file serves every corner. The reference needs
+propagated clocks, which the hand-off SDC sets.
 
 On clk_mesh, with 30 ps of setup uncertainty, the block keeps 1,000 - 450 - 30
 = 520 ps from an input pin to its register, less the register's setup, and
@@ -308,10 +310,33 @@ VSS     18.4 mV       2.63%     DAT FIFO ``u_mesh_if.g_dat_out[3]`` in the
                                 ``VSS`` bump
 ======  ============  ========  ==============================================
 
-The specification allows a static drop of 3% on each rail, and the block's own
-drop from the feed points takes 1.98% of it on ``VDD`` and 2.63% on ``VSS``. No
-document gives a budget for the drop in the package and in the chip's grid
-above the bumps. That drop adds to the block's figures.
+The sign-off command adds the specification's SRAM power to each macro on top
+of the power of its Liberty view, so the 157 mW above count the SRAMs twice
+(77.9 mW from the views and 49.5 mW as specified) and bound the drop from
+above. The hand-off reports repeat the analysis for each mode with its own
+activity from a simulation of the final netlist, the SRAMs at the
+specification's power alone, and the same feed points:
+
+=======  =====================  ==========  =================  =================
+mode     activity               power       ``VDD`` drop       ``VSS`` drop
+=======  =====================  ==========  =================  =================
+perf     workload, clk_q        79.3 mW     4.94 mV (0.78%)    6.01 mV (0.95%)
+         at 800 MHz
+eff      workload, clk_q        67.7 mW     4.89 mV (0.78%)    5.91 mV (0.94%)
+         at 400 MHz
+shift    every chain shifting   57.0 mW     4.86 mV (0.77%)    5.31 mV (0.84%)
+         at 100 MHz
+=======  =====================  ==========  =================  =================
+
+The percentages are of 0.63 V. The SRAMs set the hot spots, at the sequence
+SRAM ``u_seq_high`` on ``VDD`` and at the same DAT FIFO as above on ``VSS``,
+so the three modes differ by less than 1 mV.
+
+The specification allows a static drop of 3% on each rail. The block's own
+drop from the feed points takes 1.98% of it on ``VDD`` and 2.63% on ``VSS`` as
+the sign-off counts it, and under 1% on each rail with the specified SRAM
+power. No document gives a budget for the drop in the package and in the
+chip's grid above the bumps. That drop adds to the block's figures.
 
 
 Scan
@@ -329,26 +354,33 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block into
-``build/qae/handoff``. A view is
-written again only when the content of one of its inputs changes. The file
-``manifest.sha256`` lists every view with its SHA-256 checksum, in the form
-that ``sha256sum -c`` reads.
+``build/qae/handoff``. A view is written again only when the content of one of
+its inputs changes. The file ``manifest.sha256`` lists every view with its
+SHA-256 checksum, in the form that ``sha256sum -c`` reads.
 
-=======  ===================  ==========================================  ===================
-view     file                 how it is made                              corner
-=======  ===================  ==========================================  ===================
-GDS      ``qae.gds``          copy of the final GDS                       none
-netlist  ``qae.v``            copy of the final netlist                   none
-DEF      ``qae.def``          copy of the final DEF                       none
-LEF      ``qae.lef``          abstract of the routed block                none
-Liberty  ``qae_slow.lib``     timing model from ``qae.spef``              SS, 0.63 V, 100 C
-Liberty  ``qae_fast.lib``     timing model from ``qae.spef``              FF, 0.77 V, 0 C
-SPEF     ``qae.spef``         extraction with the kit's RC rules          one rule set
-SDC      ``qae_perf.sdc``,    copies of the mode constraints and of       none
-         ``qae_eff.sdc``,     ``common.tcl``
-         ``qae_shift.sdc``,
-         ``common.tcl``
-=======  ===================  ==========================================  ===================
+=========  ==========================  =============================================  =================
+view       file                        how it is made                                 corner
+=========  ==========================  =============================================  =================
+GDS        ``qae.gds``                 copy of the final GDS                          none
+netlist    ``qae.v``                   copy of the final netlist                      none
+DEF        ``qae.def``                 copy of the final DEF                          none
+LEF        ``qae.lef``                 abstract of the routed block                   none
+SPEF       ``qae.spef``                extraction from the final DEF with the kit's   one rule set
+                                       RC rules and via resistances
+SDC        ``qae_perf.sdc``,           constraints of each mode as the timer          every corner
+           ``qae_eff.sdc``,            resolves them on the routed block
+           ``qae_shift.sdc``
+Liberty    ``qae_perf_slow.lib``,      timing model of each mode from its hand-off    SS, 0.63 V, 100 C
+           ``qae_eff_slow.lib``,       SDC without ``set_driving_cell``
+           ``qae_shift_slow.lib``
+Liberty    ``qae_perf_fast.lib``,      as above                                       FF, 0.77 V, 0 C
+           ``qae_eff_fast.lib``,
+           ``qae_shift_fast.lib``
+reports    ``reports/timing_*.rpt``,   timing of each mode at each corner, its        SS, TT, FF
+           ``reports/sdc_check.rpt``   summary, and the check of the SDC views
+reports    ``reports/power_*.rpt``,    power and static drop of each mode with its    TT, 0.7 V
+           ``reports/ir_*.rpt``        own activity, and their summary
+=========  ==========================  =============================================  =================
 
 The kit has no layout for the SRAM macros, so the GDS holds them as empty
 cells, and the chip's stream must merge their layouts. The netlist leaves out
@@ -356,17 +388,33 @@ fill and tap cells. The LEF has the signal pins on the north and west edges as
 given under Layers and pins, the supply pins ``VDD`` and ``VSS`` as the block's
 M9 straps, and obstructions on M1 to M9.
 
-The Liberty views are written from the ``perf`` constraints with propagated
-clocks and extracted wires, one corner at a time. Each corner gets a session of
-its own, because with both corners loaded the fast view gets the slow corner's
-clock-to-output, which would hide hold misses at the top. The
-``set_driving_cell`` lines are dropped from a run-time copy of the constraints,
-since the model would otherwise count the port driver into every arc, while the
-top drives the pins with its own cells. Every port bound of ``perf`` is equal
-to or tighter than that of ``eff``, where only the bounds of ``rst_q_n`` and
-``rst_mesh_n`` into clk_q differ (1250 ps against 2500 ps), so the same views
-serve ``eff``. There is no view for scan shift. Times are in ps and
-capacitances in fF, as in the SDC, while the SPEF is in ns and pF.
+Each hand-off SDC is plain SDC for the flat netlist ``qae.v`` and sources no
+other file. It holds the clocks, clk_q as a generated clock on the selector's
+OR output ``u_clk_sel.u_or/Y``, case analysis, derates, uncertainty,
+exceptions with their reasons, loads, drivers and every port delay as a
+number, counted from the reference registers named under Port timing. Port
+slacks read with it can therefore differ from the sign-off figures by up to
+0.6 ps, while paths inside the block read the same. ``make handoff`` checks
+each SDC with OpenSTA on ``qae.v`` and ``qae.spef`` at SS and FF. Any warning
+while the file is read fails the check, and the worst slack of every clock
+group and port group must lie within 1 ps of the project's constraints on the
+layout.
+
+The SPEF carries the same parasitics as the sign-off run of R8. The timing
+reports give, for each mode at SS, TT and FF, the worst setup and hold slack
+of each clock group, the worst input and output port of each interface, and
+the worst path of each group. Their figures match the sign-off of R8.
+
+The Liberty views are written one mode and one corner at a time, because with
+both corners loaded the fast view gets the slow corner's clock-to-output,
+which would hide hold misses at the top. The ``set_driving_cell`` lines are
+left out, since the model would otherwise count the port driver into every
+arc, while the top drives the pins with its own cells. The ``eff`` views
+differ from the ``perf`` views where clk_q reaches the ports, because its
+clock tree hangs on clk_pb instead of clk_pa, and the bounds of ``rst_q_n``
+and ``rst_mesh_n`` relate to clk_pb. The ``shift`` views time every port on
+scan_clk at 100 MHz. Times are in ps and capacitances in fF, as in the SDC,
+while the SPEF is in ns and pF.
 
 The timing model leaves out path exceptions with ``-to`` or ``-through``. The
 bounds on ``clk_sel_ack`` and ``scan_out`` are therefore not in the Liberty
@@ -380,11 +428,3 @@ ends inside the block was 13.9 ps in ``perf`` and ``eff`` and 7.0 ps in
 with this block's netlist and SPEF, can read such paths a few ps worse than
 the block's own run, so a hold miss found there should be compared with these
 figures before the block's layout is changed.
-
-Each mode file sources ``common.tcl`` from its own folder, and ``common.tcl``
-sources ``/opt/signoff/sdc.tcl``, the sign-off's procedures for port budgets.
-That file must be present at this path wherever the constraints are read. On a
-layout with clock trees, set ``::clock_tree_built`` to 1 before ``read_sdc``,
-so that the port delays count from the mean clock arrival at the block's
-registers.
-

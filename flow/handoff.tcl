@@ -16,12 +16,8 @@ switch $view {
     # The default abstract keeps the M9 supply straps as pins, which -bloat_occupied_layers drops.
     write_abstract_lef $handoff_dir/qae.lef
   }
-  spef {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $handoff_dir/qae.spef
-  }
   liberty {
-    set ::clock_tree_built 1
+    set mode $::env(HANDOFF_MODE)
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     read_spef $handoff_dir/qae.spef
@@ -30,7 +26,8 @@ switch $view {
     report_worst_slack -min -digits 1
     report_clock_latency -digits 1
 
-    write_timing_model -library_name qae_$timing_corners -cell_name qae $handoff_dir/qae_$timing_corners.lib
+    write_timing_model -library_name qae_${mode}_$timing_corners -cell_name qae \
+      $handoff_dir/qae_${mode}_$timing_corners.lib
   }
   default {
     error "handoff: no view $view"
