@@ -31,6 +31,7 @@ all: synth place
 include tools/tools.mk
 include flow/stages.mk
 include flow/handoff.mk
+include tools/handoff_power.mk
 include flow/pictures.mk
 include model/model.mk
 include scripts/scan_shift/scan_shift.mk
