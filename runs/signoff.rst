@@ -104,6 +104,6 @@ The project's own checks ran on the same layout, and each passed:
   DEF, utilization 0.579.
 
 On the final DEF the floorplan check reads a utilization of 0.604, outside
-0.56 +- 0.03, because the clock trees and 6,450 hold buffers come after
+0.56 +- 0.03, because the clock trees and 6,230 hold buffers come after
 placement. The specification sets the starting utilization, which is judged on
 the placed DEF.

@@ -1,0 +1,123 @@
+Hand-off views and reports of R8
+================================
+
+``make handoff`` ran on the signed-off layout of R8 (build of commit 15e3a6a,
+whose netlist and layout are byte for byte those of R8) in 13 minutes 42 s
+with up to four sessions at a time. It wrote every view of the integration
+notes, section Hand-off views, and the reports below. Nothing in the layout was
+changed.
+
+Until this run the hand-off SDC files were copies of the project's constraints,
+which source the sign-off's procedures by an absolute path and find the
+selector's OR pin by a pattern, the Liberty views covered ``perf`` only, and
+there were no timing, power or drop reports per mode.
+
+
+Timing
+------
+
+Each mode was timed at each corner in a session of its own, on the final DEF
+with the hand-off SPEF. That SPEF is now the same extraction as the sign-off's,
+and the router's own extraction, used before, gave 10% more wire capacitance
+and read ``perf`` setup at SS as +59.5 ps. The figures equal the table in the
+sign-off record of R8 (``reports/timing_summary.rpt``)::
+
+  mode     setup SS  setup TT  setup FF   hold SS   hold TT   hold FF
+  perf        +73.9    +206.5    +265.4     +44.9     +27.3     +13.9
+  eff         +88.6    +206.5    +265.4     +44.9     +27.3     +13.9
+  shift     +4981.3   +5212.0   +5334.7     +44.9     +19.8      +5.1
+
+Port budgets of ``perf`` at SS, worst port of each interface, in ps
+(``reports/timing_perf_ss.rpt``)::
+
+  interface          side   clock          setup  port                             hold  port
+  command            input  clk_mesh       186.4  cmd_valid                       136.7  cmd_data[31]
+  command            output clk_mesh       178.7  cmd_ready                       233.9  cmd_ready
+  completion         input  clk_mesh        88.6  cpl_ready                       100.9  cpl_ready
+  completion         output clk_mesh       146.3  cpl_data[47]                    218.5  cpl_data[81]
+  CHI                input  clk_mesh       207.7  chi_rxrsp_flitv                  90.0  chi_rxdat_flit[132]
+  CHI                output clk_mesh       210.7  chi_txdat_flit[17]              133.7  chi_txrsp_flitv
+  register           input  clk_reg       3484.8  reg_addr[11]                     58.0  reg_wdata[30]
+  register           output clk_reg       3793.5  reg_rdata[5]                    174.5  reg_ack
+
+The hand-off SDC of each mode was read by OpenSTA on the hand-off netlist and
+SPEF at SS and FF, against the project's constraints on the layout
+(``reports/sdc_check.rpt``)::
+
+  PASS perf SS: setup 73.91 (73.91), hold 44.91 (44.91); 33 figures, largest difference -0.58 ps at port register input min, limit 1 ps
+  PASS perf FF: setup 265.40 (265.45), hold 13.94 (13.94); 33 figures, largest difference +0.55 ps at port register output min, limit 1 ps
+  PASS eff SS: setup 88.47 (88.58), hold 44.91 (44.91); 33 figures, largest difference -0.58 ps at port register input min, limit 1 ps
+  PASS eff FF: setup 265.40 (265.45), hold 13.94 (13.94); 33 figures, largest difference +0.55 ps at port register output min, limit 1 ps
+  PASS shift SS: setup 4980.96 (4981.32), hold 44.67 (44.91); 28 figures, largest difference -0.36 ps at port CHI input max, limit 1 ps
+  PASS shift FF: setup 5334.58 (5334.72), hold 4.84 (5.06); 28 figures, largest difference +0.22 ps at port command output min, limit 1 ps
+
+The differences come from the reference registers of the port delays. The
+hand-off SDC names one register a clock for every corner, while the project's
+constraints pick the one nearest the mean arrival at each corner. The check
+fails on any warning while the SDC is read and on any figure more than 1 ps
+off. ``make handoff-sdc-check-bad`` plants a misspelt pin (caught by the
+warning alone, since the slack does not move) and a lost hold uncertainty
+(perf FF hold 15.48 against 13.94 ps), and both were rejected.
+
+
+Power and static drop
+---------------------
+
+Each mode's activity comes from a simulation of the final netlist with cell
+models from Liberty and zero delay: the bench's workload at 800 MHz for
+``perf``, the same workload with ``clk_sel`` at 1 from power-on for ``eff``,
+and 2,000 scan_clk cycles of random data into every chain for ``shift``. Every
+one of the 412,110 pins was annotated. Power is taken at TT with the hand-off
+SPEF, and the SRAMs at the specification's power in place of their Liberty
+views' power. The drop is solved on the power grid from the 300 ``VDD`` and
+192 ``VSS`` feed points of the bump plan, with M8 and M9 at the extraction
+rules' resistance (``reports/power_summary.rpt``)::
+
+  mode   total   clock  registers  comb.   SRAM  leakage   VDD mV  VDD %   VSS mV  VSS %   (mW; % of 0.63 V)
+  perf    79.3    8.85      19.34   1.48   49.6    0.036     4.94   0.78     6.01   0.95
+  eff     67.7    5.50      11.78   0.88   49.5    0.037     4.89   0.78     5.91   0.94
+  shift   57.0    1.07       4.00   2.36   49.5    0.031     4.86   0.77     5.31   0.84
+  Limit 3% of 0.63 V on each rail: PASS in every mode
+
+The worst ``VDD`` point is the sequence SRAM ``u_seq_high`` and the worst
+``VSS`` point the DAT FIFO ``g_dat_out[3]`` in the north-east corner, in every
+mode, because the SRAM currents set the hot spots.
+
+The sign-off run of R8 gave 157 mW. It counts the SRAMs twice, since the
+sign-off command adds the specified power of each macro to the power of its
+Liberty view, and the views charge every macro on every clock edge, used or
+not (``reports/power_perf.rpt``)::
+
+  cells, Liberty                29.70 mW
+  SRAM views, Liberty           77.87 mW  (internal 75.10, leakage 2.71)
+  SRAM, specification           49.50 mW
+  total                        157.08 mW
+
+Solved the sign-off's way (this power, M8 and M9 at 0.401 ohm a square, 0.70
+V), the same grid reads 19.2 mV on ``VDD`` and 19.6 mV on ``VSS``, against the
+sign-off's 13.9 and 18.4 mV. The mean drops agree (1.13 and 1.58 mV against
+1.19 and 1.57 mV), and the worst points differ at the macros, where the two
+solvers spread a macro's current differently. That was not looked into
+further.
+
+The cell power of ``perf`` is the baseline for clock gating. The 19,401 flops
+change their outputs 0.009 times a cycle on average, and with every data pin
+still they would draw 17.55 of their 19.34 mW. With the 8.85 mW of the clock
+tree, about 26.4 of the 29.7 mW of cell power is driven by the clock.
+
+``make handoff-power-bad`` was run on the same build: parasitics of only
+50,000 nets, activity read under the wrong scope (1,162 pins annotated) and a
+feed of one point a rail (48.4% and 25.2% of 0.63 V) were each rejected.
+
+
+Not run
+-------
+
+* Glitch power is not counted, since the activity comes from a zero-delay
+  simulation. The activity window is the whole run, reset and set-up included.
+* The specified SRAM power is applied in every mode, which is pessimistic for
+  ``eff`` and ``shift``. Power is taken at TT only, and current density is not
+  judged.
+* The Liberty views were not compared with flat timing of the block.
+* The bad cases of the SDC check and of the power reports run outside CI,
+  since they need the routed layout.

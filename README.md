@@ -39,7 +39,7 @@ The design is larger than planned. Synthesis gives 82,905 instances against the
 planned 50,000 at the smallest accepted command buffer depth (CMD_DEPTH 8),
 because every register takes a flop, an inverter and an enable multiplexer
 (`runs/first_synthesis.rst`). The finished layout holds 97,344 standard cells,
-about 6,450 of them hold buffers.
+6,230 of them hold buffers (`runs/hold_buffers.rst`).
 
 Targets and results
 -------------------
@@ -57,7 +57,8 @@ The worst slack of each mode at each corner is tabled in `runs/signoff.rst`.
 | skew | 80 ps per domain | clk_q 56.0, clk_mesh 42.1, clk_reg 22.2, scan_clk 68.1 ps at SS | `make check-clock-tree` on R8 |
 | insertion delay | clk_mesh 350 ps, clk_q 420 ps | clk_mesh 317.5 ps, clk_q 368.5 ps at SS | `make check-clock-tree` on R8 |
 | Vt mix | SLVT at most 35% of cells | 1.5% | `make check-slvt` on R8 |
-| static IR drop | 3% per rail | VDD 1.98%, VSS 2.63% (SRAM power as specified, an estimate) | sign-off R8 |
+| static IR drop | 3% per rail | VDD 1.98%, VSS 2.63% of 0.7 V at TT, with the SRAMs counted twice (views and specification) | sign-off R8 |
+| static IR drop per mode | 3% per rail | at most 0.78% VDD, 0.95% VSS of 0.63 V, SRAMs at the specified power | `make handoff` on R8 (`runs/handoff.rst`) |
 | selector switch | within 8 cycles of the slower source | 5.40 cycles | `make selector` (`runs/selector.rst`) |
 | narrowest clk_q pulse | 0.625 ns | 0.625 ns | `make selector` (`runs/selector.rst`) |
 | aspect | at most 1.3 | 1.002 | `make check-floorplan` |
@@ -66,7 +67,7 @@ The worst slack of each mode at each corner is tabled in `runs/signoff.rst`.
 | SRAM macros | 21, placed flat | 21 | sign-off R8 |
 | signal and power layers | signals M1 to M7, power on M8 and M9 | as specified | sign-off R8 |
 | coverage | 90% of lines and branches | 99.1% lines, 97.4% branches | sign-off R8 |
-| mutants | the sign-off bars | 93.3% of all, 95.0% of control | sign-off R8 |
+| mutants | the sign-off bars | 93.3% of all, 100% of control (top-level bench); 100% and 100% with the probe bench | `--only mutants` on c1d58ad (`runs/mutants.rst`) |
 | router violations, DRC | none | 0 | sign-off R8 |
 
 Timing of paths that touch the SRAM macros, their power and the IR drop rest on
@@ -88,7 +89,10 @@ with their planted faults. Other targets:
 |---|---|
 | `make gds` | synthesis, floorplan, power grid, placement with scan, clock trees, routing, two ECO rounds, final views and GDS in `build/qae/` |
 | `make signoff` | everything above, then the sign-off command on the routed layout and the project's own checks (four-state run, SLVT share, cell count, selector bench, scan shift on the final netlist, skew and insertion, floorplan) |
-| `make handoff` | GDS, netlist, DEF, LEF, SPEF, Liberty per corner and the mode constraints in `build/qae/handoff/` |
+| `make handoff` | GDS, netlist, DEF, LEF, SPEF, stand-alone SDC per mode, Liberty per mode and corner, and timing, power and drop reports per mode in `build/qae/handoff/` |
+| `make release` | `make signoff` with the sign-off command's release bars, then `make handoff` |
+| `make hold-buffers` | the hold buffers of the final layout by what they protect (`runs/hold_buffers.rst`) |
+| `make pictures` | the floorplan picture of the final layout |
 | `make model` | the two Murphi models of the link protocol and the slot pipeline (outside CI) |
 | `make selector` | the selector bench, with its switch time and narrowest clk_q pulse |
 
@@ -126,18 +130,32 @@ levels to check beyond what the sign-off command times on the one layout.
 Open points
 -----------
 
-* Three mutants survive and cannot be seen at a port or register: the
-  selector's interlock (caught by the selector bench alone), an extra read of
-  the head ticket SRAM and the hold-window line under link reset
+* Two of the mutants of the sign-off draw, the selector's interlock and an
+  extra read of a counter SRAM, are caught only by the probe bench, the
+  top-level bench with probes bound to the selector's cells and the counter
+  SRAMs (`[[extra_bench]]`). A release counts the top-level bench alone, which
+  catches 28 of 30 in all modules and 20 of 20 in control logic
   (`runs/mutants.rst`).
-* From a random start state, RTL assertions in the crossing FIFOs and the
-  waiter judge random state for the two cycles before the synchronized reset
-  reaches them. Sign-off starts its runs from zeros, so no check covers this
-  (`runs/mutants.rst`).
+* The interface specification leaves three cases open, which the bench settles
+  its own way: what a mesh reset does to a snoop that the block holds (taken as
+  void), whether a command that waits for its retry after its fill has arrived
+  counts as waiting for a fill, and how soon a snoop is answered outside a hold
+  window (the bench allows 150 clk_q cycles). The RTL also holds a snoop while
+  any command of the line's queue waits in the buffer, where the specification
+  allows the wait only for operations on that line. This was found by reading
+  the RTL and is not tested.
+* The design has no clock gates for power. About 18,000 enable multiplexers
+  hold the registers, and the registers and clock tree draw 28.2 of the 29.7 mW
+  of cell power in `perf`, almost all of it from the clock
+  (`runs/handoff.rst`). The sign-off power figure of 157 mW counts the SRAMs
+  twice, once from their Liberty views (77.9 mW) and once at the
+  specification's 49.5 mW, as the sign-off command adds the specified power to
+  each macro. With the specified SRAM power alone the block draws 79.3 mW in
+  `perf`, against the plan's estimate of 75 mW.
+* The hold repair leaves 6,230 hold buffers (507 um2) in the layout. 1,832 of
+  them protect SRAM inputs, 1,585 scan-in pins, 349 crossings and 2,464 other
+  data pins, and 1,951 of the shift round's 2,098 feed data pins of scan flops,
+  whose views keep a hold check on D while scan_en selects SI
+  (`runs/hold_buffers.rst`). They are kept for this release.
 * The planted faults of the floorplan check (`make check-floorplan-bad`, 11
   minutes) and the Murphi models (`make model`) run outside CI.
-* The hold repair adds about 6,450 buffers, much of it padding for endpoints
-  that meet hold narrowly, and 15,342 endpoints end with 20 to 30 ps of hold at
-  FF in perf. Timing with the fast corner alone showed that the padding is not
-  caused by the repair loading both corners together
-  (`runs/first_full_pass.rst`). It is kept.
