@@ -29,4 +29,6 @@ reached the timer (found in R5), so its zeros are not comparable with the later
 rows. R6 ran only the slack and electrical checks of the sign-off command, R5,
 R7 and R8 ran it whole. From R5 on the hold figures are
 the worst over all modes and corners, and the R5 miss is in scan shift. The
-global route of R7 was not recorded. R8 is the layout that passed sign-off.
+global route of R7 was not recorded. R8 is the layout that passed sign-off. The
+release 1.0 run rebuilt R8 from a clean checkout of d0f6d9c, with the same DEF
+byte for byte, and passed the sign-off with its release bars.

@@ -107,3 +107,90 @@ On the final DEF the floorplan check reads a utilization of 0.604, outside
 0.56 +- 0.03, because the clock trees and 6,230 hold buffers come after
 placement. The specification sets the starting utilization, which is judged on
 the placed DEF.
+
+
+Release 1.0
+===========
+
+``make release`` ran from a clean checkout of commit d0f6d9c with an empty build
+folder, in 56 minutes 17 s on this machine. It rebuilt the layout of R8 (the
+synthesized netlist and the final DEF equal those of the first full pass byte
+for byte, since the RTL changes after it touch assertions only), ran the
+sign-off command with its release bars (``signoff run signoff/qae.toml
+--release``), where nothing may be open and the probe bench does not count, ran
+every project check, and then built the hand-off views. The sign-off part took
+47 minutes and the hand-off 13. The verdict lines::
+
+  signoff 1.6d: qae (block, asap7)
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 38 s
+  PASS  placement    4 of 4 items passed, 48 s
+  PASS  design       14 of 14 items passed, 55 s
+  PASS  structure    7 of 7 items passed, 65 s
+  PASS  coverage     3 of 3 items passed, 71 s
+  PASS  grid         7 of 7 items passed, 76 s
+  PASS  bench        19 of 19 items passed, 82 s
+  PASS  equiv        6 of 6 items passed, 150 s
+  PASS  lvs          7 of 7 items passed, 458 s
+  PASS  crossings    12 of 12 items passed, 581 s
+  PASS  gatesim      24 of 24 items passed, 642 s
+  PASS  parasitics   3 of 3 items passed, 678 s
+  PASS  electrical   19 of 19 items passed, 680 s
+  PASS  drc          3 of 3 items passed, 685 s
+  PASS  macros       23 of 23 items passed, 689 s
+  PASS  slack        63 of 63 items passed, 691 s
+  PASS  corners      14 of 14 items passed, 691 s
+  PASS  power        7 of 7 items passed, 725 s
+  PASS  mutants      2 of 2 items passed, 730 s
+  PASS  rtl          6 of 6 items passed, 759 s
+  PASS  ir           2 of 2 items passed, 932 s
+  PASS  routing      6 of 6 items passed, 1057 s
+  PASS  clocks       21 of 21 items passed, 2409 s
+  PASS  constrained  26 of 26 items passed, 2410 s
+  PASS  exceptions   3 of 3 items passed, 2410 s
+  PASS  sdc          33 of 33 items passed, 2410 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS qae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check compared the project's limits with the locked ones, and the
+goals check judged both goals, ``bench_resident_ops_per_cycle`` at 1 (at least
+0.99) and ``die_area_um2`` at 35,030 (at most 35,031). The slack of every mode
+at every corner, the IR drop and the power equal those of the first full pass.
+The items that changed with the new bench:
+
+==============  ===============================  ===============================
+item            first full pass                  release 1.0
+==============  ===============================  ===============================
+mutants, all    93.3%, 28 of 30                  93.3%, 28 of 30
+mutants,        95.0%, 19 of 20                  100%, 20 of 20
+control
+coverage        99.1% lines, 97.4% branches      99.1% lines (1,289 of 1,301),
+                                                 97.5% branches (616 of 632)
+==============  ===============================  ===============================
+
+At a release the mutant figures come from the top-level bench alone. The two
+survivors of the all-modules draw are the selector's interlock and the extra
+counter read, which the probe bench catches (see the mutant record).
+
+The project's checks in the same run, each passed:
+
+* scan shift on the final netlist: eight chains traced and shifted (3,156,
+  3,156, 3,156, 3,156, 3,156, 1,751, 1,750 and 88 flops), 0 mismatches,
+  ``SCAN PASS``.
+* four-state run: ``xcheck: rtl passed``, ``xcheck: synth passed``.
+* cell count: 82,905 instances. SLVT share: 1.5% of 97,344 standard cells.
+* selector bench: switch within 5.40 cycles of the slower source, narrowest
+  clk_q pulse 0.625 ns.
+* skew and insertion at SS: clk_q 55.7 to 56.0 ps and 368.5 ps, clk_mesh 42.1
+  ps and 317.5 ps, clk_reg 22.2 ps, scan_clk 68.1 ps.
+* floorplan: utilization 0.560 at the outline and 0.579 placed.
+
+The hand-off that followed wrote the 32 files of its manifest and repeated the
+timing, SDC check, power and drop figures of the hand-off record of R8
+exactly.

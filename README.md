@@ -22,11 +22,12 @@ and supply straps are left out.
 Status
 ------
 
-The design is signed off. `make signoff`, run from a clean checkout with an
-empty build folder, rebuilt the layout of run R8 through to GDS in about three
-minutes, gave SIGNOFF PASS from the sign-off command with an empty pending list
-and the figures of `runs/signoff.csv` matched, and passed every one of the
-project's own checks (`runs/signoff.rst`). The run took 41 minutes.
+Release 1.0 is commit d0f6d9c. `make release`, run from a clean checkout of
+that commit with an empty build folder, rebuilt the layout of run R8 to GDS,
+gave SIGNOFF PASS from the sign-off command with its release bars (29 checks
+passed, the pending list empty, both goals and the 17 recorded figures met),
+passed every one of the project's own checks, and then built every hand-off
+view. The run took 56 minutes (`runs/signoff.rst`, section Release 1.0).
 
 The RTL is frozen as of this layout. The core outline is fixed at 182.628 x
 183.060 um, the die at 186.948 x 187.380 um (35,030 um2), computed from the
@@ -45,6 +46,7 @@ Targets and results
 -------------------
 
 Figures are from the sign-off run of R8 unless the run column says otherwise.
+The release 1.0 run rebuilt the same layout and gave the same figures.
 The worst slack of each mode at each corner is tabled in `runs/signoff.rst`.
 
 | target | specification | measured | run |
@@ -66,8 +68,8 @@ The worst slack of each mode at each corner is tabled in `runs/signoff.rst`.
 | instances | about 50,000 | 82,905 synthesized, 97,344 placed and routed | synthesis, sign-off R8 |
 | SRAM macros | 21, placed flat | 21 | sign-off R8 |
 | signal and power layers | signals M1 to M7, power on M8 and M9 | as specified | sign-off R8 |
-| coverage | 90% of lines and branches | 99.1% lines, 97.4% branches | sign-off R8 |
-| mutants | the sign-off bars | 93.3% of all, 100% of control (top-level bench); 100% and 100% with the probe bench | `--only mutants` on c1d58ad (`runs/mutants.rst`) |
+| coverage | 90% of lines and branches | 99.1% lines, 97.5% branches | release 1.0 |
+| mutants | the sign-off bars | 93.3% of all, 100% of control (top-level bench); 100% and 100% with the probe bench | release 1.0; probe bench `--only mutants` on c1d58ad (`runs/mutants.rst`) |
 | router violations, DRC | none | 0 | sign-off R8 |
 
 Timing of paths that touch the SRAM macros, their power and the IR drop rest on
@@ -126,6 +128,31 @@ Repository
 
 The block is flat, with no hardened partitions, so there is no timing across
 levels to check beyond what the sign-off command times on the one layout.
+
+Release 1.0
+-----------
+
+The figures of this release come from the layout of R8 as rebuilt from commit
+d0f6d9c. Since the first signed-off run of R8 the RTL changed in its
+assertions only, and synthesis and layout give the same netlist and DEF byte
+for byte.
+
+Closed for this release:
+
+* the specification's limits hold the frozen outline as a goal, and the die
+  (35,030 um2) meets it,
+* every mutant of the sign-off draw is caught, two of them by the probe bench
+  only, and the RTL assertions no longer fail from a random start
+  (`runs/mutants.rst`),
+* the hand-off views stand alone: SDC per mode resolved on the routed block and
+  checked against the project's constraints, Liberty per mode and corner, and
+  timing, power and drop reports per mode (`runs/handoff.rst`, integration
+  notes),
+* the hold buffers are classified as the baseline for recovery
+  (`runs/hold_buffers.rst`).
+
+Open in this release are the points below, the cell count (82,905 synthesized
+instances against the planned 50,000) and the missing clock gating.
 
 Open points
 -----------
