@@ -11,7 +11,7 @@ with 21 SRAM macros, built for 800 MHz at the slow corner (SS, 0.63 V, 100 C),
 with three modes on one layout: `perf` (clk_q from clk_pa), `eff` (clk_q from
 clk_pb) and `shift` (scan).
 
-![Routed layout of level qae](runs/layout.png)
+![Floorplan of level qae](runs/layout.png)
 
 The picture is the floorplan of run R8 in `runs/runs.rst`, drawn by
 `flow/floorplan_picture.py` from the final DEF (`make pictures`, part of `make
