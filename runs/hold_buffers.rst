@@ -28,8 +28,8 @@ shift ECO (5_eco_shift)             2,098    2,098 inserted
 
 The sign-off record of the first full pass gives 6,450. That sum also counts
 the 220 buffers that the repair at global route inserted inside its setup pass
-(166, 7, 5 and 42 in the route log). The repair then took that pass back
-(RSZ-9930), and no DEF holds them.
+(166, 7, 5 and 42 in the route log). The repair then took that pass back, as
+its log says, and no DEF holds them.
 
 The fanout of each buffer is traced to its timing endpoints over every cell arc,
 so that the mode's case analysis does not change it. Each endpoint falls in one
