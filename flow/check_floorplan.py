@@ -124,7 +124,7 @@ def main():
                  f"die {die[2]:.3f} x {die[3]:.3f} um is the planned outline")
     frozen_die = [float(value) for value in settings["frozen_die"].split()]
     check.expect(abs(die[2] - die[0] - frozen_die[0]) < 0.001 and abs(die[3] - die[1] - frozen_die[1]) < 0.001,
-                 f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is the outline frozen at RTL freeze "
+                 f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is the frozen outline "
                  f"({frozen_die[0]:.3f} x {frozen_die[1]:.3f} um)")
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = max(width / height, height / width)
@@ -140,7 +140,11 @@ def main():
     utilization = cell_area / (width * height - macro_area)
     target = float(settings["utilization"])
     tolerance = float(settings["utilization_tolerance"])
-    # The outline was sized at 56% at RTL freeze. Later netlists may leave it emptier, never fuller.
+    # The outline step sizes the core at the starting utilization, and placement may only add to it
+    # (port and repair buffers), never beyond the tolerance.
+    at_outline = outline["utilization_planned"]
+    check.expect(abs(at_outline - target) <= tolerance + 1e-9,
+                 f"utilization at the outline {at_outline:.3f}, within {tolerance:.2f} of {target:.2f}")
     check.expect(utilization <= target + tolerance,
                  f"utilization {utilization:.3f} (cells {cell_area:.0f} um2 over core {width * height:.0f} "
                  f"less macros {macro_area:.0f} um2), at most {target + tolerance:.2f} in the frozen outline")

@@ -14,9 +14,9 @@ set macro_counts {4 8 4 4 1}
 set utilization 0.56
 set utilization_tolerance 0.03
 set aspect_limit 1.3
-# Core fixed at RTL freeze, from the frozen netlist at 56%
-set frozen_core {182.628 183.060}
-set frozen_die {186.948 187.380}
+# Core fixed at the outline step of release 1.2, from the clock-gated netlist at 56%
+set frozen_core {172.854 173.070}
+set frozen_die {177.174 177.390}
 set core_margin 2.16
 set macro_halo_x 1.944
 set macro_halo_y 1.08
@@ -25,9 +25,20 @@ set fifo_channel 7.02
 set bank_channel 14.04
 set fifo_bank_channel 14.04
 set pair_channel 14.04
+# Rows between the ticket and the sequence register files, where the S2 and S3 nets from the
+# command buffer to the banks cross the column on M2 and M4 instead of on M6 over the macros
+set column_gap 14.04
+# Rows between that column and bank 0, which join the gap to the strip under the banks
+set column_channel 14.04
 # A strip of rows beside a macro is kept at least this tall, so that it gets taps.
 set min_row_run 14.04
 set channel_density 50
+set strip_density 60
+
+# M7 straps of the power grid, which the macro placement also reads
+set m7_strap_width 0.544
+set m7_strap_pitch 10.24
+set m7_strap_offset 2.0
 
 # pins
 set north_layers {M5 M7}
@@ -39,11 +50,15 @@ set west_pin_pitch 0.576
 set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.3
-# Above M4 there are no cell or SRAM pins to reach, so those layers keep a smaller reserve. M6 keeps
-# none, because it is the only horizontal signal layer over the SRAMs, where no pins lie below it.
-# With 0.1 one M6 edge over the abutted ticket and sequence SRAMs stayed a track over at global
-# route, where nine nets of the S2 and S3 logic cross that column.
-set layer_adjustments {M5-M7 0.2 M6 0.0}
+# Above M4 there are no cell or SRAM pins to reach, so those layers keep a smaller reserve. M6 is
+# the only horizontal signal layer over the SRAMs, and the bank read data crosses banks 1 and 2 on
+# it to the merge under them. With 0.2 there, 15 M6 edges at the east pin edge of bank 2 overflowed
+# at global route, and 0.1 left one or two, where the macro's pin escapes leave 3 to 8 M6 tracks
+# to a routing cell against about 13 elsewhere. Capacity there is counted in whole tracks, so any
+# reserve takes one of the 4 or 9, and 0.05 left the same two over as 0.1. Placement spreads cells
+# by the reserve of 0.1, and the router takes M6 whole.
+set layer_adjustments {M5-M7 0.2 M6 0.1}
+set route_layer_adjustments {M5-M7 0.2 M6 0.0}
 set place_density 0.68
 set route_target 0.85
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -56,12 +71,19 @@ set sram_reach 30
 set sram_buffer_delay 40
 # Most clock pins that one power clock gate drives; a larger group gets copies of its gate
 set gate_max_loads 32
-# A clk_q leaf net whose latest sink lies this far (ps) ahead of the tree's middle gets a delay
-set early_window 30
+# A clk_q leaf net whose latest sink lies this far (ps) ahead of the tree's middle gets a delay. The
+# skew check takes the earliest early arrival against the latest late one, which adds about 25 ps to
+# the tree's own spread, so the early leaves are brought up from 10 ps under the middle.
+set early_window 10
 # Drive of a power clock gate by the number of pins it drives (over the figure: that cell)
 set gate_drive {0 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 32 ICGx4_ASAP7_75t_L 48 ICGx5_ASAP7_75t_L 64 ICGx8DC_ASAP7_75t_L}
 # A tree whose middle latency lies this far under that of clk_q gets a delay chain (scan shift reaches all roots at once).
 set balance_tolerance 8
+# The placement estimate read the clk_q tree 46 ps later than extraction did in shift, and the short
+# trees of clk_reg and the selector's synchronizers, which lie beside their muxes, only 17 ps later.
+# Trees of fewer sinks than small_tree_sinks therefore aim this far (ps) under the estimated middle.
+set small_tree_sinks 200
+set small_tree_offset 25
 set setup_margin 10
 # Hold margin at the fast corner, on top of the fakeram inputs' own 50 ps hold requirement. The
 # tree stage's estimate of release 1.0 (14.4 ps worst after repair) came within 0.5 ps of routed
@@ -72,8 +94,8 @@ set hold_margin 5
 # flow's extracted hold read 2.7 ps below sign-off's, so a margin just under zero is enough.
 set eco_hold_margin -0.1
 # The first sign-off of release 1.1 read shift-mode hold at input ports 8.5 ps below the flow's
-# figure after its shift round (-6.3 ps at FF against +2.2 ps), so the shift round keeps 10 ps.
-set shift_hold_margin 10
+# figure after its shift round (-6.3 ps at FF against +2.2 ps), so the ports keep 10 ps in that round.
+set shift_port_hold_margin 10
 
 # scan
 set scan_chains 8

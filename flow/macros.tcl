@@ -67,10 +67,10 @@ proc put {inst x y orientation} {
 }
 
 # Channels between macros take their pin escapes and wide buses, so cells fill them only partly.
-proc channel_blockage {x0 y0 x1 y1} {
+proc channel_blockage {x0 y0 x1 y1 {density ""}} {
   lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $::dbu)}}] x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $::block $x0 $y0 $x1 $y1]
-  $blockage setMaxDensity $::channel_density
+  $blockage setMaxDensity [expr {$density eq "" ? $::channel_density : $density}]
 }
 
 # Place pairs left to right from x, each pair facing inward across its channel.
@@ -130,16 +130,52 @@ set bank_y [expr {$fifo_y - $fifo_bank_channel - [height_of fakeram_256x128]}]
 channel_blockage $column_x [expr {$bank_y + [height_of fakeram_256x128]}] $core_x1 $fifo_y
 place_pairs $banks fakeram_256x128 $column_x $bank_y $bank_channel
 
-# Tickets and sequences west of bank 0, backs abutting it; tickets at the south edge
+# The rows under the banks take the merge of the four banks' read data, whose inputs arrive from
+# both bank channels at once, so cells fill them only partly too.
+channel_blockage $column_x $core_y0 $core_x1 $bank_y $strip_density
+
+# Tickets and sequences west of bank 0, tickets at the south edge. The column stands a channel
+# apart from bank 0, and a row gap parts the tickets from the sequences, so that the S2 and S3 nets
+# between the command buffer, the pair channels and the banks cross it on rows rather than on M6
+# over the macros.
 set pair_width [expr {2 * [width_of fakeregfile_128x64] + $pair_channel}]
-set pair_x [expr {$column_x - $pair_width}]
+set pair_x [expr {$column_x - $column_channel - $pair_width}]
+
+# The column's register files have M6 straps of their own, which only an M7 strap of the core grid
+# joins to the mesh. The column moves west by whole sites until an M7 strap crosses the west macros
+# at least 3 um inside their edges, which with the pair's spacing puts one inside the east ones too.
+set strap_x0 [expr {$core_x0 + $m7_strap_offset}]
+set register_width [width_of fakeregfile_128x64]
+proc strap_inside {x0 x1} {
+  set first [expr {int(ceil(($x0 - $::strap_x0) / $::m7_strap_pitch))}]
+  for {set strap $first} {$::strap_x0 + $strap * $::m7_strap_pitch < $x1} {incr strap} {
+    set left [expr {$::strap_x0 + $strap * $::m7_strap_pitch}]
+    if {$left >= $x0 && $left + $::m7_strap_width <= $x1} {
+      return 1
+    }
+  }
+  return 0
+}
+set shift 0
+while {!([strap_inside [expr {$pair_x + 3.0}] [expr {$pair_x + $register_width - 3.0}]]
+         && [strap_inside [expr {$pair_x + $pair_width - $register_width + 1.0}] [expr {$pair_x + $pair_width - 1.0}]])} {
+  set pair_x [expr {$pair_x - $site_width}]
+  incr shift
+  if {$shift * $site_width > $m7_strap_pitch} {
+    error "macros: no place for the ticket column under an M7 strap"
+  }
+}
+puts [format "macros: ticket column moved %.3f um west onto an M7 strap" [expr {$shift * $site_width}]]
+channel_blockage [expr {$pair_x + $pair_width}] $core_y0 $column_x [expr {$bank_y + [height_of fakeram_256x128]}]
 place_pairs $tickets fakeregfile_128x64 $pair_x $core_y0 $pair_channel
-set sequence_y [expr {$core_y0 + [height_of fakeregfile_128x64]}]
+set gap_y [expr {$core_y0 + [height_of fakeregfile_128x64]}]
+channel_blockage $pair_x $gap_y [expr {$pair_x + $pair_width}] [expr {$gap_y + $column_gap}]
+set sequence_y [expr {$gap_y + $column_gap}]
 place_pairs $sequences fakeregfile_128x64 $pair_x $sequence_y $pair_channel
 
-# Tags stacked on the sequences against bank 0, pins west toward the lookup logic. A tag's top pin
-# ends 48 nm below its edge, so abutted tags left the router no room there: they keep a halo apart.
-set tag_x [expr {$column_x - [width_of fakeram7_64x28]}]
+# Tags stacked on the east sequence RAM, pins west toward the lookup logic. A tag's top pin ends
+# 48 nm below its edge, so abutted tags left the router no room there: they keep a halo apart.
+set tag_x [expr {$pair_x + $pair_width - [width_of fakeram7_64x28]}]
 set tag_y [expr {$sequence_y + [height_of fakeregfile_128x64]}]
 foreach tag $tags {
   put $tag $tag_x $tag_y R0

@@ -140,7 +140,8 @@ def main():
     fifo_row_width = 8 * fifo_width + 4 * float(settings["fifo_channel"])
     ticket_width = sizes["fakeregfile_128x64"][0]
     waiter_width = sizes["fakeram7_256x34"][0]
-    west_min = 2 * ticket_width + float(settings["pair_channel"]) + waiter_width + float(settings["min_row_run"])
+    west_min = (2 * ticket_width + float(settings["pair_channel"]) + float(settings["column_channel"])
+                + waiter_width + float(settings["min_row_run"]))
 
     # taps: one per tap distance in every row, plus an end cap at both ends of every row run
     taps_area = 0.0

@@ -18,7 +18,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.92 -pitch 2.16 -offset 0.54
 
 # M7 carries only sparse straps that join M6 to the mesh, to leave its tracks to signals.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.24 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.256 -pitch $m7_strap_pitch -offset $m7_strap_offset
 # M8 and M9 straps take the layers' widest width (2 um), which took the VSS drop at the north-east
 # FIFOs, the farthest from a VSS bump, from 3.03% to 2.63%.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.04 -pitch 10.08 -offset 2.0

@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-dict for {layer adjustment} $layer_adjustments {
+dict for {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $dont_use_cells

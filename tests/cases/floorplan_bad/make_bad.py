@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Placed layouts of level qae with one seeded floorplan or scan fault each, judged by the floorplan check."""
 
+import json
 import os
 import re
 import subprocess
@@ -38,6 +39,24 @@ def outline_shrunk(text):
                   text, count=1)
 
 
+# Release 1.0's frozen outline, which the clock-gated netlist fills to under half
+OLD_DIE_UM = (186.948, 187.380)
+OLD_CORE_MARGIN_UM = 2.16
+
+
+def outline_of_release_1_0(text, outline):
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    bad = re.sub(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)",
+                 f"DIEAREA ( 0 0 ) ( {round(OLD_DIE_UM[0] * units)} {round(OLD_DIE_UM[1] * units)} )", text, count=1)
+    core = outline["core_um"]
+    free = (core[2] - core[0]) * (core[3] - core[1]) - outline["macro_area_um2"]
+    old_core = [OLD_CORE_MARGIN_UM, OLD_CORE_MARGIN_UM, OLD_DIE_UM[0] - OLD_CORE_MARGIN_UM, OLD_DIE_UM[1] - OLD_CORE_MARGIN_UM]
+    old_free = (old_core[2] - old_core[0]) * (old_core[3] - old_core[1]) - outline["macro_area_um2"]
+    old = dict(outline, die_um=[0.0, 0.0, *OLD_DIE_UM], core_um=old_core,
+               utilization_planned=round(outline["utilization_planned"] * free / old_free, 4))
+    return bad, old
+
+
 FAULTS = {
     "macro_turned": turn_macro,
     "pin_east": pin_on_east_edge,
@@ -45,6 +64,7 @@ FAULTS = {
     "chain_broken": broken_chain,
     "cell_in_halo": cell_in_halo,
     "outline_shrunk": outline_shrunk,
+    "outline_1_0": outline_of_release_1_0,
 }
 
 
@@ -58,20 +78,30 @@ def failures(def_file, check_args):
     return result.returncode, {line for line in lines if line.startswith("FAIL")}
 
 
-# Every fault must add a failure that the good layout does not have.
+# Every fault must add a failure that the good layout does not have. A fault of the outline also
+# gives the outline record that goes with it.
 good, out_dir, check_args = sys.argv[1], sys.argv[2], sys.argv[3:]
 text = open(good).read()
+outline_at = check_args.index("--outline") + 1
+outline = json.load(open(check_args[outline_at]))
 os.makedirs(out_dir, exist_ok=True)
 _, known = failures(good, check_args)
 missed = []
 for name, fault in FAULTS.items():
-    bad = fault(text)
+    args = list(check_args)
+    if fault is outline_of_release_1_0:
+        bad, bad_outline = fault(text, outline)
+        args[outline_at] = os.path.join(out_dir, f"{name}.json")
+        with open(args[outline_at], "w") as handle:
+            json.dump(bad_outline, handle, indent=2)
+    else:
+        bad = fault(text)
     if bad == text:
         sys.exit(f"make_bad: fault {name} changed nothing")
     path = os.path.join(out_dir, f"{name}.def")
     with open(path, "w") as handle:
         handle.write(bad)
-    code, found = failures(path, check_args)
+    code, found = failures(path, args)
     new = sorted(found - known)
     if code == 0 or not new:
         missed.append(name)
