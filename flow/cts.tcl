@@ -2,6 +2,7 @@
 
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] kit.tcl]
+source $flow_dir/scan.tcl
 
 read_db $build_dir/4_place.odb
 read_sdc $sdc_file
@@ -372,9 +373,11 @@ dict for {index feed} $sram_feeds {
     [$chosen getName] $own_delay $best]
 }
 
-# A few leaf nets of clk_q, such as those of the reset synchronizers, are left well ahead of the
-# rest. Each whose latest sink lies more than early_window ahead of the middle of the tree's flops
-# gets one delay buffer at its head.
+# A few leaf nets of clk_q, such as those of the reset synchronizers, and SRAMs that no tree net in
+# reach feeds late enough, are left well ahead of the rest. Each leaf whose latest sink lies more
+# than early_window ahead of the middle of the tree's flops gets delay buffers ahead of its driver,
+# one at a time until it is within the window. A delay there drives one input pin, so each step
+# adds about the same delay whatever the leaf's load.
 proc leaf_latest {leaf} {
   set latest -1e30
   foreach pin [get_pins -of_objects [get_nets [$leaf getName]] -filter "direction == input"] {
@@ -389,24 +392,41 @@ proc leaf_latest {leaf} {
   return $latest
 }
 
+proc driver_input {leaf} {
+  set inst [[$leaf getFirstOutput] getInst]
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  regsub -all {([][])} "[$inst getName]/$pin" {\\\1} pin_name
+  return $pin_name
+}
+
 estimate_parasitics -placement
 set q_root [dict get $roots clk_q]
 set q_middle [flop_middle $q_root]
-set early_leaves {}
+set early_leaves 0
+set early_delays 0
 foreach leaf [leaf_nets $q_root] {
-  set latest [leaf_latest $leaf]
-  if {$latest > 0 && $latest < $q_middle - $early_window && [$leaf getFirstOutput] ne "NULL"} {
-    lappend early_leaves $leaf
+  if {[$leaf getFirstOutput] eq "NULL"} {
+    continue
   }
-}
-foreach leaf $early_leaves {
+  set latest [leaf_latest $leaf]
+  if {$latest <= 0 || $latest >= $q_middle - $early_window} {
+    continue
+  }
+  set pin_name [driver_input $leaf]
   lassign [[$leaf getFirstOutput] getAvgXY] found x y
-  set index [lsearch -exact $early_leaves $leaf]
-  insert_buffer -net [$leaf getName] -buffer_cell BUFx2_ASAP7_75t_L \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name early_leaf_delay_$index -net_name early_leaf_delayed_$index
+  set steps 0
+  while {$latest < $q_middle - $early_window && $steps < 6} {
+    insert_buffer -load_pins [get_pins $pin_name] -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name early_leaf_delay_$early_delays -net_name early_leaf_delayed_$early_delays
+    incr steps
+    incr early_delays
+    estimate_parasitics -placement
+    set latest [leaf_latest $leaf]
+  }
+  incr early_leaves
 }
-puts [format "cts: clk_q middle %.1f ps, %d early leaf nets delayed" $q_middle [llength $early_leaves]]
+puts [format "cts: clk_q middle %.1f ps, %d early leaf nets delayed by %d buffers" $q_middle $early_leaves $early_delays]
 
 # In scan shift one scan_clk edge reaches all five test muxes at once, so the smaller trees get a
 # delay chain on their mux's scan_clk input that brings the middle of their sinks up to that of
@@ -444,8 +464,13 @@ foreach name {clk_mesh clk_reg clk_pa clk_pb} {
   set mux [$root getFirstDriverInst]
   lassign [$mux getLocation] mux_x mux_y
   set middle [shift_middle $root]
+  set sinks 0
+  foreach leaf [leaf_nets $root] {
+    incr sinks [llength [$leaf getITerms]]
+  }
+  set aim [expr {$sinks < $small_tree_sinks ? $target - $small_tree_offset : $target}]
   set delays 0
-  while {$middle < $target - $balance_tolerance && $delays < 40} {
+  while {$middle < $aim - $balance_tolerance && $delays < 40} {
     # The mux may read scan_clk on more than one pin, and the chain feeds them all.
     insert_buffer -load_pins [get_pins [dict get $scan_inputs $name]] -buffer_cell BUFx2_ASAP7_75t_L \
       -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
@@ -454,7 +479,8 @@ foreach name {clk_mesh clk_reg clk_pa clk_pb} {
     estimate_parasitics -placement
     set middle [shift_middle $root]
   }
-  puts [format "cts: %s middle in shift %.1f ps after %d delay buffers" $name $middle $delays]
+  puts [format "cts: %s middle in shift %.1f ps after %d delay buffers, aimed at %.1f ps over %d sinks" \
+    $name $middle $delays $aim $sinks]
 }
 delete_clock [get_clocks shift_balance]
 unset_case_analysis [get_ports {test_mode clk_pa clk_pb clk_mesh clk_reg}]
@@ -466,6 +492,8 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+scan_restitch $scan_chains $roots
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1

@@ -42,9 +42,18 @@ if {$mode ne "shift"} {
     repair_timing -setup -setup_margin 0 -few_cells
   }
 }
-# Sign-off read hold at the input ports in shift up to 8.5 ps below the flow, so that round keeps a
-# margin of its own.
-repair_timing -hold -hold_margin [expr {$mode eq "shift" ? $shift_hold_margin : $eco_hold_margin}]
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Sign-off read shift hold at the input ports up to 8.5 ps below the flow, while paths between
+# registers agreed. The ports get a margin of their own: their minimum input delay is lowered by it
+# in this session for a second repair, which changes no committed constraint.
+if {$mode eq "shift"} {
+  if {![info exists ::timed_inputs] || ![info exists ::shift_outside]} {
+    error "eco: the shift constraints no longer name their timed inputs and reference"
+  }
+  set_input_delay {*}$::shift_outside -min [expr {-$shift_port_hold_margin}] $::timed_inputs
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 detailed_placement
 global_route -end_incremental

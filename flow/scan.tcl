@@ -89,10 +89,8 @@ proc port_net {name} {
   return $net
 }
 
-# Split the scan flops by the functional clock at their clock pin, give every domain at least one
-# chain and share the rest by flop count, then cut each domain's serpentine into equal chains.
-proc scan_stitch {chains} {
-  set block [db_block]
+# Scan flops by the functional clock at their clock pin
+proc scan_domains {} {
   set domains [dict create]
   foreach inst [scan_flops] {
     set clocks [lsort -unique [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]]
@@ -101,10 +99,14 @@ proc scan_stitch {chains} {
     }
     dict lappend domains [lindex $clocks 0] $inst
   }
+  return $domains
+}
+
+# Every domain gets at least one chain, and the rest go by flop count.
+proc chain_shares {domains chains} {
   if {[dict size $domains] > $chains} {
     error "scan: [dict size $domains] clock domains for $chains chains"
   }
-
   set shares [dict create]
   foreach domain [dict keys $domains] {
     dict set shares $domain 1
@@ -121,15 +123,28 @@ proc scan_stitch {chains} {
     }
     dict incr shares $best
   }
+  return $shares
+}
 
+# Cut an ordered domain into equal parts, one for each of its chains.
+proc cut_chains {ordered count} {
+  set length [expr {int(ceil([llength $ordered] / double($count)))}]
+  set parts {}
+  for {set part 0} {$part < $count} {incr part} {
+    lappend parts [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+  }
+  return $parts
+}
+
+# First stitch, after the first global placement: each domain's serpentine cut into equal chains
+proc scan_stitch {chains} {
+  set block [db_block]
+  set domains [scan_domains]
+  set shares [chain_shares $domains $chains]
   set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   set chain 0
   dict for {domain flops} $domains {
-    set ordered [serpentine $flops $band]
-    set count [dict get $shares $domain]
-    set length [expr {int(ceil([llength $ordered] / double($count)))}]
-    for {set part 0} {$part < $count} {incr part} {
-      set members [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+    foreach members [cut_chains [serpentine $flops $band] [dict get $shares $domain]] {
       stitch_chain $chain $members
       puts "scan: chain $chain, $domain, [llength $members] flops"
       incr chain
@@ -232,4 +247,223 @@ proc scan_enable_tree {fanout} {
     $iterm connect $root
   }
   puts "scan: scan enable tree of $level levels"
+}
+
+# Restitch once the clock trees stand. A chain stitched by location hops between clock branches
+# whose arrivals differ by up to the skew, and each hop that captures later than it launches needs
+# hold buffers on the scan input. The flops of each domain are taken instead in the order of a walk
+# down their clock tree, so that neighbours on a chain share a gate or a leaf buffer wherever they
+# can. The walk goes to the nearest unvisited sink or branch first, so the chain stays short. Each
+# chain keeps its domain, its ports and its port buffers, and the domain's chains stay equal.
+proc is_repeater {inst} {
+  return [regexp {^(BUFx|INVx|CKINV|HB[0-9]x)} [[$inst getMaster] getName]]
+}
+
+proc clock_walk {net x y} {
+  upvar 1 order order
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "CLK"} {
+      lappend items [list sink $inst]
+    } elseif {([is_repeater $inst] || ([string match ICG* $master] && $pin eq "CLK"))} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend items [list branch $inst [$output getNet]]
+        }
+      }
+    }
+  }
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach item $items {
+      lassign [location [lindex $item 1]] item_x item_y
+      set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lassign [location [lindex $item 1]] x y
+    if {[lindex $item 0] eq "sink"} {
+      lappend order [lindex $item 1]
+    } else {
+      lassign [clock_walk [lindex $item 2] $x $y] x y
+    }
+  }
+  return [list $x $y]
+}
+
+# The net that feeds a scan input from its port or flop, through any repair buffers
+proc feeding_scan_input {net} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        return [list $iterm $current]
+      }
+      if {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# What scan_out reads from the chain's last flop: its port buffer's input, or the port itself
+proc chain_tail {chain} {
+  set bterm [[db_block] findBTerm scan_out\[$chain\]]
+  set net [$bterm getNet]
+  set load $bterm
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan: scan_out\[$chain\] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      return $load
+    }
+    if {![is_repeater $inst]} {
+      error "scan: scan_out\[$chain\] is driven by [$inst getName], not by a chain"
+    }
+    set load [$inst findITerm A]
+    set net [$load getNet]
+  }
+  error "scan: scan_out\[$chain\] is not connected"
+}
+
+proc remove_dead_repeaters {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $loads] > 0} {
+      return
+    }
+    set driver [$net getFirstOutput]
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+  }
+}
+
+proc scan_restitch {chains roots} {
+  set block [db_block]
+
+  # heads, tails and domains of the chains as stitched
+  set heads [dict create]
+  set tails [dict create]
+  set chain_domains [dict create]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set head [feeding_scan_input [port_net scan_in\[$chain\]]]
+    if {$head eq ""} {
+      error "scan: scan_in\[$chain\] reaches no scan input"
+    }
+    lassign $head first_iterm head_net
+    dict set heads $chain $head_net
+    dict set tails $chain [chain_tail $chain]
+    set clocks [lmap clock [get_property [get_pins [[$first_iterm getInst] getName]/CLK] clocks] {get_name $clock}]
+    dict lappend chain_domains [lindex $clocks 0] $chain
+  }
+
+  # each domain in the order of its tree walk
+  set domains [scan_domains]
+  set parts [dict create]
+  dict for {domain flops} $domains {
+    if {![dict exists $roots $domain] || ![dict exists $chain_domains $domain]} {
+      error "scan: domain $domain has no tree root or no chain"
+    }
+    set order {}
+    set root [dict get $roots $domain]
+    lassign [location [$root getFirstOutput]] x y
+    clock_walk $root $x $y
+    set walked [dict create]
+    foreach inst $order {
+      dict set walked [$inst getName] 1
+    }
+    set strays [lmap inst $flops {if {[dict exists $walked [$inst getName]]} continue else {set inst}}]
+    if {[llength $order] + [llength $strays] != [llength $flops]} {
+      error "scan: the walk of $domain found [llength $order] flops, of which some are not in the domain"
+    }
+    # A flop that the walk misses is clocked from outside the tree; it joins the end of its domain.
+    set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set order [concat $order [serpentine $strays $band]]
+    puts "scan: $domain walked, [llength $order] flops, [llength $strays] off the tree"
+    dict set parts $domain [cut_chains $order [llength [dict get $chain_domains $domain]]]
+  }
+
+  # take the old chains apart
+  set old_nets {}
+  foreach inst [scan_flops] {
+    set iterm [$inst findITerm SI]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend old_nets [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+  dict for {chain tail} $tails {
+    if {[string match *dbBTerm* $tail]} {
+      $tail disconnect
+    } else {
+      lappend old_nets [[$tail getNet] getName]
+      $tail disconnect
+    }
+  }
+
+  # and stitch the new ones, between the same heads and tails
+  dict for {domain chain_list} $chain_domains {
+    foreach chain [lsort -integer $chain_list] members [dict get $parts $domain] {
+      if {[llength $members] > 1 && [string match $::sync_first_stage [[lindex $members end] getName]]} {
+        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+      }
+      set previous [dict get $heads $chain]
+      foreach inst $members {
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+          set net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
+          $output connect $net
+        }
+        set previous [$output getNet]
+      }
+      [dict get $tails $chain] connect $previous
+      puts "scan: chain $chain restitched, $domain, [llength $members] flops"
+    }
+  }
+
+  # Repair buffers that only served an old hop go with it.
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_dead_repeaters $net
+    }
+  }
 }
