@@ -150,9 +150,9 @@ through them. Before and after, each from its release run:
 | item | release 1.0 (R8) | release 1.1 (R10) |
 |---|---|---|
 | cell power, perf (TT, workload) | 29.7 mW | 12.0 mW |
-| of it: clock network | 8.85 mW | 5.36 mW |
+| of it: clock network | 8.85 mW | 5.35 mW |
 | of it: registers | 19.34 mW | 5.36 mW |
-| of it: combinational | 1.48 mW | 1.32 mW |
+| of it: combinational | 1.48 mW | 1.29 mW |
 | of it: leakage | 0.04 mW | 0.04 mW |
 | cell power, eff | 18.2 mW | 7.30 mW |
 | cell power, shift | 7.5 mW | 7.50 mW |
