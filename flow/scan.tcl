@@ -152,12 +152,20 @@ proc scan_stitch {chains} {
   }
 }
 
+# A chain must not end on a synchronizer's first stage, whose output may be metastable, so the
+# last flop of the chain that is none is moved to its end.
+proc end_off_synchronizers {members} {
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match $::sync_first_stage [[lindex $members $index] getName]]} {
+      return [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    }
+  }
+  error "scan: a chain of synchronizer first stages alone"
+}
+
 proc stitch_chain {chain members} {
   set block [db_block]
-  # A chain must not end on a synchronizer's first stage, whose output may be metastable.
-  if {[llength $members] > 1 && [string match $::sync_first_stage [[lindex $members end] getName]]} {
-    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-  }
+  set members [end_off_synchronizers $members]
   set previous [port_net scan_in\[$chain\]]
   foreach inst $members {
     [$inst findITerm SI] connect $previous
@@ -335,7 +343,9 @@ proc feeding_scan_input {net} {
   return {}
 }
 
-# What scan_out reads from the chain's last flop: its port buffer's input, or the port itself
+# What scan_out reads from the chain's last flop: the port buffer's input, or the port itself, or
+# the input of the first repeater on the way that serves the port alone. Repair may have routed
+# the port through a functional inverter, which keeps its other loads and its input.
 proc chain_tail {chain} {
   set bterm [[db_block] findBTerm scan_out\[$chain\]]
   set net [$bterm getNet]
@@ -351,6 +361,10 @@ proc chain_tail {chain} {
     }
     if {![is_repeater $inst]} {
       error "scan: scan_out\[$chain\] is driven by [$inst getName], not by a chain"
+    }
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $loads] + [llength [$net getBTerms]] > 1} {
+      return $load
     }
     set load [$inst findITerm A]
     set net [$load getNet]
@@ -441,9 +455,7 @@ proc scan_restitch {chains roots} {
   # and stitch the new ones, between the same heads and tails
   dict for {domain chain_list} $chain_domains {
     foreach chain [lsort -integer $chain_list] members [dict get $parts $domain] {
-      if {[llength $members] > 1 && [string match $::sync_first_stage [[lindex $members end] getName]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-      }
+      set members [end_off_synchronizers $members]
       set previous [dict get $heads $chain]
       foreach inst $members {
         [$inst findITerm SI] connect $previous
