@@ -89,10 +89,14 @@ set setup_margin 10
 # tree stage's estimate of release 1.0 (14.4 ps worst after repair) came within 0.5 ps of routed
 # and signed-off hold (13.9 ps), so 5 ps covers the estimate with room for detours.
 set hold_margin 5
-# From global routing on, a margin of 0 also pads every endpoint that meets hold narrowly, about
-# 1,700 buffers in release 1.0 where no endpoint failed (worst +8.7 ps before that round). The
-# flow's extracted hold read 2.7 ps below sign-off's, so a margin just under zero is enough.
-set eco_hold_margin -0.1
+# From global routing on, the margin follows the sign-off of R11. At its narrowest endpoints at FF
+# the flow's extracted hold read up to 3.4 ps above sign-off's (0.8 ps on average in perf), so the
+# routed rounds keep 3.5 ps. A margin of exactly 0 pads far more than its neighbours (8,750 buffers
+# against 2,726 at -0.1 and 4,716 at 3.5 on R11's trees), so 0 is never used.
+set eco_hold_margin 3.5
+# At SRAM data inputs the flow read up to 5.2 ps above sign-off, so those keep 6 ps, each by a
+# delay buffer of its own where the repair left less.
+set sram_hold_margin 6
 # The first sign-off of release 1.1 read shift-mode hold at input ports 8.5 ps below the flow's
 # figure after its shift round (-6.3 ps at FF against +2.2 ps), so the ports keep 10 ps in that round.
 set shift_port_hold_margin 10

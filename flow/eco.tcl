@@ -55,6 +55,22 @@ if {$mode eq "shift"} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 
+# Sign-off read hold at SRAM data inputs up to 5.2 ps below the flow in R11, so each SRAM input
+# whose hold slack lies under sram_hold_margin gets one delay buffer ahead of it.
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "direction == input"]
+set sram_hold_buffers 0
+foreach pin $sram_inputs {
+  if {[get_property $pin is_clock]} {
+    continue
+  }
+  set slack [get_property $pin slack_min]
+  if {[string is double -strict $slack] && $slack < $sram_hold_margin} {
+    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_sram_ -net_name hold_sram_
+    incr sram_hold_buffers
+  }
+}
+puts "eco: $sram_hold_buffers of [llength $sram_inputs] SRAM inputs had under $sram_hold_margin ps of hold and got a delay buffer"
+
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/${eco_out}_drc.rpt -droute_time_limit $route_time_limit -verbose 1

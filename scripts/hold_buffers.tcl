@@ -24,8 +24,8 @@ proc pin_clocks {pin} {
   join [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]] ,
 }
 
-# The repair names each of its buffers hold<N>. Fanout is traced through every arc, so that the
-# endpoints do not depend on the mode's case analysis.
+# The repair names each of its buffers hold<N>, and the ECO's SRAM delays are hold_sram_<N>.
+# Fanout is traced through every arc, so that the endpoints do not depend on the mode's case analysis.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set endpoints [dict create]
@@ -33,7 +33,7 @@ set count 0
 set buffer_file [open $out_dir/buffers_$mode.tsv w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^hold[0-9]+$} $name]} {
+  if {![regexp {^hold(_sram_)?[0-9]+$} $name]} {
     continue
   }
   incr count
