@@ -3,9 +3,12 @@ Notchback-QAE design review
 
 Before design work, concrete cases were worked through the plan against the
 requirements, and its budgets were recomputed. Findings R1 to R11 came from the
-first pass, S1 to S6 from a second pass over the fixed plan, and G1 to G6 from
+first pass, S1 to S6 from a second pass over the fixed plan, G1 to G6 from
 a review of the clock gates of release 1.1, in which enable timing, reset,
-scan, a clock switch, a crossing FIFO and skew were worked through the plan. Each row gives
+scan, a clock switch, a crossing FIFO and skew were worked through the plan,
+and O1 to O5 from a review of the outline of release 1.2, in which the DAT pins,
+the fill path, the nets across the ticket column, the west region, the clk_q
+tree and the drop at the banks were worked through the plan. Each row gives
 the failing case, the fix now in the specification, and the run or model that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -225,3 +228,50 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The estimate now takes at most 0.90 uW a flop, scales the tree with its
        sink capacitance and keeps the 3.3 mW, about 13 mW in all.
      - The hand-off power run of release 1.1
+   * - O1
+     - high
+     - The outline is sized on 11,519 um2 of cells at 56%, but release 1.1
+       placed the same netlist at 11,877 um2 (port and repair buffers), which
+       is 57.7% of the new core before the trees and hold buffers come in.
+     - None to the outline, which the specification sets by its starting
+       utilization and which the outline step sizes by release 1.0's method.
+       The plan now states the placed figure, and the floorplan check holds
+       the placed layout to 56% plus its 3% tolerance.
+     - ``make check-floorplan`` on R12 (56.0% at the outline, 57.8% placed),
+       global route of R12 without overflow
+   * - O2
+     - medium
+     - The east column keeps its width, so most of the 3,516 um2 taken from
+       the core comes out of the west region, which must run at 61 to 64% of
+       its rows where release 1.1 ran at about 48%.
+     - None to the outline. The west region was measured at 71% of its rows
+       after placement and the east column at 51%, and the layout was judged
+       by its congestion map at global route.
+     - Global route of R12 without overflow, ``runs/congestion.png``
+   * - O3
+     - low
+     - The plan said that no run of rows beside a macro is shorter than
+       14.04 um, but the FIFO channels leave runs of 3.13 um after the halos
+       and the bank channels 10.15 um.
+     - The plan now gives the true runs. Every run gets an end cap at each
+       end, and end caps serve as taps, so each still has its taps.
+     - The sign-off's placement check on R12
+   * - O4
+     - low
+     - The plan explained the 1,720 buffers of release 1.0's first routed
+       round by a zero margin padding narrow endpoints, yet the worst hold
+       before that round was +8.7 ps, so no endpoint was under the target.
+     - Measured on R11's trees, a margin of exactly 0 gave 8,750 hold buffers
+       against 2,726 at -0.1 ps and 4,716 at 3.5 ps, so the repair pads at 0
+       whatever the slack. The margins are now taken from R11's sign-off,
+       3.5 ps from global route on and 6 ps at SRAM data inputs, and 0 is never
+       used.
+     - ``runs/outline.rst``, section Hold margins
+   * - O5
+     - low
+     - The specification fixes the outline at RTL freeze, and release 1.2
+       moves the same netlist to a new outline without saying where it is
+       frozen again.
+     - The plan states that the outline step of release 1.2 is its freeze,
+       and the die joins the limits at 31,600 um2.
+     - The floorplan check's frozen die and its planted fault ``outline_1_0``

@@ -605,7 +605,19 @@ Scan
 There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. The ports are in
 the RTL from the start with the outputs tied low, and the chains are stitched by
 location after the first global placement. A chain stays within one clock
-domain. The kit's scan flop has only an inverted output, so a chain inverts at
+domain, and each domain's chains are of equal length (five of 3,156 flops on
+clk_q, two of about 1,750 on clk_mesh and one of 88 on clk_reg).
+
+A scan flop's output reaches the next flop's scan input with almost no logic,
+so every hop whose capture clock arrives later than its launch clock needs hold
+buffers. Chains stitched by location hop between gated and ungated branches
+whose arrivals differ by up to the skew, which cost release 1.1 3,999 buffers
+on scan inputs. From release 1.2 the chains are stitched again once the clock
+trees stand. Each domain's flops are taken in the order of a walk down their
+tree that visits the nearest unvisited flop or branch first, so that
+neighbours on a chain share a gate or a leaf buffer wherever they can, and the
+walk is cut into the domain's chains of equal length. Each chain keeps its
+ports and their buffers. The kit's scan flop has only an inverted output, so a chain inverts at
 every stage, and no scan flop has an asynchronous clear. This is why the reset
 synchronizers' first flops and the selector's flops are left off the chains.
 
@@ -665,9 +677,39 @@ row (28 um), a channel of at least 10 um, the banks (84 um), the DAT port logic
 under the pins and the halos, about 140 um in all. We take a core of about 155
 um wide by 158 um high, which gives an aspect of 1.02 against the 1.3 allowed.
 The outline is computed again from the synthesized area and fixed at RTL freeze.
-The frozen netlist (82,905 cells with CMD_DEPTH 8) gave a core of 182.628 by
-183.060 um and a die of 186.948 by 187.380 um, or 35,030 um2, with an aspect of
-1.002. The cell area, not the macro arrangement, sets that core.
+The frozen netlist of release 1.0 (82,905 cells with CMD_DEPTH 8) gave a core of
+182.628 by 183.060 um and a die of 186.948 by 187.380 um, or 35,030 um2.
+
+Release 1.1 kept that outline, and its clock-gated netlist filled it to only
+49.3% after placement. Release 1.2 takes the same netlist into the outline that
+the outline step gives it at 56%, with the step's method unchanged:
+
+==========================================  ==================================
+item                                        release 1.2
+==========================================  ==================================
+standard cells (synthesized, 57,452)        9,775 um2
+growth to scan flops                        1,413 um2
+taps and end caps (estimate)                331 um2
+cells at 56%                                20,570 um2 of rows
+macros                                      9,340 um2
+core                                        172.854 x 173.070 um, 29,916 um2
+die (2.16 um margin)                        177.174 x 177.390 um, 31,429 um2
+aspect                                      1.001
+==========================================  ==================================
+
+The outline step of release 1.2 is that release's freeze, and its die joins
+the limits at 31,600 um2. Placement then adds port buffers and the repair's
+buffers, so the placed layout reads 57.8%, as release 1.0's read 57.9% over
+its 56.0% at the outline, and the floorplan check holds it within the 3%
+tolerance. The core is 9.8 um narrower and 10.0 um lower than release 1.0's.
+The cell area, not the macro arrangement, still sets it. The east column keeps its width
+of 94.96 um (four banks of 16.72 um and two bank channels of 14.04 um, matched
+by eight FIFOs of 8.36 um and four FIFO channels of 7.02 um) and its stack of
+port strip, FIFO row, channel and banks, so all of the lost height comes out of
+the rows under the banks, which are now 33.0 um tall (43.0 um before). The west
+region is 77.9 um wide. Its bottom holds the waiter RAM, the ticket and sequence
+column (30.76 um) and a channel between that column and bank 0, 67.8 um with
+one tap run of 14.04 um, so 10.1 um are left over.
 
 ::
 
@@ -676,10 +718,11 @@ The frozen netlist (82,905 cells with CMD_DEPTH 8) gave a core of 182.628 by
      | cmd, cpl, REQ, RSP, SNP logic         | DAT port logic              |
      |                                       | [Fi Fi Fi Fi] [Fo Fo Fo Fo] |
      | ownership engine                      |    channel >= 10 um         |
-   W | register   command buffer   [waiter]  | [B0][B1]  slot   [B2][B3]   |
-     | block      retry arbiter              |           pipe              |
-     | clock sel  [T][T] counters  [S][S]    |                             |
-     |                            [tag x4]   |                             |
+   W | register   command buffer             | [B0][B1]  slot   [B2][B3]   |
+     | block      retry arbiter   [tag x4]   |           pipe              |
+     | clock sel             [S][S]          |                             |
+     |                      - gap -    |     |   bank read-data merge      |
+     |              [waiter][T][T]     |     |                             |
      +---------------------------------------------------------------------+
        T counters, S sequences, B banks, Fi and Fo DAT FIFOs in and out
 
@@ -690,18 +733,56 @@ that point. Counters, sequences and tags lie together between the command buffer
 and the banks, which keeps the S2 lookup short. Macros keep halos wide enough
 for their pin escapes, and rows beside them are tall enough to take taps.
 
-The north edge carries 1,055 pins on M5 and M7, in the mesh stop's order. From
+In release 1.1 the ticket and sequence column stood against bank 0 with the two
+pairs abutted, so the only way from the logic inside the column to the banks and
+to the command buffer ran on M6 over the macros, and nine S2 and S3 nets there
+overflowed M6 until its routing reserve was taken to zero. From release 1.2 the
+column has two openings. A gap of 14.04 um of rows parts the counters from the
+sequences, and a channel of 14.04 um (17.44 um as placed) lies between the
+column and bank 0 and joins the gap to the rows under the banks. The column is
+moved west by whole sites until an M7 strap of the core grid crosses each of its
+register files well inside its edges, since that strap alone joins their own
+M6 straps to the mesh (3.40 um for the outline of release 1.2). The rows under
+the banks take the merge of the four banks' read data, whose 512 inputs come
+from both bank channels at once, so global placement fills them to at most 60%,
+as it fills every channel between macros to at most 50%.
+
+The north edge carries 1,054 pins on M5 and M7, in the mesh stop's order. From
 west to east come the command port, the completion port, then REQ out, RSP in,
 RSP out, SNP in, DAT in and DAT out. Each CHI group runs flitv, the flit from
-bit 0, then lcrdv, and the interface specification lists every pin. At two-track
-spacing the 155 um edge offers 1,614 slots on M5 (0.048 um pitch) and 1,210 on
-M7 (0.064 um pitch). The 598 DAT pins fall over the east column of about 80 um,
-where they use 41% of the slots, and the other 457 use about a third of the west
-part. The west edge carries 108 pins on M4 and M6. Signals use M1 to M7.
+bit 0, then lcrdv, and the interface specification lists every pin. At
+two-track spacing the 172.9 um edge offers 1,800 slots on M5 (0.096 um) and
+1,350 on M7 (0.128 um). The 598 DAT pins fall over the east column of 95.0 um,
+where they use 35% of its 1,730 slots, and the other 456 take 32% of the 1,419
+slots of the west part. The west edge carries 108 pins on M4 and M6 at 0.576
+um, 62 um of edge running down from the middle. Signals use M1 to M7.
 
-The power grid has rails on M1 and M2, straps on M5 and M6 that also take the
-SRAMs' M4 pins, and the main mesh on M8 and M9. No pins or straps are needed on
-the east and south edges.
+Rows are cut round every macro's halo (1.944 um beside it, 1.08 um above and
+below), and a tap cell stands every 25 um in a row, with end caps that serve as
+taps at both ends of every run, so even the shortest runs get their taps. Those
+are the runs between two FIFOs (3.13 um after the halos) and in the bank
+channels (10.15 um). The strips along the column, the edge and the gap are at
+least 14.04 um wide.
+
+Cells are spread at placement with a routing reserve of 10% on M6, the only
+horizontal layer over the SRAMs, and 20% on M5 and M7. The router itself takes
+M6 whole. Along bank 2's pin edge the pin escapes leave 4 to 9 M6 tracks to a
+routing cell, and capacity counts in whole tracks, so any reserve there takes
+one of them. A reserve of 5% left the same two tracks over as one of 10%.
+
+The power grid has rails on M1 and M2, straps on M5 and M6 at 2.16 um that also
+take the SRAMs' M4 pins, sparse M7 straps at 10.24 um, and the main mesh of 2 um
+straps on M8 and M9 at 10.08 um. The pitches are those of release 1.0, and so is
+the bump plan of the integration notes, a bump for each rail every 40 um. The
+counters and sequences carry their own M6 straps at 6.48 um, which leaves more
+M6 tracks to the nets that cross them. The same power is drawn from an area
+11.5% smaller, so the static drop is expected to grow about in proportion,
+from 1.98% on VDD and 2.57% on VSS (sign-off of release 1.1, which counts the
+SRAMs twice) to about 2.2% and 2.9%, and from at most 0.78% and 0.87% by the
+hand-off method to about 0.9% and 1.0%. These are estimates. The VSS figure
+at sign-off is the one nearest the 3% limit, at the north-east FIFOs, which
+lie farthest from a VSS bump. No pins or straps are needed on the east and
+south edges.
 
 
 Clock tree
@@ -732,18 +813,30 @@ mux's scan_clk inputs, which brings the middle of their sinks in shift up to
 that of clk_q. The chain is out of the functional clock path, so clk_mesh's
 insertion is what its own tree makes.
 
-Hold is repaired at the fast corner in two places: after the tree, on placement
-estimates, and after routing, on extracted wires. In release 1.0 the tree stage
-kept a margin of 15 ps over the 10 ps hold uncertainty and inserted 2,286
-buffers. Its estimate after repair (14.4 ps worst) came within 0.5 ps of the
-routed figure (13.9 ps) and of the sign-off figure at FF (13.9 ps). The first
-routed round then inserted 1,720 buffers, although its worst hold before the
-round was +8.7 ps, because a margin of zero also pads endpoints that meet hold
-narrowly. The extracted figure of that round read 2.7 ps below sign-off's. From
-release 1.1 the tree stage keeps 5 ps, which covers the 0.5 ps that its
-estimate missed by with room for detours, and the routed rounds keep -0.1 ps,
-which sign-off's 2.7 ps covers. The shift round repairs shift and capture
-together, since ``scan_en`` is free in that mode.
+A few leaf nets of clk_q come out of the tree builder well ahead of the rest,
+such as those of the completion FIFO, and an SRAM that no tree net in reach
+feeds late enough. Each leaf whose latest sink lies more than 10 ps ahead of
+the middle of the tree's flops gets delay buffers ahead of its driver, one at
+a time until it is within that, since the skew check counts the earliest early
+arrival against the latest late one, which adds about 25 ps to the tree's own
+spread. In shift, the small trees of clk_reg and of the selector's
+synchronizers aim 25 ps under the estimated middle of clk_q, because the
+placement estimate reads the long clk_q tree about 30 ps later, against
+extraction, than the short trees beside their muxes.
+
+Hold is repaired at the fast corner in three places: after the tree, on
+placement estimates, after global routing, and in two ECO rounds on extracted
+wires, one in ``perf`` and one in ``shift``. The tree stage keeps a margin of
+5 ps over the 10 ps hold uncertainty. The margins of the later rounds come from
+the sign-off of R11. At its narrowest endpoints at FF the flow's extracted hold
+read up to 3.4 ps above sign-off's, and up to 5.2 ps at SRAM data inputs, so
+those rounds keep 3.5 ps, and every SRAM data input that the repair leaves under
+6 ps gets a delay buffer of its own. A margin of exactly 0 is never used, since
+the repair then pads far more endpoints (8,750 buffers against 2,726 at -0.1 ps
+and 4,716 at 3.5 ps on R11's trees). The shift round repairs shift and capture
+together, since ``scan_en`` is free in that mode, and gives the input ports
+10 ps more, because the flow and sign-off disagree there by up to 10 ps in
+either direction (R9 and R11).
 
 
 Budgets
