@@ -7,7 +7,7 @@ command, completion and CHI ports. The west edge takes the clocks, the resets,
 the clock select from the power controller, the register port from system
 control and the scan ports. The east and south edges have no pins. Ports,
 formats and port timing are given in the Notchback-QAE interface specification.
-The die is 186.948 by 187.380 um (35,030 um2), with the core 2.16 um inside
+The die is 177.174 by 177.390 um (31,429 um2), with the core 2.16 um inside
 each edge.
 
 
@@ -142,28 +142,28 @@ port                       dir     pins  layers  west end  east end  pitch (um)
 =========================  ======  ====  ======  ========  ========  ==========
 ``cmd_valid``              input   1     M5      2.268
 ``cmd_ready``              output  1     M7      2.448
-``cmd_data[127:0]``        input   128   M5, M7  2.652     27.088    0.1924
-``cpl_valid``              output  1     M5      27.228
-``cpl_ready``              input   1     M7      27.472
-``cpl_data[95:0]``         output  96    M5, M7  27.612    45.904    0.1925
-``chi_txreq_flitv``        output  1     M5      46.092
-``chi_txreq_flit[79:0]``   output  80    M5, M7  46.288    61.452    0.1919
-``chi_txreq_lcrdv``        input   1     M7      61.648
-``chi_rxrsp_flitv``        input   1     M5      61.836
-``chi_rxrsp_flit[38:0]``   input   39    M5, M7  62.032    69.328    0.1920
-``chi_rxrsp_lcrdv``        output  1     M5      69.564
-``chi_txrsp_flitv``        output  1     M7      69.712
-``chi_txrsp_flit[38:0]``   output  39    M5, M7  69.948    77.244    0.1920
-``chi_txrsp_lcrdv``        input   1     M7      77.456
-``chi_rxsnp_flitv``        input   1     M5      77.628
-``chi_rxsnp_flit[61:0]``   input   62    M5, M7  77.840    89.532    0.1917
-``chi_rxsnp_lcrdv``        output  1     M7      89.744
-``chi_rxdat_flitv``        input   1     M5      89.916
-``chi_rxdat_flit[296:0]``  input   297   M5, M7  90.064    137.040   0.1587
-``chi_rxdat_lcrdv``        output  1     M5      137.244
-``chi_txdat_flitv``        output  1     M7      137.360
-``chi_txdat_flit[296:0]``  output  297   M5, M7  137.532   184.572   0.1589
-``chi_txdat_lcrdv``        input   1     M7      184.720
+``cmd_data[127:0]``        input   128   M5, M7  2.604     24.272    0.1706
+``cpl_valid``              output  1     M5      24.444
+``cpl_ready``              input   1     M7      24.592
+``cpl_data[95:0]``         output  96    M5, M7  24.780    41.040    0.1712
+``chi_txreq_flitv``        output  1     M5      41.196
+``chi_txreq_flit[79:0]``   output  80    M5, M7  41.360    54.876    0.1711
+``chi_txreq_lcrdv``        input   1     M7      55.056
+``chi_rxrsp_flitv``        input   1     M5      55.212
+``chi_rxrsp_flit[38:0]``   input   39    M5, M7  55.376    61.840    0.1701
+``chi_rxrsp_lcrdv``        output  1     M5      62.028
+``chi_txrsp_flitv``        output  1     M7      62.224
+``chi_txrsp_flit[38:0]``   output  39    M5, M7  62.364    68.844    0.1705
+``chi_txrsp_lcrdv``        input   1     M7      69.008
+``chi_rxsnp_flitv``        input   1     M5      69.228
+``chi_rxsnp_flit[61:0]``   input   62    M5, M7  69.392    79.788    0.1704
+``chi_rxsnp_lcrdv``        output  1     M7      79.952
+``chi_rxdat_flitv``        input   1     M5      80.124
+``chi_rxdat_flit[296:0]``  input   297   M5, M7  80.272    127.312   0.1589
+``chi_rxdat_lcrdv``        output  1     M5      127.452
+``chi_txdat_flitv``        output  1     M7      127.632
+``chi_txdat_flit[296:0]``  output  297   M5, M7  127.788   174.780   0.1588
+``chi_txdat_lcrdv``        input   1     M7      174.928
 =========================  ======  ====  ======  ========  ========  ==========
 
 West edge, from south to north (108 pins, y in um):
@@ -171,27 +171,27 @@ West edge, from south to north (108 pins, y in um):
 ===================  ======  ====  ======  =========  =========  ==========
 port                 dir     pins  layers  south end  north end  pitch (um)
 ===================  ======  ====  ======  =========  =========  ==========
-``scan_out[7:0]``    output  8     M4, M6  32.080     36.108     0.5754
-``scan_in[7:0]``     input   8     M4, M6  36.688     40.716     0.5754
-``scan_en``          input   1     M6      41.296
-``test_mode``        input   1     M4      41.868
-``scan_clk``         input   1     M6      42.448
-``reg_rdata[31:0]``  output  32    M4, M6  43.020     60.880     0.5761
-``reg_ack``          output  1     M4      61.452
-``reg_wdata[31:0]``  input   32    M4, M6  62.032     79.884     0.5759
-``reg_addr[11:0]``   input   12    M4, M6  80.464     86.796     0.5756
-``reg_wr``           input   1     M6      87.376
-``reg_req``          input   1     M4      87.948
-``rst_q_n``          input   1     M6      88.528
-``rst_reg_n``        input   1     M4      89.100
-``clk_reg``          input   1     M6      89.680
-``rst_mesh_n``       input   1     M4      90.252
-``clk_mesh``         input   1     M6      90.832
-``rst_por_n``        input   1     M4      91.404
-``clk_sel_ack``      output  1     M6      91.984
-``clk_sel``          input   1     M4      92.556
-``clk_pb``           input   1     M6      93.136
-``clk_pa``           input   1     M4      93.708
+``scan_out[7:0]``    output  8     M4, M6  27.088     31.116     0.5754
+``scan_in[7:0]``     input   8     M4, M6  31.696     35.724     0.5754
+``scan_en``          input   1     M6      36.304
+``test_mode``        input   1     M4      36.876
+``scan_clk``         input   1     M6      37.456
+``reg_rdata[31:0]``  output  32    M4, M6  38.028     55.888     0.5761
+``reg_ack``          output  1     M4      56.460
+``reg_wdata[31:0]``  input   32    M4, M6  57.040     74.892     0.5759
+``reg_addr[11:0]``   input   12    M4, M6  75.472     81.804     0.5756
+``reg_wr``           input   1     M6      82.384
+``reg_req``          input   1     M4      82.956
+``rst_q_n``          input   1     M6      83.536
+``rst_reg_n``        input   1     M4      84.108
+``clk_reg``          input   1     M6      84.688
+``rst_mesh_n``       input   1     M4      85.260
+``clk_mesh``         input   1     M6      85.840
+``rst_por_n``        input   1     M4      86.412
+``clk_sel_ack``      output  1     M6      86.992
+``clk_sel``          input   1     M4      87.564
+``clk_pb``           input   1     M6      88.144
+``clk_pa``           input   1     M4      88.716
 ===================  ======  ====  ======  =========  =========  ==========
 
 Pin shapes:
@@ -250,8 +250,8 @@ On clk_mesh, with 30 ps of setup uncertainty, the block keeps 1,000 - 450 - 30
 = 520 ps from an input pin to its register, less the register's setup, and
 1,000 - 500 - 30 = 470 ps from a register's clock to its output pin. The top
 must launch and capture with the clock as the block's registers see it. At SS
-in run R10 the clk_mesh registers see the clock 260.3 to 308.5 ps after the pin,
-and the clk_reg registers 143.8 to 160.1 ps after it (``make check-clock-tree``,
+in run R12 the clk_mesh registers see the clock 255.3 to 315.3 ps after the pin,
+and the clk_reg registers 127.6 to 145.6 ps after it (``make check-clock-tree``,
 ``perf``).
 
 The asynchronous ports and the scan ports outside ``shift`` have plain bounds
@@ -284,10 +284,10 @@ that the chip feeds it from bumps on a square grid of each rail:
 item               ``VDD``                             ``VSS``
 =================  ==================================  ==================================
 bump pitch         40 um in x and y                    40 um in x and y
-bump centres, x    13.474 + 40i um, i = 0 to 4         33.474 + 40i um, i = 0 to 3
-bump centres, y    13.690 + 40j um, j = 0 to 4         33.690 + 40j um, j = 0 to 3
+bump centres, x    8.587 + 40i um, i = 0 to 4          28.587 + 40i um, i = 0 to 3
+bump centres, y    8.695 + 40j um, j = 0 to 4          28.695 + 40j um, j = 0 to 3
 bumps              25                                  16
-feed points        300                                 192
+feed points        252                                 192
 =================  ==================================  ==================================
 
 The ``VDD`` grid is centred on the die, and the ``VSS`` grid is offset from it
@@ -298,43 +298,40 @@ that lie under the pad, at six points 4 um apart along each strap, which makes
 ``scripts/power_sources.py`` (``make power-sources``) writes these points from
 the M9 straps of the DEF. A different bump plan needs a new IR run of the block.
 
-In the sign-off of R10 the static analysis ran at the workload's power in
-``perf`` at TT, 139.2 mW, with the supply at 0.7 V. The SRAM power in it rests on
+In the sign-off of R12 the static analysis ran at the workload's power in
+``perf`` at TT, 138.9 mW, with the supply at 0.7 V. The SRAM power in it rests on
 the macros' typical-only views, so the figures are estimates.
 
 ======  ============  ========  ==============================================
 rail    worst drop    of 0.7 V  where
 ======  ============  ========  ==============================================
-VDD     13.8 mV       1.98%     tag SRAM ``u_core.u_own.g_tag[3]``
-VSS     18.0 mV       2.57%     DAT FIFO ``u_mesh_if.g_dat_out[3]`` in the
-                                north-east corner, 27 um from the nearest
-                                ``VSS`` bump
+VDD     14.3 mV       2.04%     tag SRAM ``u_core.u_own.g_tag[1]``
+VSS     13.1 mV       1.87%     tag SRAM ``u_core.u_own.g_tag[3]``
 ======  ============  ========  ==============================================
 
 The sign-off command adds the specification's SRAM power to each macro on top
-of the power of its Liberty view, so the 139.2 mW above count the SRAMs twice
-(77.9 mW from the views and 49.5 mW as specified) and bound the drop from
-above. The hand-off reports repeat the analysis for each mode with its own
-activity from a simulation of the final netlist, the SRAMs at the
-specification's power alone, and the same feed points:
+of the power of its Liberty view, so the 138.9 mW above count the SRAMs twice
+and bound the drop from above. The hand-off reports repeat the analysis for
+each mode with its own activity from a simulation of the final netlist, the
+SRAMs at the specification's power alone, and the same feed points:
 
 =======  =====================  ==========  =================  =================
 mode     activity               power       ``VDD`` drop       ``VSS`` drop
 =======  =====================  ==========  =================  =================
-perf     workload, clk_q        61.6 mW     4.92 mV (0.78%)    5.48 mV (0.87%)
+perf     workload, clk_q        61.3 mW     5.27 mV (0.84%)    4.22 mV (0.67%)
          at 800 MHz
-eff      workload, clk_q        56.9 mW     4.88 mV (0.77%)    5.40 mV (0.86%)
+eff      workload, clk_q        56.7 mW     4.71 mV (0.75%)    4.17 mV (0.66%)
          at 400 MHz
-shift    every chain shifting   57.0 mW     4.86 mV (0.77%)    5.28 mV (0.84%)
+shift    every chain shifting   57.0 mW     4.71 mV (0.75%)    4.19 mV (0.66%)
          at 100 MHz
 =======  =====================  ==========  =================  =================
 
 The percentages are of 0.63 V. The SRAMs set the hot spots, at the sequence
-SRAM ``u_seq_high`` on ``VDD`` and at the same DAT FIFO as above on ``VSS``,
-so the three modes differ by less than 1 mV.
+SRAM ``u_seq_low`` on ``VDD`` and at the tail ticket SRAM on ``VSS``, so the
+three modes differ by less than 1 mV.
 
 The specification allows a static drop of 3% on each rail. The block's own
-drop from the feed points takes 1.98% of it on ``VDD`` and 2.57% on ``VSS`` as
+drop from the feed points takes 2.04% of it on ``VDD`` and 1.87% on ``VSS`` as
 the sign-off counts it, and under 1% on each rail with the specified SRAM
 power. No document gives a budget for the drop in the package and in the
 chip's grid above the bumps. That drop adds to the block's figures.
@@ -408,10 +405,10 @@ while the file is read fails the check, and the worst slack of every clock
 group and port group must lie within 1 ps of the project's constraints on the
 layout.
 
-The SPEF carries the same parasitics as the sign-off run of R10. The timing
+The SPEF carries the same parasitics as the sign-off run of R12. The timing
 reports give, for each mode at SS, TT and FF, the worst setup and hold slack
 of each clock group, the worst input and output port of each interface, and
-the worst path of each group. Their figures match the sign-off of R10.
+the worst path of each group. Their figures match the sign-off of R12.
 
 The Liberty views are written one mode and one corner at a time, because with
 both corners loaded the fast view gets the slow corner's clock-to-output,
@@ -430,9 +427,11 @@ views, and the top must apply them from the SDC. The SRAM timing inside the
 Liberty views rests on typical-only macro views with a 10% derate, so those
 figures are estimates.
 
-In the sign-off of R10, the worst hold slack at FF of a path that starts and
-ends inside the block was 8.3 ps in every mode, a scan path between two words
-of the command FIFO. In ``shift`` scan_clk also times the crossings. Flat timing of the chip,
+In the sign-off of R12, the worst hold slack at FF of a path that starts and
+ends inside the block was 12.9 ps in ``perf`` and ``eff``, into a reset
+synchronizer of clk_reg, and 6.2 ps in ``shift``, into the Gray-pointer
+synchronizer of a DAT FIFO, since in ``shift`` scan_clk also times the
+crossings. Flat timing of the chip,
 with this block's netlist and SPEF, can read such paths a few ps worse than
 the block's own run, so a hold miss found there should be compared with these
 figures before the block's layout is changed.

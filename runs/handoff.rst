@@ -161,3 +161,33 @@ of 15 mW. ``eff`` falls from 18.2 to 7.3 mW. ``shift`` stays at 7.5 mW,
 since every gate passes scan_clk there. The sign-off run of R10 reads 139.2 mW,
 which again counts the SRAMs twice (the Liberty views and the specified
 power). The timing reports equal the slack table of the clock gating record.
+
+
+Release 1.2
+-----------
+
+``make handoff`` ran on the layout of R12 in 10 min 34 s with the method of
+release 1.1 unchanged. It wrote the 38 files of its manifest, the LEF at the new
+size (``SIZE 177.174 BY 177.39``). The SDC check::
+
+  PASS perf SS: setup 102.44 (102.44), hold 41.16 (41.16); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS perf FF: setup 298.79 (298.79), hold 12.85 (12.85); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS eff SS: setup 141.81 (141.81), hold 41.16 (41.16); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS eff FF: setup 298.79 (298.79), hold 12.85 (12.85); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS shift SS: setup 4226.42 (4226.42), hold 34.85 (34.85); 28 figures, largest difference +0.00 ps, limit 1 ps
+  PASS shift FF: setup 4967.37 (4967.37), hold 6.19 (6.19); 28 figures, largest difference +0.00 ps, limit 1 ps
+
+Power and drop, with the 252 ``VDD`` and 192 ``VSS`` feed points of the bump
+plan on the new die (``reports/power_summary.rpt``)::
+
+  mode   total   clock  registers  comb.   SRAM  leakage   VDD mV  VDD %   VSS mV  VSS %   (mW; % of 0.63 V)
+  perf    61.3    5.06       5.35   1.30   49.6    0.047     5.27   0.84     4.22   0.67
+  eff     56.7    3.11       3.21   0.77   49.5    0.047     4.71   0.75     4.17   0.66
+  shift   57.0    1.65       4.09   1.70   49.5    0.038     4.71   0.75     4.19   0.66
+  Limit 3% of 0.63 V on each rail: PASS in every mode
+
+Cell power in ``perf`` is 11.8 mW (clock 5.06, registers 5.35, combinational
+1.30, leakage 0.05), against 12.0 mW in release 1.1 and the target of 15 mW.
+The clock network gives back 0.29 mW on the shorter wires. The hot spots are
+now the sequence RAM ``u_seq_low`` on ``VDD`` and the tail ticket RAM on
+``VSS``. The bad cases of the SDC check were not run again for this release.

@@ -22,6 +22,10 @@ R7   clock port buffers, scan_en      sign-off     +23.7      0           +12.1 
 R8   no overflow, 2 um M8/M9 straps   sign-off     +73.9      0           +5.1       0         0      14,395
 R9   clock gates, trees through them  sign-off     +55.2      0           -6.9       0         0      12,444
 R10  packed arrays, SRAM clock feed   sign-off     +101.5     0           +8.3       0         0      12,659
+R11  outline at 56%, chains in tree   sign-off     +103.3     0           +1.0       0         0      n/a
+     order, routed hold margin -0.1
+R12  hold margins from R11's          sign-off     +102.4     0           +6.2       0         0      12,404
+     sign-off (3.5 ps, SRAM 6 ps)
 ===  ===============================  ===========  =========  ==========  =========  ========  =====  ==========
 
 R1 to R3 are recorded in the first placement record, R4 to R8 in the record
@@ -36,4 +40,8 @@ release 1.0 run rebuilt R8 from a clean checkout of d0f6d9c, with the same DEF
 byte for byte, and passed the sign-off with its release bars. R9 and R10 are the
 gated layouts of release 1.1, recorded in the clock gating record; R9 missed
 shift-mode hold at input ports and three other checks, and R10 passed every
-check but the record of figures, which release 1.0 had set.
+check but the record of figures, which release 1.0 had set. R11 and R12 are the
+layouts of release 1.2 in the outline at 56%, recorded in the outline record
+(``runs/outline.rst``) with the runs between them. R11's sign-off was stopped
+after its timing, power, drop, DRC and mutant checks had passed, once its hold
+figures had given the margins of R12.
