@@ -278,3 +278,77 @@ constraints to 0.00 ps in every mode at SS and FF, and its power and drop
 equal those of the hand-off record of R10: 61.6, 56.9 and 57.0 mW in perf, eff
 and shift, cell power 12.0 mW in perf, drop at most 0.78% on VDD and 0.87% on
 VSS.
+
+
+Release 1.2
+===========
+
+``make release`` ran from a clean checkout of commit ba17a8e with an empty
+build folder. It rebuilt the layout of R12 (the synthesized netlist and the
+final DEF equal those of R12 byte for byte), ran the sign-off command with its
+release bars, ran every project check, and then built the hand-off views, in
+49 minutes on this machine. The record of figures had been renewed from R12
+before, in a run of its own (``--only
+size,placement,routing,power,slack,constrained,exceptions --record``). The
+verdict lines::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 34 s
+  PASS  size         2 of 2 items passed, 34 s
+  PASS  structure    7 of 7 items passed, 43 s
+  PASS  design       14 of 14 items passed, 56 s
+  PASS  grid         7 of 7 items passed, 57 s
+  PASS  bench        19 of 19 items passed, 84 s
+  PASS  coverage     3 of 3 items passed, 141 s
+  PASS  equiv        6 of 6 items passed, 157 s
+  PASS  crossings    14 of 14 items passed, 268 s
+  PASS  lvs          7 of 7 items passed, 347 s
+  PASS  rtl          6 of 6 items passed, 514 s
+  PASS  macros       23 of 23 items passed, 647 s
+  PASS  electrical   19 of 19 items passed, 655 s
+  PASS  parasitics   3 of 3 items passed, 656 s
+  PASS  corners      14 of 14 items passed, 662 s
+  PASS  slack        63 of 63 items passed, 665 s
+  PASS  gatesim      24 of 24 items passed, 675 s
+  PASS  drc          3 of 3 items passed, 702 s
+  PASS  power        7 of 7 items passed, 744 s
+  PASS  routing      6 of 6 items passed, 779 s
+  PASS  mutants      2 of 2 items passed, 832 s
+  PASS  ir           2 of 2 items passed, 845 s
+  PASS  exceptions   3 of 3 items passed, 2155 s
+  PASS  clocks       21 of 21 items passed, 2155 s
+  PASS  constrained  26 of 26 items passed, 2155 s
+  PASS  sdc          33 of 33 items passed, 2156 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS qae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goals check judged ``bench_resident_ops_per_cycle`` at 1 and
+``die_area_um2`` at 31,429 (at most 31,600). The slack of every mode at every
+corner equals the table of R12 in the outline record: setup +102.4 ps in perf
+and +141.8 ps in eff at SS, +4.23 ns in shift, hold +12.9 ps at FF in perf and
+eff and +6.2 ps in shift. IR drop 2.04% on VDD and 1.87% on VSS (of 0.7 V, the
+SRAMs counted twice). Coverage 99.1% of lines and 97.4% of branches, mutants
+86.7% of all and 80.0% of control, by the top-level bench alone.
+
+The project's checks in the same run, each passed:
+
+* scan shift on the final netlist: eight chains of 3,156 (five), 1,751, 1,750
+  and 88 flops, ``SCAN PASS``.
+* four-state run: ``xcheck: rtl passed``, ``xcheck: synth passed``.
+* cell count: 57,473 instances. SLVT share: 2.6% of 70,155 standard cells.
+* selector bench: switch within 5.40 cycles of the slower source, narrowest
+  clk_q pulse 0.625 ns.
+* skew and insertion at SS: clk_q 72.9 ps and 389.3 ps in perf, 74.0 ps and
+  407.7 ps in eff, clk_mesh 60.0 ps and 315.3 ps, clk_reg 18.0 ps, scan_clk
+  75.8 ps.
+* floorplan: 112 items, the die at its frozen outline, utilization 0.560 at the
+  outline and 0.578 placed.
+
+The hand-off wrote the 38 files of its manifest, with the LEF at 177.174 by
+177.39 um.

@@ -13,69 +13,66 @@ clk_pb) and `shift` (scan).
 
 ![Floorplan of level qae](runs/layout.png)
 
-The picture is the floorplan of run R10 in `runs/runs.rst`, drawn by
+The picture is the floorplan of run R12 in `runs/runs.rst`, drawn by
 `flow/floorplan_picture.py` from the final DEF (`make pictures`, part of `make
-gds`): 186.9 x 187.4 um, north edge up, with the SRAM macros by function, the
+gds`): 177.2 x 177.4 um, north edge up, with the SRAM macros by function, the
 placed standard cells, and the port groups of the north and west edges. Routing
-and supply straps are left out.
+and supply straps are left out. The congestion map of its first global route
+is `runs/congestion.png` (`make congestion-picture`).
 
 Status
 ------
 
-Release 1.1 is commit 4e99402: release 1.0 with clock gates for power
-(section Release 1.1 below). `make release`, run from a clean checkout of that
-commit with an empty build folder, rebuilt the layout of run R10 to GDS, gave
-SIGNOFF PASS from the sign-off command with its release bars (29 checks
-passed, the pending list empty, both goals and the 17 recorded figures met),
-passed every one of the project's own checks, and then built every hand-off
-view. The run took 61 minutes (`runs/signoff.rst`, section Release 1.1).
-Cell power in `perf` is 12.0 mW, against 29.7 mW in release 1.0 and the
-release's target of 15 mW.
+Release 1.2 is release 1.1's RTL and bench in the outline that 56% of its
+clock-gated netlist gives (section Release 1.2 below), layout R12. `make
+signoff` on R12 passed every project check and every check of the sign-off
+command but the record of figures, which release 1.1 had set, and the figures
+were then recorded again (`runs/outline.rst`). Release 1.2, commit ba17a8e,
+then passed `make release` from a clean checkout with SIGNOFF PASS and every
+project check (`runs/signoff.rst`, section Release 1.2).
 
-The outline is the one fixed at the RTL freeze of release 1.0: core 182.628 x
-183.060 um, die 186.948 x 187.380 um (35,030 um2), sized then at 56%
-utilization as the specification defines it (standard cells and taps over the
-core less the macros). Release 1.1 has clock gates for power and is smaller, so
-it fills the same outline to 49.3% after placement. The outline step and the
-floorplan check hold the die to its frozen size and fail only if a netlist
-would fill the core beyond 59%.
+The outline was computed by the outline step at 56% utilization as the
+specification defines it (standard cells and taps over the core less the
+macros) from the netlist of release 1.1, and frozen there: core 172.854 x
+173.070 um, die 177.174 x 177.390 um (31,429 um2, against the limit of 31,600
+um2). The placed layout reads 57.8%, and the floorplan check holds it within
+3% of 56%.
 
 Synthesis gives 57,473 instances against the planned 50,000 at the smallest
-accepted command buffer depth (CMD_DEPTH 8), and the routed layout holds 73,707
-standard cells, 7,858 of them hold buffers (`runs/clock_gating.rst`).
+accepted command buffer depth (CMD_DEPTH 8), and the routed layout holds 70,155
+standard cells, 4,716 of them hold buffers (`runs/outline.rst`).
 
 Targets and results
 -------------------
 
-Figures are from the sign-off run of R10 unless the run column says otherwise.
-The worst slack of each mode at each corner is tabled in
-`runs/clock_gating.rst`.
+Figures are from the sign-off run of R12 unless the run column says otherwise.
+The worst slack of each mode at each corner is tabled in `runs/outline.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_q in perf (800 MHz, SS) | setup and hold met at SS, TT, FF | setup +101.5 ps, hold +8.3 ps | sign-off R10 |
-| clk_q in eff (400 MHz) | setup and hold met at SS, TT, FF | setup +146.5 ps, hold +8.3 ps | sign-off R10 |
-| scan shift and capture (100 MHz) | setup and hold met at SS, TT, FF | setup +4.14 ns, hold +8.3 ps | sign-off R10 |
-| clock gates | setup and hold of every gate met in every mode and corner | met (part of the slack above) | sign-off R10 |
-| minimum pulse width | clean at every clock pin | clean | sign-off R10 |
+| clk_q in perf (800 MHz, SS) | setup and hold met at SS, TT, FF | setup +102.4 ps, hold +12.9 ps | sign-off R12 |
+| clk_q in eff (400 MHz) | setup and hold met at SS, TT, FF | setup +141.8 ps, hold +12.9 ps | sign-off R12 |
+| scan shift and capture (100 MHz) | setup and hold met at SS, TT, FF | setup +4.23 ns, hold +6.2 ps | sign-off R12 |
+| clock gates | setup and hold of every gate met in every mode and corner | met (part of the slack above) | sign-off R12 |
+| minimum pulse width | clean at every clock pin | clean | sign-off R12 |
 | throughput | one operation per core cycle on resident lines | 1.000 per clk_q cycle | bench workload |
-| skew | 80 ps per domain, gated and ungated flops together | clk_q 63.3 (perf) and 64.0 (eff), clk_mesh 48.2, clk_reg 16.3, scan_clk 68.5 ps at SS | `make check-clock-tree` on R10 |
-| insertion delay | clk_mesh 350 ps, clk_q 420 ps | clk_mesh 308.5 ps, clk_q 379.9 ps (perf) and 396.1 ps (eff) at SS | `make check-clock-tree` on R10 |
-| Vt mix | SLVT at most 35% of cells | 2.1% | `make check-slvt` on R10 |
-| static IR drop | 3% per rail | VDD 1.98%, VSS 2.57% of 0.7 V at TT, with the SRAMs counted twice (views and specification) | sign-off R10 |
-| static IR drop per mode | 3% per rail | at most 0.78% VDD, 0.87% VSS of 0.63 V, SRAMs at the specified power | `make handoff` on R10 |
-| cell power in perf | at most 15 mW (release 1.1) | 12.0 mW, from 29.7 mW in release 1.0 | `make handoff` on R10 |
+| skew | 80 ps per domain, gated and ungated flops together | clk_q 72.9 (perf) and 74.0 (eff), clk_mesh 60.0, clk_reg 18.0, scan_clk 75.8 ps at SS | `make check-clock-tree` on R12 |
+| insertion delay | clk_mesh 350 ps, clk_q 420 ps | clk_mesh 315.3 ps, clk_q 389.3 ps (perf) and 407.7 ps (eff) at SS | `make check-clock-tree` on R12 |
+| Vt mix | SLVT at most 35% of cells | 2.6% | `make check-slvt` on R12 |
+| static IR drop | 3% per rail | VDD 2.04%, VSS 1.87% of 0.7 V at TT, with the SRAMs counted twice (views and specification) | sign-off R12 |
+| static IR drop per mode | 3% per rail | at most 0.84% VDD, 0.67% VSS of 0.63 V, SRAMs at the specified power | `make handoff` on R12 |
+| cell power in perf | at most 15 mW (release 1.1) | 11.8 mW, from 29.7 mW in release 1.0 | `make handoff` on R12 |
 | selector switch | within 8 cycles of the slower source | 5.40 cycles | `make selector` (`runs/selector.rst`) |
 | narrowest clk_q pulse | 0.625 ns | 0.625 ns | `make selector` (`runs/selector.rst`) |
-| aspect | at most 1.3 | 1.002 | `make check-floorplan` |
-| starting utilization | 56% at the outline's freeze | 56.0% at the freeze (release 1.0); 49.3% placed in release 1.1 | `make check-floorplan` on R10 |
-| die area | at most 35,031 um2 (goal) | 35,030 um2 | sign-off R10 |
-| instances | about 50,000 | 57,473 synthesized, 73,707 placed and routed | synthesis, sign-off R10 |
-| SRAM macros | 21, placed flat | 21 | sign-off R10 |
-| signal and power layers | signals M1 to M7, power on M8 and M9 | as specified | sign-off R10 |
-| coverage | 90% of lines and branches | 99.1% lines, 97.4% branches (top-level bench) | sign-off R10 |
-| mutants | 85% of all, 70% of control | 86.7% and 80.0% (top-level bench) | sign-off R10 (`runs/mutants.rst`) |
-| router violations, DRC | none | 0 | sign-off R10 |
+| aspect | at most 1.3 | 1.001 | `make check-floorplan` |
+| starting utilization | 56% at the outline's freeze | 56.0% at the outline, 57.8% placed | `make check-floorplan` on R12 |
+| die area | at most 31,600 um2 (goal) | 31,429 um2 | sign-off R12 |
+| instances | about 50,000 | 57,473 synthesized, 70,155 placed and routed | synthesis, sign-off R12 |
+| SRAM macros | 21, placed flat | 21 | sign-off R12 |
+| signal and power layers | signals M1 to M7, power on M8 and M9 | as specified | sign-off R12 |
+| coverage | 90% of lines and branches | 99.1% lines, 97.4% branches (top-level bench) | sign-off R12 |
+| mutants | 85% of all, 70% of control | 86.7% and 80.0% (top-level bench) | sign-off R12 (`runs/mutants.rst`) |
+| router violations, DRC | none | 0 | sign-off R12 |
 
 Timing of paths that touch the SRAM macros, their power and the IR drop rest on
 the macros' typical-only views and are estimates.
@@ -100,6 +97,7 @@ with their planted faults. Other targets:
 | `make release` | `make signoff` with the sign-off command's release bars, then `make handoff` |
 | `make hold-buffers` | the hold buffers of the final layout by what they protect (`runs/hold_buffers.rst`) |
 | `make pictures` | the floorplan picture of the final layout |
+| `make congestion-picture` | the congestion map of the first global route |
 | `make model` | the two Murphi models of the link protocol and the slot pipeline (outside CI) |
 | `make selector` | the selector bench, with its switch time and narrowest clk_q pulse |
 
@@ -134,12 +132,60 @@ Repository
 The block is flat, with no hardened partitions, so there is no timing across
 levels to check beyond what the sign-off command times on the one layout.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ba17a8e. `make release` from a clean checkout of it
+with an empty build folder rebuilt R12 byte for byte and gave SIGNOFF PASS
+with the release bars (29 checks passed, both goals and the 17 recorded
+figures met), passed every project check and built all 38 hand-off views in
+49 minutes (`runs/signoff.rst`, section Release 1.2). CI passed on it in 7 min
+35 s.
+
+Release 1.2 is release 1.1 with the same RTL, bench and netlist in a smaller
+outline, the one that the outline step gives at 56%. Pin sides, pin order,
+signal and supply layers, strap pitches and the bump pitch stay. The die, the
+pin positions, the bump positions on the die and the macro places change, so
+the SoC takes it as a new outline of the same block (`doc/integration.rst`).
+The macros were placed again for the smaller core, with a row gap and a channel
+that open the ticket and sequence column to the S2 and S3 nets, the scan chains
+are stitched again in clock-tree order after the trees, and the hold margins
+come from this layout's own sign-off (`runs/outline.rst`). Before and after,
+each from its release run:
+
+| item | release 1.1 (R10) | release 1.2 (R12) |
+|---|---|---|
+| die | 186.948 x 187.380 um, 35,030 um2 | 177.174 x 177.390 um, 31,429 um2 |
+| utilization at the outline / placed / final | 47.9% / 49.3% / 53.2% | 56.0% / 57.8% / 61.1% |
+| overflow at global route | 0 | 0 |
+| wire length, routed | 640.7 mm | 694.1 mm |
+| standard cells, routed, and their area | 73,707, 12,659 um2 | 70,155, 12,404 um2 |
+| hold buffers, of them on scan inputs | 7,858 (620 um2), 3,999 | 4,716 (382 um2), 626 |
+| setup, perf / eff / shift at SS | +101.5 / +146.5 ps / +4.14 ns | +102.4 / +141.8 ps / +4.23 ns |
+| hold at FF, perf and eff / shift | +8.3 / +8.3 ps | +12.9 / +6.2 ps |
+| clk_q skew, perf / eff at SS | 63.3 / 64.0 ps | 72.9 / 74.0 ps |
+| clk_q insertion, perf / eff at SS | 379.9 / 396.1 ps | 389.3 / 407.7 ps |
+| clk_mesh skew and insertion at SS | 48.2 and 308.5 ps | 60.0 and 315.3 ps |
+| scan_clk skew at SS | 68.5 ps | 75.8 ps |
+| cell power in perf: clock, registers, combinational, leakage | 12.0 mW: 5.35, 5.36, 1.29, 0.04 | 11.8 mW: 5.06, 5.35, 1.30, 0.05 |
+| cell power in eff / shift | 7.30 / 7.50 mW | 7.14 / 7.48 mW |
+| block power with SRAMs at the specified power, perf / eff / shift | 61.6 / 56.9 / 57.0 mW | 61.3 / 56.7 / 57.0 mW |
+| static drop per mode, worst VDD / VSS | 0.78% / 0.87% | 0.84% / 0.67% |
+| sign-off IR drop, VDD / VSS | 1.98% / 2.57% | 2.04% / 1.87% |
+
+Closed for this release: the outline at 56% with its freeze and its review
+(design review O1 to O5), global route without overflow with the ticket column
+opened, the scan-in hold buffers (626 against 1,585 in release 1.0 and 3,999
+in release 1.1), hold margins that cover the measured gap between the flow and
+sign-off, and a congestion map of the first global route.
+
 Release 1.1
 -----------
 
 Release 1.1 is commit 4e99402, whose clean-checkout `make release` passed
-(`runs/signoff.rst`, section Release 1.1). Later commits touch documents and the
-assertion cases of CI only.
+(`runs/signoff.rst`, section Release 1.1). It stays buildable from that commit
+(`git checkout 4e99402; make release`). Its sign-off was made under the outline
+goal of its time, a die of at most 35,031 um2, which its lock holds.
 
 Release 1.1 is release 1.0 with clock gates for power: the same function,
 bench, outline, pins and pin order, power grid and bump plan, so it replaces
@@ -191,8 +237,9 @@ buildable from that commit:
     make release
 
 That run took 56 minutes on this machine and gave SIGNOFF PASS with the release
-bars and every project check (`runs/signoff.rst`, section Release 1.0). Its
-figures are the left column of the table above.
+bars and every project check (`runs/signoff.rst`, section Release 1.0), under
+the outline goal of its time, a die of at most 35,031 um2. Its figures are the
+left column of the release 1.1 table above.
 
 Open points
 -----------
@@ -213,14 +260,16 @@ Open points
   any command of the line's queue waits in the buffer, where the specification
   allows the wait only for operations on that line. This was found by reading
   the RTL and is not tested.
-* The hold repair leaves 7,858 hold buffers (620 um2), 1,628 more than release
-  1.0, almost all on scan-in pins: a chain stitched by location runs across
-  gated and ungated branches, whose clocks differ by up to the skew. Stitching
-  the chains in clock order is left for a later release
-  (`runs/clock_gating.rst`).
-* Skew keeps 16 ps of its 80 ps in clk_q and 11.5 ps in scan_clk at SS, less
-  than release 1.0 (24 and 12 ps), because gated and ungated branches are
-  balanced by the tree builder and by the flow's own SRAM clock feed.
+* Skew keeps 7.1 ps of its 80 ps in clk_q (perf), 6.0 ps in eff and 4.2 ps
+  in scan_clk at SS, and eff's clk_q insertion 12.3 ps of its 420 ps, less than
+  release 1.1 (16.7, 16.0, 11.5 and 23.9 ps). The tree builder reached its
+  latest sinks later on the smaller core, and the early leaves are brought up
+  to them by delay cells (`runs/outline.rst`).
+* The chains in clock-tree order carry 47.8 mm more wire than chains by
+  location, all of the layout's growth in wire length.
+* The flow's extracted hold reads up to 5.2 ps above sign-off's, so the routed
+  rounds keep 3.5 ps and SRAM data inputs 6 ps. This costs 1,990 hold buffers
+  against R11, whose margin of -0.1 ps also passed sign-off with +1.0 ps.
 * Groups whose enable follows the S3 outcome stay on multiplexers (the miss
   entries' allocation fields, the line dirty bits, the command buffer entries'
   state and wait fields), so 4,287 AO32 cells remain.
