@@ -273,6 +273,6 @@ Open points
 * Groups whose enable follows the S3 outcome stay on multiplexers (the miss
   entries' allocation fields, the line dirty bits, the command buffer entries'
   state and wait fields), so 4,287 AO32 cells remain.
-* The planted faults of the floorplan check (`make check-floorplan-bad`, 11
+* The planted faults of the floorplan check (`make check-floorplan-bad`, 3
   minutes) and the Murphi models (`make model`) run outside CI.
 * The design is 57,473 synthesized instances against the planned 50,000.
