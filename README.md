@@ -270,6 +270,10 @@ Open points
 * The flow's extracted hold reads up to 5.2 ps above sign-off's, so the routed
   rounds keep 3.5 ps and SRAM data inputs 6 ps. This costs 1,990 hold buffers
   against R11, whose margin of -0.1 ps also passed sign-off with +1.0 ps.
+* The west region runs at 71% of its rows after placement against 51% in the
+  east column. It routes without overflow, but the column widths were not
+  balanced again. The bad cases of the hand-off SDC check were not run again
+  on R12.
 * Groups whose enable follows the S3 outcome stay on multiplexers (the miss
   entries' allocation fields, the line dirty bits, the command buffer entries'
   state and wait fields), so 4,287 AO32 cells remain.
