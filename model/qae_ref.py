@@ -150,7 +150,8 @@ class QueueBlock:
     """The accelerator at operation level: one operation at a time, in the order given.
 
     Lines are held in a cache of unique copies. A line leaves by a snoop, a flush or a
-    link reset, and a fill corrects the counters of the queue whose ring holds it.
+    link reset, and a fill corrects the counters of the queue whose ring holds it. A snoop
+    that waits in a hold window keeps its line until it is answered or a link reset voids it.
     """
 
     def __init__(self, memory, window=0):
@@ -160,6 +161,7 @@ class QueueBlock:
         self.head = [0] * QUEUES
         self.tail = [0] * QUEUES
         self.cache = {}
+        self.held_snoops = set()
         self.waiters = [collections.deque() for _ in range(QUEUES)]
         self.completions = []
 
@@ -200,17 +202,44 @@ class QueueBlock:
 
     def snoop(self, line):
         """A peer takes the line: dirty data goes home and the copy is dropped."""
+        self.held_snoops.discard(line)
         if line in self.cache:
             self.memory.write(line, self.cache.pop(line))
+
+    def hold_snoop(self, line):
+        """A snoop to a line that is not held is answered at once."""
+        if line in self.cache:
+            self.held_snoops.add(line)
+        else:
+            self.snoop(line)
+
+    def answer_snoops(self):
+        for line in sorted(self.held_snoops):
+            self.snoop(line)
 
     def flush(self):
         for line in list(self.cache):
             self.snoop(line)
 
-    def link_reset(self):
-        """Mesh reset alone: every held line is dropped without a writeback."""
+    def link_reset(self, buffered=()):
+        """Mesh reset alone: every held line is dropped without a writeback.
+
+        `buffered` lists the command buffer oldest first, as (command, waits_for_fill)
+        pairs. A command waits for a fill from its miss until it issues again, also after
+        its fill has arrived, and completes with LINK_ERROR. The others run after the
+        reset. Held snoops are void and never answered, and parked dequeuers stay parked.
+        """
         self.cache.clear()
+        self.held_snoops.clear()
         self.window = 0
+        self.completions = []
+        for command, waits_for_fill in buffered:
+            if waits_for_fill:
+                self._complete(command, LINK_ERROR)
+        for command, waits_for_fill in buffered:
+            if not waits_for_fill:
+                self._run(command)
+        return self.completions
 
     def core_reset(self):
         """Core reset alone: operation side cleared, then the automatic flush."""

@@ -125,6 +125,56 @@ class Resets(Fixture):
         self.block.link_reset()
         self.assertEqual(self.block.ring(0).state(self.memory), (0, 0, []))
 
+    def test_link_reset_fails_commands_waiting_for_fills(self):
+        # queue 1's line is resident, so its waiter's fill has arrived; queue 2's has not
+        self.make_queue(1, 0x1000, 3)
+        self.make_queue(2, 0x2000, 3)
+        self.make_queue(3, 0x3000, 3)
+        self.enq(1, 5)
+        filled = command(1, ref.OP_DEQ_POLL, tag=1)
+        unfilled = command(2, ref.OP_ENQ, 6, tag=2)
+        ready = command(3, ref.OP_ENQ, 7, tag=3)
+        done = self.block.link_reset([(filled, True), (ready, False), (unfilled, True)])
+        self.assertEqual(sorted((c.tag, c.status) for c in done),
+                         [(1, ref.LINK_ERROR), (2, ref.LINK_ERROR), (3, ref.OK)])
+        self.assertEqual(self.block.ring(1).state(self.memory), (0, 0, []))
+        self.assertEqual(self.block.ring(2).state(self.memory), (0, 0, []))
+
+    def test_ready_command_after_link_reset_sees_memory(self):
+        # the lost enqueue leaves the tail ahead of memory, so the ring is undefined
+        self.make_queue(0, 0x1000, 3)
+        self.enq(0, 1)
+        (done,) = self.block.link_reset([(command(0, ref.OP_DEQ_POLL, tag=4), False)])
+        self.assertEqual((done.tag, done.status), (4, ref.EMPTY))
+        self.assertEqual(self.block.tail[0], 1)
+
+    def test_link_reset_voids_held_snoop(self):
+        self.make_queue(0, 0x1000, 3)
+        self.enq(0, 1)
+        line = self.block.ring(0).line_of(0)
+        self.block.hold_snoop(line)
+        self.assertEqual(self.block.held_snoops, {line})
+        self.block.link_reset()
+        self.block.answer_snoops()
+        self.assertEqual(self.block.held_snoops, set())
+        self.assertEqual(self.block.ring(0).state(self.memory), (0, 0, []))
+
+    def test_held_snoop_answered_with_data(self):
+        self.make_queue(0, 0x1000, 3)
+        self.enq(0, 1)
+        self.block.hold_snoop(self.block.ring(0).line_of(0))
+        self.assertEqual(self.enq(0, 2), ref.OK)
+        self.block.answer_snoops()
+        self.assertEqual(self.block.cache, {})
+        self.assertEqual(self.block.ring(0).state(self.memory), (0, 2, [1, 2]))
+
+    def test_parked_dequeuer_survives_link_reset(self):
+        self.make_queue(0, 0x1000, 3)
+        self.assertIsNone(self.deq(0, ref.OP_DEQ_BLOCK))
+        self.assertEqual(self.block.link_reset(), [])
+        woken = self.block.issue(command(0, ref.OP_ENQ, 9, tag=5))
+        self.assertEqual([(c.status, c.payload) for c in woken], [(ref.OK, 0), (ref.OK, 9)])
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -2,13 +2,16 @@
 --
 -- The two CompData beats travel as one message and link credits are a single slot per
 -- channel, so a second message on a busy channel is an error. The peer's own traffic with
--- the home is atomic. A link reset is allowed only on a quiet link.
+-- the home is atomic. A link reset either meets a quiet link or resets the home with the
+-- block. With a single line, a ready command also stands for one that waits for another
+-- line. A command that waits for the fill keeps holding the line while it is in flight,
+-- until its pass reaches S3.
 
 const
-  HOLD_MAX: 2;
+  HOLD_MAX: 4;
   OPS_MAX: 3;
   STAGES: 4;
-  SNOOP_BOUND: 4;
+  SNOOP_BOUND: HOLD_MAX + 1;
 
 type
   Data: 0..2;
@@ -41,6 +44,7 @@ type
     B_EVICT
   };
   OpKind: enum { NO_OP, ENQ, DEQ };
+  Source: enum { NO_ISSUE, READY_COMMAND, FILLED_COMMAND, FAILED_COMMAND };
 
   HomeState: enum { H_IDLE, H_WAIT_ACK, H_WAIT_WB_DATA, H_WAIT_SNOOP };
   SnoopFor: enum { FOR_PEER_UNIQUE, FOR_PEER_SHARED, FOR_HOME };
@@ -57,8 +61,12 @@ var
   closed: boolean;
   snoop: Opcode;
   snoop_age: Age;
+  snoop_wait: Age;
   pipe: array [Stage] of OpKind;
+  pipe_waiter: array [Stage] of boolean;
   waiting: OpCount;
+  fill_waiting: OpCount;
+  failing: OpCount;
   flushing: boolean;
   flush_done: boolean;
   core_open: boolean;
@@ -142,9 +150,32 @@ begin
   closed := false;
 end;
 
+-- every return in this model is a miss, so the command now waits for a fill
 procedure return_to_buffer();
 begin
   waiting := waiting + 1;
+  fill_waiting := fill_waiting + 1;
+end;
+
+function ready_commands(): OpCount;
+begin
+  return waiting - fill_waiting - failing;
+end;
+
+-- commands that hold a snoop: waiting for the fill, or issued after it and short of S3
+function line_waiters(): 0..OPS_MAX;
+var n: 0..OPS_MAX;
+begin
+  n := fill_waiting;
+  for s: Stage do
+    if pipe_waiter[s] then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+procedure clear_waiters();
+begin
+  for s: Stage do pipe_waiter[s] := false; endfor;
 end;
 
 -- block: answer the pending snoop from the current line state
@@ -177,6 +208,7 @@ begin
   endswitch;
   snoop := M_NONE;
   snoop_age := 0;
+  snoop_wait := 0;
   closed := false;
 end;
 
@@ -187,8 +219,8 @@ begin
 end;
 
 -- block clock edge
-procedure tick(issue: OpKind);
-var ops_waiting: boolean;
+procedure tick(source: Source; issue: OpKind);
+var in_window: boolean;
 begin
   -- S4 bank access
   switch pipe[4]
@@ -203,48 +235,88 @@ begin
   endswitch;
 
   -- S3 commit
-  if pipe[3] != NO_OP & !unique() then
-    pipe[3] := NO_OP;
-    return_to_buffer();
+  -- The close is checked here and not at S2, so the operations in S1 and S2 at the close
+  -- miss at S3 and never delay the answer.
+  if pipe[3] != NO_OP then
+    if unique() & !closed then
+      cover "lone waiter commits on its line before the snoop's close"
+        pipe_waiter[3] & !pipe_waiter[2] & !pipe_waiter[1] & fill_waiting = 0 &
+        snoop != M_NONE & snoop_age > 0;
+    else
+      cover "operation behind the close misses at S3"
+        !pipe_waiter[3] & closed & unique() & snoop != M_NONE;
+      cover "waiter misses again on a line closed for the snoop"
+        pipe_waiter[3] & closed & snoop != M_NONE & !flushing;
+      pipe[3] := NO_OP;
+      return_to_buffer();
+    endif;
   endif;
   pipe[4] := pipe[3];
+  pipe_waiter[3] := false;
 
   -- S2 lookup
-  if pipe[2] != NO_OP & (!held() | closed) then
+  if pipe[2] != NO_OP & !held() then
     pipe[2] := NO_OP;
+    pipe_waiter[2] := false;
     return_to_buffer();
   endif;
   pipe[3] := pipe[2];
+  pipe_waiter[3] := pipe_waiter[2];
   pipe[2] := pipe[1];
+  pipe_waiter[2] := pipe_waiter[1];
 
   -- S0 issue
+  -- A command marked for LINK_ERROR completes without a slot access.
   pipe[1] := NO_OP;
-  if issue != NO_OP then
-    assert waiting > 0 "issue from an empty buffer";
+  pipe_waiter[1] := false;
+  switch source
+  case READY_COMMAND:
+    assert ready_commands() > 0 "issue with no ready command";
     waiting := waiting - 1;
     pipe[1] := issue;
-  endif;
+  case FILLED_COMMAND:
+    assert fill_waiting > 0 "issue with no command waiting for the fill";
+    waiting := waiting - 1;
+    fill_waiting := fill_waiting - 1;
+    pipe[1] := issue;
+    pipe_waiter[1] := true;
+  case FAILED_COMMAND:
+    assert failing > 0 "LINK_ERROR with no command marked for it";
+    waiting := waiting - 1;
+    failing := failing - 1;
+  endswitch;
 
-  -- snoop: hold window, then close, then drain S3 and S4
+  -- Specification's window, after which the count of the answer starts again. A command
+  -- that misses on the closed line waits for the next fill and never reopens the window.
+  in_window := snoop != M_NONE & !closed & held() & unique() & hold > 0 & line_waiters() > 0;
+
+  -- snoop: hold window while a command waits for the fill, then close, then drain
+  -- Once the line is closed, pipe[3] holds only operations that will miss at S3. The drain
+  -- waits for pipe[4], the operation that passed S3 in this cycle and has yet to access
+  -- the bank.
   if snoop != M_NONE then
     if held() then
-      ops_waiting := waiting > 0 | pipe_count() > 0;
-      if !(hold > 0 & ops_waiting & unique()) then
+      if !(hold > 0 & line_waiters() > 0 & unique()) then
+        cover "ready command does not hold the snoop"
+          !closed & hold > 0 & unique() & ready_commands() > 0;
         closed := true;
       endif;
-      if closed & pipe[3] = NO_OP & pipe[4] = NO_OP then
+      if closed & pipe[4] = NO_OP then
         answer_snoop();
       endif;
     else
       answer_snoop();
     endif;
   endif;
+  if snoop != M_NONE & !closed then
+    assert in_window "snoop held with no command waiting for the fill";
+  endif;
 
   -- flush
   if flushing & snoop = M_NONE then
     if held() then
       closed := true;
-      if pipe[3] = NO_OP & pipe[4] = NO_OP & empty(block_req) then
+      if pipe[4] = NO_OP & empty(block_req) then
         if line = B_UD then
           send(block_req, WriteBackFull, R_UD_PD);
           line := B_WB;
@@ -263,7 +335,7 @@ begin
   endif;
 
   -- miss
-  if !flushing & snoop = M_NONE & waiting > 0 & (line = B_I | line = B_SC) & empty(block_req) then
+  if !flushing & snoop = M_NONE & fill_waiting > 0 & (line = B_I | line = B_SC) & empty(block_req) then
     send(block_req, ReadUnique, R_I);
     line := B_FILL;
     undefine line_data;
@@ -274,6 +346,30 @@ begin
   if snoop != M_NONE & snoop_age < SNOOP_BOUND + 1 then
     snoop_age := snoop_age + 1;
   endif;
+  if in_window then
+    snoop_wait := 0;
+  elsif snoop != M_NONE & snoop_wait < SNOOP_BOUND + 1 then
+    snoop_wait := snoop_wait + 1;
+  endif;
+end;
+
+-- Block side of a link reset. Owned lines are dropped without a writeback, so the memory
+-- value becomes the latest. The pipeline's operations go back to the buffer as ready
+-- commands, and every command that waits for a fill is marked for LINK_ERROR, also one
+-- whose fill has arrived.
+procedure reset_block_link();
+begin
+  cover "LINK_ERROR for a command whose fill had arrived" fill_waiting > 0 & unique();
+  if line = B_UD then latest := memory; endif;
+  drop_line();
+  snoop := M_NONE;
+  snoop_age := 0;
+  snoop_wait := 0;
+  waiting := waiting + pipe_count();
+  for s: Stage do pipe[s] := NO_OP; endfor;
+  clear_waiters();
+  failing := failing + fill_waiting;
+  fill_waiting := 0;
 end;
 
 -- home grants the peer after any snoop of the block
@@ -318,8 +414,12 @@ ruleset window: Hold do
     closed := false;
     snoop := M_NONE;
     snoop_age := 0;
+    snoop_wait := 0;
     for s: Stage do pipe[s] := NO_OP; endfor;
+    clear_waiters();
     waiting := 0;
+    fill_waiting := 0;
+    failing := 0;
     flushing := false;
     flush_done := false;
     core_open := true;
@@ -346,17 +446,31 @@ rule "cycle"
   true
 ==>
 begin
-  tick(NO_OP);
+  tick(NO_ISSUE, NO_OP);
 end;
 
 ruleset kind: OpKind do
-  rule "cycle with issue"
-    kind != NO_OP & waiting > 0 & core_open & held()
+  rule "cycle with issue of a ready command"
+    kind != NO_OP & ready_commands() > 0 & core_open
   ==>
   begin
-    tick(kind);
+    tick(READY_COMMAND, kind);
+  end;
+
+  rule "cycle with issue after the fill"
+    kind != NO_OP & fill_waiting > 0 & core_open & unique()
+  ==>
+  begin
+    tick(FILLED_COMMAND, kind);
   end;
 endruleset;
+
+rule "cycle with a LINK_ERROR completion"
+  failing > 0 & core_open
+==>
+begin
+  tick(FAILED_COMMAND, NO_OP);
+end;
 
 -- commands and control
 rule "command"
@@ -379,24 +493,48 @@ rule "core reset"
 ==>
 begin
   waiting := 0;
+  fill_waiting := 0;
+  failing := 0;
   pipe[1] := NO_OP;
   pipe[2] := NO_OP;
+  clear_waiters();
   core_open := false;
   start_flush();
 end;
 
--- Only a quiet link may be reset, because the home would wait for ever on a dropped message.
-rule "link reset"
+-- A link reset of the block alone needs a quiet link, because the home would wait for
+-- ever on a dropped message.
+rule "link reset on a quiet link"
   empty(block_req) & empty(block_rsp) & empty(block_dat) &
   empty(home_rsp) & empty(home_dat) & empty(home_snp) &
   snoop = M_NONE & (line = B_I | held()) & home = H_IDLE
 ==>
 begin
-  -- dirty data is lost by design, so the memory value becomes the latest
-  if line = B_UD then latest := memory; endif;
-  drop_line();
-  pipe[3] := NO_OP;
-  pipe[4] := NO_OP;
+  reset_block_link();
+end;
+
+-- The mesh stop and the home reset with the block, so every message in flight is lost and
+-- a snoop that the block has not answered is void. The peer keeps its copy and loses only
+-- a request that the home had not finished. Data in flight is lost too, so unless the
+-- peer holds the line the memory value becomes the latest.
+rule "link reset with the home"
+  true
+==>
+begin
+  cover "link reset voids a held snoop" snoop != M_NONE & held();
+  cover "link reset voids a snoop in flight" !empty(home_snp);
+  reset_block_link();
+  if peer = P_I then latest := memory; endif;
+  consume(block_req);
+  consume(block_rsp);
+  consume(block_dat);
+  consume(home_rsp);
+  consume(home_dat);
+  consume(home_snp);
+  home := H_IDLE;
+  undefine snoop_for;
+  directory := DIR_NONE;
+  peer_request := PR_NONE;
 end;
 
 rule "victim"
@@ -423,6 +561,7 @@ begin
   assert snoop = M_NONE "second snoop while one is pending";
   snoop := home_snp.op;
   snoop_age := 0;
+  snoop_wait := 0;
   consume(home_snp);
 end;
 
@@ -621,9 +760,15 @@ invariant "at most one unique owner"
 invariant "home lists the block while it holds the line"
   !held() | directory != DIR_NONE;
 
+invariant "buffer counts agree"
+  fill_waiting + failing <= waiting;
+
 -- bounded liveness
+invariant "snoop answered within the drain once its window has ended"
+  snoop_wait <= 1;
+
 invariant "snoop answered within the hold window and the pipeline drain"
-  snoop_age <= hold_window + 2;
+  snoop_age <= hold_window + 1;
 
 -- liveness
 liveness "snoops are answered"
@@ -646,7 +791,10 @@ cover "snoop waits for S3 and S4 to drain"
   snoop != M_NONE & closed & pipe[4] != NO_OP;
 
 cover "snoop reaches its bound"
-  snoop_age = hold_window + 2;
+  snoop_age = hold_window + 1;
+
+cover "snoop reaches the drain bound after its window"
+  snoop_wait = 1 & snoop_age > 1;
 
 cover "snoop meets a writeback"
   line = B_WB_GONE;
