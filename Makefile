@@ -23,13 +23,16 @@ ss_liberty := $(foreach vt,LVT RVT SLVT,\
   ci-bench ci-mutants check-slvt check-slvt-bad check-cells check-cells-bad hash-force \
   power-sources equiv-synth equiv-place early-synth ci-steps \
   xcheck xcheck-rtl xcheck-synth xcheck-bad xcheck-case \
-  signoff-steps signoff-run release
+  signoff-steps signoff-run release ci-bench-eco signoff-eco signoff-eco-steps signoff-eco-run \
+  checks-eco handoff-eco
 .DELETE_ON_ERROR:
 
 all: synth place
 
 include tools/tools.mk
 include flow/stages.mk
+include tools/eco.mk
+include flow/eco_stages.mk
 include flow/handoff.mk
 include tools/handoff_power.mk
 include flow/pictures.mk
@@ -143,7 +146,7 @@ test: ci
 ci:
 	$(MAKE) -k -j2 ci-steps
 
-ci-steps: ci-bench ci-mutants synth place equiv early check-floorplan \
+ci-steps: ci-bench ci-bench-eco ci-mutants synth place equiv early check-floorplan \
   checks check-slvt-bad check-cells-bad xcheck-bad assertion-cases
 
 # The whole sign-off, outside CI: every stage, the command, and the project's
@@ -158,8 +161,36 @@ SIGNOFF_FLAGS ?=
 signoff-run: gds
 	signoff run signoff/qae.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/qae
 
+# The functional ECO of release 1.3 on R12: its layout, sign-off, the project's
+# checks and the hand-off views. The checks and views run in a sub-make that
+# takes the ECO's build for the level's, with the ECO's netlists held as made,
+# so that none of R12's stages runs there, and with the patched RTL.
+eco_make = $(MAKE) --no-print-directory QAE_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.gds \
+  -o $(ECO_BUILD)/1_synth.v rtl_files="$(addprefix $(ECO_SRC)/,$(rtl_files))"
+
+ci-bench-eco: eco-src
+	signoff run signoff/qae_eco.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/ci-bench-eco
+
+signoff-eco:
+	$(MAKE) -k -j2 signoff-eco-steps
+
+signoff-eco-steps: signoff-eco-run checks-eco
+
+signoff-eco-run: eco-layout
+	signoff run signoff/qae_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/qae_eco
+
+checks-eco: eco-layout
+	$(eco_make) -k checks selector scan-shift check-clock-tree \
+	  SCAN_NETLIST=$(ECO_BUILD)/6_final.v SLVT_DEF=$(ECO_BUILD)/6_final.def
+
+handoff-eco: eco-layout
+	$(eco_make) handoff
+
 # A release is the whole sign-off with the release bars, where nothing may be
-# open and extra benches do not count, followed by the hand-off views.
+# open and extra benches do not count, followed by the hand-off views, for R12
+# and then for its ECO.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
+	$(MAKE) signoff-eco SIGNOFF_FLAGS=--release
+	$(MAKE) handoff-eco

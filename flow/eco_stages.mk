@@ -1,0 +1,108 @@
+# Functional ECO of level qae (release 1.3) on R12's routed database
+#
+# The patches in eco/ go onto a copy of the RTL and bench, the copy is synthesized with the frozen
+# script, and the cones that changed are brought into R12's final database, which stays as make
+# builds it. Each stage reruns when the content of one of its inputs changes.
+
+ECO_BUILD ?= build/qae_eco
+ECO_SRC ?= $(ECO_BUILD)/src
+eco_patches := eco/rtl.patch eco/bench.patch
+eco_sources := $(shell find rtl tb tests/cases constraints models -type f | sort) design.json
+eco_liberty := $(foreach vt,LVT RVT SLVT,\
+  $(kit_lib)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(kit_lib)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(kit_lib)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(kit_lib)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(kit_lib)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,$(macros),$(kit_lib)/$(macro).lib)
+eco_env = BUILD_DIR=$(ECO_BUILD) THREADS=$(ROUTE_THREADS)
+
+.PHONY: eco-src eco-synth eco-layout eco-frozen eco-frozen-check
+
+eco: $(ECO_BUILD)/6_final.gds
+eco-layout: $(ECO_BUILD)/6_final.gds eco-frozen-check
+eco-src: $(ECO_SRC)/design.json
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+$(ECO_BUILD)/%.inputs: layout-force
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out layout-force,$^) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(ECO_BUILD)/src.inputs: $(eco_patches) $(eco_sources) scripts/eco_copy.py
+$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/src.inputs tools/synth.tcl tools/eco.mk
+$(ECO_BUILD)/points.inputs: $(ECO_BUILD)/1_synth.v $(QAE_BUILD)/1_synth.v tools/eco.mk
+$(ECO_BUILD)/cones.inputs: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/eco_points.json $(QAE_BUILD)/1_synth.v \
+  $(QAE_BUILD)/6_final.v $(QAE_BUILD)/6_final.def scripts/eco_cones.py eco/exact_cones.txt
+$(ECO_BUILD)/edit.inputs: $(ECO_BUILD)/eco_edits.tcl $(QAE_BUILD)/6_final.odb $(layout_common) \
+  constraints/perf.sdc constraints/common.tcl flow/eco_edit.tcl
+$(ECO_BUILD)/route.inputs: $(ECO_BUILD)/7_1_edit.odb $(layout_common) flow/eco_route.tcl
+$(ECO_BUILD)/repair.inputs: $(ECO_BUILD)/7_2_route.odb $(layout_common) constraints/perf.sdc \
+  constraints/common.tcl flow/eco_repair.tcl
+$(ECO_BUILD)/repair_shift.inputs: $(ECO_BUILD)/7_3_repair.odb $(layout_common) constraints/shift.sdc \
+  flow/eco_repair.tcl
+$(ECO_BUILD)/final.inputs: $(ECO_BUILD)/7_4_repair_shift.odb $(layout_common) flow/eco_finish.tcl \
+  flow/gds.py flow/picture.py
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src.inputs
+	python3 scripts/eco_copy.py --dest $(ECO_SRC) $(addprefix --patch ,$(eco_patches))
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.inputs $(ECO_SRC)/design.json
+	$(call run_eco_synthesis,$(ECO_SRC),$(ECO_BUILD))
+
+$(ECO_BUILD)/eco_points.json: $(ECO_BUILD)/points.inputs
+	$(call run_eco_points,$(QAE_BUILD)/1_synth.v,$(ECO_BUILD)/1_synth.v,$(ECO_BUILD)/points,$@)
+
+# Registers listed in eco/exact_cones.txt take their cones whole, with no net of the frozen netlist
+# inside: the random patterns took a frozen net for one of their cone's nets, and the equivalence
+# proof of the sign-off found the register's next state wrong.
+$(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/cones.inputs
+	python3 scripts/eco_cones.py --old $(QAE_BUILD)/1_synth.v --new $(ECO_BUILD)/1_synth.v \
+	  --final $(QAE_BUILD)/6_final.v --def $(QAE_BUILD)/6_final.def $(addprefix --liberty ,$(eco_liberty)) \
+	  --points $(ECO_BUILD)/eco_points.json --exact eco/exact_cones.txt \
+	  --tcl $@ --json $(ECO_BUILD)/eco_cones.json > $(ECO_BUILD)/eco_cones.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/eco_cones.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_BUILD)/eco_cones.log
+
+$(ECO_BUILD)/7_1_edit.odb: $(ECO_BUILD)/edit.inputs
+	$(eco_env) ECO_START=$(QAE_BUILD)/6_final.odb $(PNR) -threads $(ROUTE_THREADS) -exit flow/eco_edit.tcl \
+	  > $(ECO_BUILD)/7_1_edit.log 2>&1 || { tail -20 $(ECO_BUILD)/7_1_edit.log; rm -f $@; exit 1; }
+	@grep '^eco:' $(ECO_BUILD)/7_1_edit.log
+
+# The sign-off configuration names what the ECO removes and adds. The committed list is written by
+# eco-frozen and must equal the one that this build's edit stage gives.
+$(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/7_1_edit.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --removed $(ECO_BUILD)/eco_removed.txt \
+	  --removed-registers $(ECO_BUILD)/eco_removed_registers.txt --sinks $(ECO_BUILD)/eco_sinks.txt \
+	  --start $(QAE_BUILD)/6_final.def --out $@
+
+eco-frozen: $(ECO_BUILD)/frozen.toml
+	cp $< signoff/qae_eco.frozen.toml
+
+eco-frozen-check: $(ECO_BUILD)/frozen.toml
+	@cmp -s $< signoff/qae_eco.frozen.toml || { echo "eco: signoff/qae_eco.frozen.toml differs from this build's list; run make eco-frozen"; exit 1; }
+
+$(ECO_BUILD)/7_2_route.odb: $(ECO_BUILD)/route.inputs
+	$(eco_env) $(PNR) -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl \
+	  > $(ECO_BUILD)/7_2_route.log 2>&1 || { tail -20 $(ECO_BUILD)/7_2_route.log; rm -f $@; exit 1; }
+
+$(ECO_BUILD)/7_3_repair.odb: $(ECO_BUILD)/repair.inputs
+	$(eco_env) SDC_FILE=constraints/perf.sdc ECO_IN=7_2_route ECO_OUT=7_3_repair $(PNR) -threads $(ROUTE_THREADS) \
+	  -exit flow/eco_repair.tcl > $(ECO_BUILD)/7_3_repair.log 2>&1 || { tail -20 $(ECO_BUILD)/7_3_repair.log; rm -f $@; exit 1; }
+	@grep '^eco:' $(ECO_BUILD)/7_3_repair.log
+
+$(ECO_BUILD)/7_4_repair_shift.odb: $(ECO_BUILD)/repair_shift.inputs
+	$(eco_env) SDC_FILE=constraints/shift.sdc ECO_IN=7_3_repair ECO_OUT=7_4_repair_shift $(PNR) -threads $(ROUTE_THREADS) \
+	  -exit flow/eco_repair.tcl > $(ECO_BUILD)/7_4_repair_shift.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/7_4_repair_shift.log; rm -f $@; exit 1; }
+	@grep '^eco:' $(ECO_BUILD)/7_4_repair_shift.log
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/final.inputs
+	$(eco_env) ECO_IN=7_4_repair_shift $(PNR) -threads $(LAYOUT_THREADS) -exit flow/eco_finish.tcl \
+	  > $(ECO_BUILD)/6_final.log 2>&1 || { tail -20 $(ECO_BUILD)/6_final.log; rm -f $@; exit 1; }
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/6_final.def --out $@ \
+	  > $(ECO_BUILD)/6_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/6_gds.log; rm -f $@; exit 1; }
+	QT_QPA_PLATFORM=offscreen openroad -python flow/picture.py --def $(ECO_BUILD)/6_final.def \
+	  --out $(ECO_BUILD)/6_final.png --resolution 0.6 > $(ECO_BUILD)/6_final_picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/6_final_picture.log; exit 1; }
