@@ -6,9 +6,14 @@ requirements, and its budgets were recomputed. Findings R1 to R11 came from the
 first pass, S1 to S6 from a second pass over the fixed plan, G1 to G6 from
 a review of the clock gates of release 1.1, in which enable timing, reset,
 scan, a clock switch, a crossing FIFO and skew were worked through the plan,
-and O1 to O5 from a review of the outline of release 1.2, in which the DAT pins,
+O1 to O5 from a review of the outline of release 1.2, in which the DAT pins,
 the fill path, the nets across the ticket column, the west region, the clk_q
-tree and the drop at the banks were worked through the plan. Each row gives
+tree and the drop at the banks were worked through the plan, and E1 to E10
+from a review of the functional ECO of release 1.3, in which a snoop against a
+fill, a retry, a victim choice and a flush, a mesh reset in a hold window, the
+first snoop and command after a mesh reset, ``HOLD`` at 0 and 65,535, and the
+timing of the new logic were worked through the plan and the interface
+specification. Each row gives
 the failing case, the fix now in the specification, and the run or model that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -275,3 +280,93 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The plan states that the outline step of release 1.2 is its freeze,
        and the die joins the limits at 31,600 um2.
      - The floorplan check's frozen die and its planted fault ``outline_1_0``
+   * - E1
+     - high
+     - One command waits for line L, and a snoop to L is looked up before it
+       issues. The plan's ECO section lets the command commit before the
+       close, but the message model ended the window at its issue, so there
+       the command missed and a second ReadUnique followed.
+     - The message model now keeps the wait through the waiter's pass until
+       S3, and a planted fault that ends the window at issue is caught by the
+       lone-waiter cover.
+     - ``make model`` (cover: lone waiter commits on its line before the
+       snoop's close), ``make model-faults``
+   * - E2
+     - medium
+     - A SnpUnique taken one clk_mesh cycle before the CompData of the line's
+       open ReadUnique can be looked up after the fill has entered, and is
+       then answered as for a held line, where the interface specification
+       required SnpResp I.
+     - None in the RTL. The snoop and the data cross on separate channels,
+       and fills go ahead of the snoop's lookup. The interface specification
+       now allows the answer of a held line for a snoop looked up after the
+       fill has entered.
+     - Interface specification, Requests that meet
+   * - E3
+     - medium
+     - A line with a held snoop chosen as victim or flushed, and a new line
+       filled into its way and set, whose waiter then holds the first line's
+       snoop through the way-and-set probe.
+     - None needed: the way choice and the flush already pass by the line of
+       a snoop from its hold state on. The plan and the interface
+       specification now say so.
+     - ``+test=snoop`` (snoops against victim choice and open writebacks)
+   * - E4
+     - medium
+     - The drain after the close was stated three ways (S1 to S4, older
+       operations only, S3 and S4), giving answers two to eleven cycles after
+       the close.
+     - One rule in the interface specification and the plan: the answer waits
+       for operations in S3 and S4. Operations behind them find the line
+       closed at S3 and miss. The message model checks the close at S3.
+     - ``make model`` (cover: operation behind the close misses at S3)
+   * - E5
+     - medium
+     - A hold window ends as ``rst_mesh_n`` falls, the first SnpRespData beat
+       leaves before the third clk_mesh edge and the second never does, where
+       the specification called the snoop void with no answer.
+     - The interface specification now says that such a SnpRespData loses its
+       second beat and the snoop is void all the same.
+     - Interface specification, Resets
+   * - E6
+     - medium
+     - The squash term and the new entry flags sit on S3 paths that closed at
+       about +100 ps at SS in perf, and the ECO's repair may not close them.
+     - Measured on the ECO layout. The flags take their fill from a
+       registered copy of the CompAck, and the repair round inserts buffers
+       and swaps thresholds on the new cones with start cells locked.
+     - ``runs/eco.rst``, setup before and after the repair round
+   * - E7
+     - low
+     - Whether a command whose fill had arrived gets LINK_ERROR at a mesh
+       reset depends on whether it issued again, which the ports do not show.
+     - The interface specification now says that the ports settle it only
+       where nothing could issue the command again (``CTRL.enable`` at 0 from
+       before its fill), and either completion may be seen otherwise.
+     - ``+test=reset_mesh`` (command held by ``CTRL.enable`` at 0 after its
+       fill)
+   * - E8
+     - low
+     - The first snoop after a mesh reset that voided a held snoop has no
+       start for its bound, since the previous answer never leaves.
+     - The bound now counts from the latest of the snoop's arrival, the
+       previous answered snoop's departure, the end of the last mesh reset
+       and the end of its own hold window.
+     - Interface specification, CHI link; ``+test=reset_mesh``
+   * - E9
+     - low
+     - At ``HOLD`` 0, or when the window runs out while the waiter is in
+       flight, the sentence that the last waiter makes its pass before the
+       close is false.
+     - The sentence is now limited to a running window, and ``HOLD`` at 0 is
+       said to turn the protection off.
+     - ``make model`` (window 0 to 4)
+   * - E10
+     - low
+     - A waiter right behind its own fill can miss on tags that are not
+       forwarded, and a squashed waiter makes no pass, so it was not stated
+       whether either ends the wait.
+     - Only a pass that finds the line at S3 ends the wait (completion, park
+       or retry on the sequence). A miss or a squash keeps it. The RTL clears
+       ``fill_seen`` only on those results.
+     - ``+test=snoop``

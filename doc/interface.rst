@@ -366,11 +366,61 @@ The home node must keep these:
   at most one snoop per line is outstanding to the block.
 * Every WriteBackFull gets CompDBIDResp and every Evict gets Comp.
 
-A snoop to a held line is answered once no operation on the line is between S1
-and S4. If the line was filled less than ``HOLD`` clk_q cycles ago and local
-operations are waiting for it, the answer may wait until ``HOLD`` cycles after
-the fill. ``HOLD`` is an upper bound, and the block may answer sooner. Snoops to
-different lines may be answered in any order.
+A snoop to a held line closes the line to new operations, and is answered once
+no operation on the line is in S3 or S4. An operation that reaches S3 after the
+close misses and waits for a refill, so the drain takes at most two clk_q
+cycles. The close may wait only inside the line's hold window, which ends at
+most ``HOLD`` clk_q cycles after the CompAck of the line's fill leaves the block,
+and only while a command waits for that fill. Such a command missed on the line
+and waited for the line's own ReadUnique. It keeps the line from that miss until
+a pass of it through the pipeline finds the line at S3, where it completes,
+parks or retries on the slot sequence. A pass that misses again, as one right
+behind its own fill can, keeps the wait. So while the window runs, the last
+waiting command makes its pass on the line before the snoop closes it. A window
+that runs out first gives no such pass, and ``HOLD`` at 0 turns the window off
+and with it any protection against ping-pong. A command that is merely ready,
+that waits for another line, or that waits for a line only because its own line
+is that fill's victim, never holds a snoop, even when it belongs to the same
+queue. A line under a snoop is never chosen as a victim or flushed before the
+snoop is answered. ``HOLD`` is an upper bound, and the block may answer sooner.
+Snoops to different lines may be answered in any order.
+
+The block takes snoops one at a time in the order in which they arrive. Outside
+a hold window, the answer leaves within 125 clk_q cycles plus 18 clk_mesh
+cycles. The count starts at the latest of four events: the rising clk_mesh edge
+that takes the snoop's flit from ``chi_rxsnp``, the departure of the answer to
+the previous snoop that was answered, the end of the last mesh reset, and, for a
+snoop that was held, the end of its hold window.
+It ends at the rising clk_mesh edge after which ``flitv`` carries the answer,
+and a SnpRespData has left when its second beat has. clk_mesh cycles in which
+the block holds no credit on RSP or on DAT are not counted. The bound covers the
+worst contention inside the block:
+
+===================================================  =======================
+part                                                 worst case
+===================================================  =======================
+SNP port register and crossing into the engine       1 clk_mesh + 10 clk_q
+(1 clk_mesh + 4 clk_q), or the previous snoop
+finishing (10 clk_q)
+lookup behind the fills of eight ReadUniques (four   50 clk_q
+fill operations each) and writeback reads, then
+S0 to S2
+close of the line and drain of its operations        4 clk_q
+reader busy with a writeback, then the line read     45 clk_q
+for SnpRespData
+waits for space in a full outgoing crossing, at      16 clk_q + 8 clk_mesh
+most four pushes
+outgoing crossing to the port, behind at most        9 clk_mesh
+seven flits
+total                                                125 clk_q + 18 clk_mesh
+===================================================  =======================
+
+For example, in ``perf`` (clk_q 1.25 ns, clk_mesh 1 ns) a SnpUnique that the
+block takes from ``chi_rxsnp`` at 0 ns, long after the previous answer left and
+outside any hold window, must see its SnpResp, or the second beat of its
+SnpRespData, leave by 125 x 1.25 + 18 x 1 = 174.25 ns. If the home holds back
+the RSP and DAT credits for 20 clk_mesh cycles in that time, the limit moves to
+194.25 ns. In ``eff`` (clk_q 2.5 ns) the same limit is 330.5 ns.
 
 
 Resets
@@ -416,8 +466,10 @@ need the ring's contents can set the ring up afresh instead.
 
 A mesh reset loses the commands and completions in the crossing and the
 operations in the pipeline. Commands already in the command buffer complete
-after the reset ends, with LINK_ERROR if they were waiting for a fill and
-normally otherwise. Owned lines are dropped without a writeback. After an
+after the reset ends. A command waits for a fill from its miss until it issues
+again, and every such command completes with LINK_ERROR, also one whose fill
+had arrived before the reset. Every other command in the buffer completes
+normally. Owned lines are dropped without a writeback. After an
 unplanned mesh reset the rings whose lines were held are therefore undefined,
 and software must set their slots up again and write their ``QCFG``. Before a
 planned mesh reset, software stops sending commands, waits for their
@@ -429,6 +481,20 @@ The mesh stop and the home must reset with the block, or the link must be quiet
 response that arrives after the reset, such as CompData for a ReadUnique sent
 before it, finds no record of its request.
 
+A mesh reset also voids every snoop that the block has not answered, whether it
+waits in the SNP crossing or in the engine, inside a hold window or not. From
+the third rising clk_mesh edge after ``rst_mesh_n`` falls, every transmit
+channel stays at 0 until the reset ends. A flit sent before that edge was
+already leaving the block. A void snoop gets no SnpResp or SnpRespData, neither
+during the reset nor after it, and its line is dropped with every other owned
+line. A SnpRespData whose first beat left before that edge loses its second
+beat, and the snoop is void all the same.
+
+The ports show whether a command whose fill had arrived issued again before
+the reset only where nothing else could issue it, for example with
+``CTRL.enable`` at 0 from before its fill. Where it could have issued again,
+either completion may be seen, LINK_ERROR or a normal one.
+
 A register reset drops an access in progress. If the access had already reached
 clk_q, it is made there and only its acknowledge is lost.
 
@@ -436,6 +502,13 @@ After each reset, the first access is served at once. A command with
 ``cmd_valid`` at 1 in the first cycle that ``cmd_ready`` is 1 is taken. The home
 may send a flit in the cycle after it sees the first credit. A register request
 raised at the first clk_reg edge after ``rst_reg_n`` releases is served.
+
+Release 1.2 differs in three rules. Its snoop inside a hold window also waits
+for any command of the line's queue in the command buffer. A command whose fill
+had arrived before a mesh reset completes normally there. Its answer outside a
+hold window has no bound, because on a ring of four slots a stream of FULL or
+EMPTY outcomes holds back the answer to a snoop of the ring's line for as long
+as the stream lasts.
 
 
 Requests that meet
@@ -457,8 +530,11 @@ snoop against operations on its line  Every operation that commits before the sn
 two misses on one line                One ReadUnique is sent, and both operations wait for it.
 miss on a line whose writeback or     The ReadUnique is sent after the writeback or evict has
 evict is open                         finished.
-snoop to a line whose ReadUnique is   SnpResp I, the fill goes on.
-open
+snoop to a line whose ReadUnique is   SnpResp I, the fill goes on. The snoop and the CompData beats
+open                                  cross into clk_q on separate channels, and fills go ahead of
+                                      the snoop's lookup. A snoop taken at the port before the
+                                      CompData beats, but looked up after the fill has entered,
+                                      finds the line held and gets the answer of a held line.
 snoop to a line whose WriteBackFull   Any snoop gets SnpRespData I_PD with both beats of the
 is open                               line's data. The two CopyBackWrData beats that follow carry
                                       resp I, and the home ignores their data.

@@ -195,7 +195,9 @@ same slot, and nothing can change that slot while we hold the line. The
 exception is an operation on the other counter that commits between the two,
 because it can change the slot. The younger operation's guessed ticket is then
 wrong, so it does not take the behind outcome. It is squashed and retries, with
-every younger operation of its queue. Ahead and miss outcomes squash the younger
+every younger operation of its queue. From release 1.3 a repeat is also squashed
+while a snoop has a line closed, because the repeat does not look its line up
+again and a stream of repeats would keep the snoop's drain waiting. Ahead and miss outcomes squash the younger
 operations of the queue that took tickets after them, and those return to the
 buffer in age order. This keeps the completions of each queue in ticket order,
 and it keeps a queue that reports FULL or EMPTY at one operation per cycle.
@@ -271,10 +273,10 @@ line that is still unique. Since an operation issues only with a completion
 entry reserved, the drain after S3 never waits on the completion port.
 
 The hold window limits ownership ping-pong between producers. A snoop to a line
-that is unique, was filled less than ``HOLD`` clk_q cycles ago and has local
-operations waiting is held until the window ends. When the window has ended, or
-the line is not unique, or no local operation waits, the line is closed to new
-operations at once. An operation that looks the line up after that takes the
+that is unique, was filled less than ``HOLD`` clk_q cycles ago and has a command
+waiting for that fill is held until the window ends or the last such command
+has made its pass. When the window has ended, or the line is not unique, or no
+command waits for it, the line is closed to new operations at once. An operation that looks the line up after that takes the
 miss outcome, returns to the buffer and waits for a refill. The snoop is
 answered once no older operation on the line is between S1 and S4. The window is
 a time bound and never an event, so under steady local traffic a snoop is still
@@ -430,7 +432,7 @@ waiter lists      list head, list tail                            128 x 8 each  
 waiter lists      work, woken, pending and pick registers         8 x 7 to 33              step of the list engine
 ownership engine  fill staging, engine operation, beat            6 x 4 to 263             stage or engine loaded
 ownership engine  reader and snoop headers, reader sequence       4 x 32 to 54             reader or snoop started
-ownership engine  hold slot line and queue, hold count            16 x 15 or 16            slot allocated, or count running
+ownership engine  hold slot line, hold count                      16 x 8 or 16             slot allocated, or count running
 ownership engine  miss entry victim tag, response fields          16 x 28 or 15            victim chosen, response taken
 mesh interface    crossing FIFO word                              64 words, 34 to 99 bits  write of that word
 mesh interface    completion data, REQ, RSP and DAT flits out     4 x 39 to 297            next flit loaded
@@ -896,6 +898,117 @@ M9. We estimate about 2% against the 3% allowed on each rail. The IR analysis of
 the sign-off run will measure it.
 
 
+Functional ECO (release 1.3)
+----------------------------
+
+Release 1.2 (layout R12) is frozen, and release 1.3 changes its function by an
+ECO on R12's routed database. The RTL and bench changes are patches in
+``eco/`` that make applies to a copy under ``build/qae_eco/src``. R12's RTL,
+bench and scripts stay as they are, so make still rebuilds R12 byte for byte.
+
+What changes
+~~~~~~~~~~~~
+
+The interface specification now settles four rules that release 1.2 left open
+or got wrong.
+
+======================================  ===================================================
+rule                                    release 1.3
+======================================  ===================================================
+snoop inside a hold window              waits only while a command waits for that line's
+                                        own fill, from its miss until its next pass
+                                        through the pipeline gives a result
+mesh reset with a snoop held            the snoop is void: no answer, the line is dropped
+mesh reset, command whose fill arrived  LINK_ERROR, as for every command from its miss
+but that has not issued again           until it issues again
+snoop outside a hold window             answered within 125 clk_q plus 18 clk_mesh cycles
+======================================  ===================================================
+
+Release 1.2 held a snoop while any command of the line's queue sat in the
+command buffer. So a snoop to line A waited out the whole window while a
+command of the same queue waited for line B, or was merely ready. We now keep
+the line with the command that waits for it. Each command buffer entry gets
+three flags and a line number:
+
+================  =====  ===========================================================
+register          bits   meaning
+================  =====  ===========================================================
+``fill_wait``     8 x 1  missed, and has not issued again (decides LINK_ERROR)
+``line_wait``     8 x 1  the miss waits for the ReadUnique of its own line, not for
+                         an entry whose victim it is
+``fill_seen``     8 x 1  the fill of its line was acknowledged, and its next pass
+                         has not given a result yet
+``fill_line``     8 x 8  way and set of that line
+================  =====  ===========================================================
+
+The engine registers the CompAck push as ``filled_valid``, ``filled_entry``
+and ``filled_line`` (12 flops), so that the buffer sees it in the cycle of
+``entry_done``. An entry that waits on that miss entry with ``line_wait`` set
+takes the line. A flush completion gives no line, and a later fill into the same
+way and set clears ``fill_seen``, because the line was given up. The engine's
+miss logic already knows whether the entry that a miss waits on brings the
+missing line or evicts it, and passes that as ``miss_own_line``. The snoop
+probe then compares the snoop's way and set with ``fill_line`` of every entry
+with ``fill_seen``, eight 8-bit compares. The hold table loses its queue field
+(``hold_queue``, 56 flops), and the probe no longer needs a queue.
+
+The flag stays set while the waiting command is in flight. If it were cleared
+at issue, the last waiter would end the window with its own issue, the line
+would close before its lookup in S2, and it would miss again (found by the
+message model). With the flag held to the result, the waiter commits on its
+line, and the snoop closes the line in the next cycle.
+
+The bound outside a hold window needed one RTL change. An operation that
+repeats the behind outcome of the one ahead (see Outcomes) does not look its
+line up again. On a ring of four slots, a stream of FULL or EMPTY outcomes
+therefore kept S3 busy on a closed line, and the drain before the snoop answer
+lasted as long as the stream. In release 1.3 such a repeat is squashed while a
+snoop has a line closed, and it issues again with its own ticket. This costs
+FULL and EMPTY streams some throughput only while a snoop is being answered. The
+bound's parts are listed in the interface specification: the lookup behind up
+to eight fills and writeback reads, the close and drain, a writeback read
+ahead of the snoop's own line read, and the two crossings.
+
+A mesh reset already voided a held snoop in release 1.2: the engine's snoop
+state and both crossings reset. Only the command buffer's reset branch changes,
+so that an entry with ``fill_wait`` also gets LINK_ERROR.
+
+Layout
+~~~~~~
+
+The patched copy is synthesized with the frozen script. Synthesis restructures
+logic far from the change, so the patch is found by function, not by
+structure: every net of both synthesized netlists gets a signature (its
+values under 16,384 random patterns of the register, macro and port outputs,
+in eight groups of different densities of ones), and an endpoint whose
+signature changed takes its cone from the new netlist. The walk back through
+that cone stops at any net whose value the frozen netlist already computes and
+whose driver R12 still holds. The equivalence proof of the final netlist
+against the new synthesized one catches any pattern set that missed a
+difference.
+
+The changed cones sit where their fan-in is. The new entry flags take their
+inputs from the engine's miss entries and the CompAck, so they are placed
+between the miss entries and the command buffer, and hang on the nearest leaf
+of clk_q among the registers that share their clock in the synthesized
+netlist (the ungated entry state registers). Each joins the scan chain of that
+register, right after it, so the chain keeps its domain and ports. The
+removed ``hold_queue`` flops leave their chains, which close over them.
+
+Every start cell is locked while the new cells are legalized into free sites
+(R12 is 61.1% full after routing). Nets whose pins changed lose their wires and
+are routed again, first globally and then in detail. Timing is judged only
+after extraction, because estimates of the unchanged nets read setup 270 ps
+worse than R12's extraction. A round in perf then repairs setup and hold, and a
+round in shift repairs hold, each inserting buffers and swapping cells with
+start cells locked.
+
+The commit logic is the risk. The squash term and the buffer's state update
+sit on the S3 paths that closed at about +100 ps at SS in perf, and their
+copied cones lose R12's repair. ``runs/eco.rst`` gives the slack before and
+after the repair round.
+
+
 Verification
 ------------
 
@@ -905,11 +1018,27 @@ and each must finish within five minutes.
 * ``model/murphi/msg.m`` covers the messages. It holds this block, a peer
   requester and the home node on one line, over the CHI subset above, with the
   hold window as a small counter, the close rule, the flush, a core reset with
-  its automatic flush, and a link reset. A message that a state does not expect
-  is an error. It checks that there is at most one unique owner, that the block
-  reads or writes a slot only while unique, that every reader gets the last
-  value written, that a snoop is answered within the hold window and the
-  pipeline drain, and that snoops, requests, operations and flushes all finish.
+  its automatic flush, and two kinds of link reset. One meets a quiet link and
+  leaves the home as it is. In the other the mesh stop and the home reset with
+  the block, so every message in flight is lost. Both drop the line, send the
+  pipeline's operations back to the buffer and mark every command that waits
+  for a fill for LINK_ERROR, and the second also voids a snoop that the block
+  holds or that is still on its way. The buffer counts the commands that wait
+  for the line's fill apart from the ready ones, and only the former hold a
+  snoop. Such a command keeps holding it after it issues, until its pass
+  reaches S3. It then commits, or it misses and goes on waiting. The close is
+  checked at S3, so the operations in S1 and S2 at the close miss there, and
+  the answer waits only for the operation that passed S3 in the closing cycle
+  to leave S4. A message that a state does not expect is an error. The model
+  checks that there is at most one unique owner, that the block reads or writes
+  a slot only while unique, that every reader gets the last value written, that
+  a snoop stays open only while the window is running and a command waits for
+  the fill, that the answer goes out at the latest on the edge after the close,
+  which is two cycles after the cycle that ends the window, that it never waits
+  more than the hold window plus one cycle after arrival, and that snoops,
+  requests, operations and flushes all finish. A void snoop that was still
+  answered would reach a home that has no record of it, which the home treats
+  as an unexpected message.
 * ``model/murphi/pipe.m`` covers the slot pipeline cycle by cycle. It has one
   queue on a ring of four slots in one line, the stages S0 to S4, the counter
   and sequence tables with the SRAM read-before-write timing, the forwarding
@@ -918,16 +1047,17 @@ and each must finish within five minutes.
   ticket order, that a slot is written only when its sequence matches the
   ticket, that the compare never aliases, that the correction never passes an
   unused ticket, that the 64-bit sequence is rebuilt exactly, and that every
-  command completes.
+  command completes. It has no hold window and no link reset.
 
-One run of ``make model`` gave these figures, with no error in either model.
+The run of ``make model`` on the release 1.3 models gave these figures, with no
+error in either model, at four threads.
 
-===========================  ==========  ===========  ====  ======
+===========================  ==========  ===========  ====  ========
 model                        states      rules fired  time  covers
-===========================  ==========  ===========  ====  ======
-``model/murphi/msg.m``       686,163     3,390,270    8 s   8 of 8
-``model/murphi/pipe.m``      2,458,693   5,666,468    29 s  4 of 4
-===========================  ==========  ===========  ====  ======
+===========================  ==========  ===========  ====  ========
+``model/murphi/msg.m``       6,918,402   43,698,054   73 s  16 of 16
+``model/murphi/pipe.m``      2,458,693   5,666,468    17 s  4 of 4
+===========================  ==========  ===========  ====  ========
 
 Writing the models turned up these cases, and each is now a rule above or a
 bench test.
@@ -948,25 +1078,62 @@ bench test.
   could wait for ever. Both led to the hold window rule under the ownership
   engine.
 * A link reset while a ReadUnique is open leaves CompData arriving at a block
-  that has forgotten the request. The message model allows a link reset only
-  while no CHI transaction or snoop is open, and the interface specification
-  requires the mesh stop and the home to reset with the block.
+  that has forgotten the request. The message model therefore resets the block
+  alone only on a quiet link, and otherwise with the home, as the interface
+  specification requires.
+
+The rules of release 1.3 turned up three more cases in the message model. The
+bench does not test them yet.
+
+* A core reset while a snoop waits in its window loses the commands that held
+  it, so the window ends there and the count of the answer starts at the reset.
+  The snoop is answered at the next close, within the drain.
+* The end of a window is the edge at which the last waiting command passes
+  S3, or the window runs out, and not the last edge before it. An operation
+  that passed its lookup before that edge meets the closed line at S3 and
+  misses, so the answer waits only for the operation that committed on that
+  edge. In an earlier form of the model the close was checked at S2, and such
+  an operation could still commit, which made the drain one cycle longer.
+* A waiter that ended the window by issuing, as the first model of release 1.3
+  had it, closed the line before its own lookup when it was the only one. It
+  then missed, and a second ReadUnique followed the answer. With the wait kept
+  to the pass at S3, the lone waiter commits first. In one trace with a window
+  of three cycles, the waiter issues in the first cycle after the fill, a
+  SnpCleanInvalid arrives while it is in S2 and waits one cycle, the waiter
+  commits at S3, the line closes on that edge, and the answer is SnpRespData
+  I_PD with the waiter's slot in it once the write has left S4. A window that
+  runs out while the waiter is in flight still closes the line under it, and
+  the waiter misses and waits for a refill (one trace with a window of 0).
 
 The models contain the decisions stated above: speculative ticket forwarding
 and exact sequence forwarding, the squash that replaces an inherited behind
 outcome, a miss that finds its line resident by S3, tag reads without
 forwarding, no upgrade in place from SC, no ReadUnique during a flush, the flush
-after a core reset before the command port opens, and the hold window. They
-also answer any snoop during an open WriteBackFull with SnpRespData I_PD, as the
-interface specification states.
+after a core reset before the command port opens, and the hold window for
+commands that wait for the line's fill. They also answer any snoop during an
+open WriteBackFull with SnpRespData I_PD, as the interface specification
+states.
 
 Both models are kept small, and they leave things out. In the message model the
 two CompData beats travel as one message, each channel holds one message in
 place of link credits, the peer's own exchanges with the home are atomic, the
-home never passes dirty data, and the hold window runs from 0 to 2 cycles with
-at most three local operations. The pipeline model has a single queue, so the
-queue compare of the forwarding match is not exercised, and three commands a
-run. Its sequences stop at 10, to which it was cut down after a first size
+home never passes dirty data, and the hold window runs from 0 to 4 cycles with
+at most three local operations. A waiter needs three cycles from issue to S3,
+so a window shorter than three cycles never lets a lone waiter commit, and
+four cycles are needed to see a ready command at a close inside a running
+window. A window never ends early, and no pass of a waiter is squashed or
+returned with its line resident, so every pass reaches S3. Its single line
+stands for the snooped one, so a ready command also stands for every command
+that waits for another line. A
+command marked for LINK_ERROR completes at issue without entering the
+pipeline. The model takes the choice of those commands as given and checks only
+that they complete and never hold a snoop, so the status itself is left to the
+bench. At a reset with the home, the peer keeps its copy and loses only a
+request that the home had not finished. The answer's bound is counted in model
+cycles, so the figure of 125 clk_q and 18 clk_mesh cycles in the interface
+specification is not checked here. The pipeline model has a single queue, so
+the queue compare of the forwarding match is not exercised, and three commands
+a run. Its sequences stop at 10, to which it was cut down after a first size
 passed 240 million states in 15 minutes, and its sequence SRAM counts modulo 16
 on a ring of four slots, standing in for the 16-bit field. Its peer moves only
 while the pipeline is empty, S5 is folded into S4, a snoop is just the line
@@ -976,15 +1143,39 @@ several miss entries, the register port or the clock crossings. For liveness
 both show only that an answer can always be reached, not that it always comes,
 and the snoop is the one event with a hard bound.
 
-Three patches under ``tests/cases/`` plant faults, and ``make model-faults``
-expects each model to end in an error with them. A stale snoop answer must fail
-the message model's check that a slot is written only while the line is unique,
-a missing close rule its bound on snoop age, and the forwarding gap the
-pipeline model's check for a stale sequence at S3.
+Eight patches plant faults, and ``make model-faults`` expects each model to end
+in an error with them. Seven under ``model/faults/`` target the message model,
+and the eighth is the pipeline patch of release 1.2 under ``tests/cases/``.
+The two message patches of release 1.2 no longer apply to the model and are
+carried over under ``model/faults/``. The third message patch restores the
+window rule of release 1.2, and the seventh ends the wait at the waiter's
+issue. That fault breaks no safety check, because the waiter only misses and
+fetches its line again, so it is caught by the cover of the lone waiter, which
+every model run must reach.
+
+==========================================  ===============================================
+planted fault                               check that reports it
+==========================================  ===============================================
+answer before S3 and S4 drain               slot written while the line is not unique
+no close of the line                        snoop held with no command waiting for the fill
+window held for any command of the queue    snoop held with no command waiting for the fill
+void snoop answered after the reset         the home's check for an unexpected SnpResp
+answer also waits for the misses at S3      answer within the drain after the window
+window stops counting while a snoop waits   answer within the hold window and the drain
+wait ends at the waiter's issue             lone waiter commits before the close (cover)
+no forwarding from S4 (pipeline model)      stale sequence at S3
+==========================================  ===============================================
 
 A Python reference model of this specification (``model/qae_ref.py``) gives the
-expected completions. The self-checking top-level bench is written from this
-specification and not from the RTL. Every run checks that each accepted
+expected completions. It runs one operation at a time, so it has no hold window
+and no answer bound. At a link reset it takes the command buffer with a mark for
+each command that waits for a fill, completes the marked ones with LINK_ERROR
+and runs the others after the reset, and a snoop held at the reset is never
+answered. Its tests (``python3 test_qae_ref.py`` in ``model/``) cover these
+cases.
+
+The self-checking top-level bench is written from this specification and not
+from the RTL. Every run checks that each accepted
 operation completes once, in ticket order per queue, with the right status and
 payload, that no line leaves the block unless it was owned, the CHI rules, that
 no port accepts while the logic behind it is in reset, that every clocked output
