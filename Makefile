@@ -185,6 +185,7 @@ checks-eco: eco-layout
 
 handoff-eco: eco-layout
 	$(eco_make) handoff
+	$(eco_make) handoff-sdc-check-bad
 
 # A release is the whole sign-off with the release bars, where nothing may be
 # open and extra benches do not count, followed by the hand-off views, for R12
