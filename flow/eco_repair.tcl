@@ -99,6 +99,13 @@ if {[sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_pin_swap -skip_size_down \
     -skip_buffer_removal -skip_cell_moves -skip_last_gasp -skip_placing_again -match_cell_footprint
 }
+# Nets that gained loads from the new cones can miss the slew and capacitance limits. scan_en is
+# held constant in every mode, so its tree is repaired with it left free, as in R12's own round.
+if {$mode ne "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+  set_case_analysis 0 [get_ports scan_en]
+}
 if {$hold_slack < $hold_floor} {
   repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint -skip_placing_again
 }
