@@ -369,4 +369,5 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Only a pass that finds the line at S3 ends the wait (completion, park
        or retry on the sequence). A miss or a squash keeps it. The RTL clears
        ``fill_seen`` only on those results.
-     - ``+test=snoop``
+     - None yet: no bench run makes a waiter miss right behind its fill,
+       and the message model has no squash (README, Open points)

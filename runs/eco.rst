@@ -1,0 +1,95 @@
+Functional ECO of release 1.3 on R12
+====================================
+
+Release 1.3 changes the snoop hold, the mesh reset and the snoop bound by an
+ECO on R12's routed database (the plan, section Functional ECO). ``make eco``
+applies ``eco/rtl.patch`` and ``eco/bench.patch`` to a copy, synthesizes it
+with the frozen script, finds the changed cones and brings them into R12's
+final database in four stages: the edit with legalization (7_1), detailed
+routing (7_2), a repair round in perf (7_3) and one in shift (7_4). Each stage
+saves its database. The runs below decided how.
+
+Finding the patch
+-----------------
+
+The patched RTL moves one term in S3, adds 100 flops and removes the 56 of
+``hold_queue``. Synthesis of the patched copy gave 57,636 cells against
+57,473, but a structural comparison of the two netlists found 7,674 of about
+20,000 endpoints changed, because synthesis restructured logic everywhere, far
+from the change. So the patch is found by function. Every net gets its values
+under 16,384 random patterns of the cone leaves. That found 13 changed
+endpoints for a first trial change of the probe alone, and 239 for the first
+full patch.
+
+Random patterns miss differences that only a rare state shows. The first full
+patch passed the flow (R13a) and, in run R13b, and failed the sign-off's equivalence proof on
+60 registers, among them S2 and S3 registers whose next state the squash term
+changes only when a repeat meets a closed line. Three fixes followed, each
+judged by the proof:
+
+* (R13c) The equivalence checker compares the two synthesized netlists register by
+  register and names the points that differ and a net whose change mends them.
+  That net (the squash term) is replaced in the database, so the S3 endpoints
+  keep R12's own logic. Its points are taken as changed even where the patterns
+  saw none.
+* (R13e, R13f) Values are taken from the database's own netlist, not from the frozen
+  synthesis, since R12's repair sized and rebuilt cells after synthesis. A net
+  of the database stands for a net of the patch only where both cones have the
+  same leaves, so that two cones alike in all but rare states are told apart.
+* (R13g) 16 registers (the buffer entries' state bits 1 and 2,
+  ``s2_wr_tail``, ``s3_slot``) still failed the proof in run R13f. They are listed in
+  ``eco/exact_cones.txt`` and take their cones whole.
+
+Run R13g then passed the proof (``equiv`` 6 of 6). A first attempt to
+replace further nets on the patterns alone (R13b) repaired endpoints in the
+patterns and broke them in the proof, so only the checker's proved net is
+replaced.
+
+Placement and timing
+--------------------
+
+New cells go to the mean place of what they connect to, relaxed over the new
+nets. An endpoint counts four times, and the driver of a net with more than 8
+loads does not count, since it says little about where the net runs. With
+equal weights (R13a) the last cells of a cone sat between their far inputs
+and the register, and the worst path had two new cells driving 10 and 11 fF.
+The weighting took the worst setup before repair from -342 to -179 ps on the
+same patch.
+
+Every start cell is locked while the new cells are legalized. R12 is 61.1%
+full after routing, and in the crowded S3 region 983 new cells moved more than
+12 rows, up to 24.1 um. The repair rounds keep R12's placement: the first
+setup pass swaps thresholds and sizes within a footprint in place, a start
+cell that a size widened takes back its size and place, and the second pass
+and the hold pass add buffers with every start cell locked. The runs that let
+the hold pass move cells shifted 16 start cells by a site (R13b, R13d), one
+that locked everything before any repair left setup at -28.7 ps (R13e), and
+one whose buffering pass ran unlocked moved 78 (R13f).
+
+=====  ================================  =====  =======  ======  =====  ===============================
+run    change                            cone   setup    setup   hold   sign-off (equiv, frozen)
+                                         cells  before   after   (ps)
+=====  ================================  =====  =======  ======  =====  ===============================
+R13a   first patch, cones by values      585    -514.8   +68.9   +13.0  not run
+R13b   E10 rule, endpoint weight 4       637    -178.6   +21.3   +12.2  60 registers differ; 16 start
+                                                                        cells moved by the hold pass
+R13c   checker's points and its net      581    -47.1    +23.8   +13.0  31 registers differ
+R13d   no net replaced on patterns only  581    -14.8    +24.0   +13.0  25 registers differ; 16 moved
+R13e   leaves compared, all locked       797    -71.2    -28.7   +13.0  96 registers differ; passed
+R13f   values from the database          943    -328.9   +77.2   +13.0  16 registers differ; 78 moved
+R13g   exact cones for those 16          2,354  -736.9   +18.7   +11.4  passed; 4 moved by sizing
+R13    sized cells take back their       2,354  -736.9   +25.6   +11.0  passed; passed
+       size and place
+=====  ================================  =====  =======  ======  =====  ===============================
+
+Setup and hold are the flow's own extracted figures in perf at SS, before and
+after the perf round (R12's flow read +91.0 ps where sign-off read +102.4
+ps). In R13 the shift round found two hold misses and added 61 buffers, and
+shift hold ended at +3.6 ps in the flow. R13's edit added 2,454 cells (100 registers) and removed
+639 dead cells and the 56 ``hold_queue`` flops, whose chains close over them,
+and 1,377 routed nets lost their wires. The perf round added 1,222 buffers,
+since the copied cones lose the repair that R12 gave their originals, and the
+detailed routes of every stage ended with no violation.
+
+The sign-off figures of the ECO layout, against R12, are in
+``runs/signoff.rst`` (section Release 1.3).
