@@ -14,3 +14,16 @@ qae,setup_slack_ns,0.102442
 qae,synth_cells,57452
 qae,timed_endpoints,145254
 qae,wire_length_um,694097
+qae_eco,cell_area_um2,12702.2
+qae_eco,core_area_um2,29915.8
+qae_eco,die_area_um2,31428.9
+qae_eco,excepted_endpoints,6048
+qae_eco,exceptions,34
+qae_eco,hold_slack_ns,0.006261
+qae_eco,max_delays_ns,18.75
+qae_eco,period_ns,1.25
+qae_eco,power_mw,139.275
+qae_eco,setup_slack_ns,0.03711
+qae_eco,synth_cells,57067
+qae_eco,timed_endpoints,145562
+qae_eco,wire_length_um,742458
