@@ -127,10 +127,85 @@ Repository
 | `tests/cases/` | inputs that the checks must reject, and bench data |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | the specification, the interface specification, the design review and the integration notes |
+| `eco/` | the RTL and bench patches of the functional ECO of release 1.3, and its list of cones copied whole |
 | `tools/` | all that is specific to the four tools of the build |
 
 The block is flat, with no hardened partitions, so there is no timing across
 levels to check beyond what the sign-off command times on the one layout.
+
+Release 1.3
+-----------
+
+Release 1.3 changes function by an ECO on R12's routed database, which stays
+frozen: R12's RTL, bench and scripts are unchanged, so `make gds` still
+rebuilds R12 byte for byte, and release 1.2 stays buildable from its commit
+ba17a8e with `make release`. The changes are patches in `eco/` (`rtl.patch`,
+`bench.patch`) that `make eco` applies to a copy under `build/qae_eco/src`,
+synthesizes with the frozen script and brings into R12's final database
+(`runs/eco.rst`). The ECO has its own sign-off configuration,
+`signoff/qae_eco.toml`, with the same limits, a `[frozen]` table that keeps
+ports, pins, pin order, outline, placement and the clock tree of R12
+(`signoff/qae_eco.frozen.toml`, written by `make eco-frozen`), and its own goal
+on the cells that it adds. `make signoff-eco`, `make checks-eco` and `make
+handoff-eco` judge and hand off the ECO layout, R13, and `make release` does
+both layouts.
+
+Settled in the interface specification (CHI link and Resets), with the RTL
+following:
+
+* A snoop to a held line waits inside its hold window only while a command
+  waits for that line's own fill, from its miss until a pass of it finds the
+  line at S3. Release 1.2 held it for any command of the line's queue. Each
+  command buffer entry now keeps the line of its fill (`fill_wait`,
+  `line_wait`, `fill_seen`, `fill_line`, 80 flops), and the hold table lost
+  its queue field (56 flops).
+* A mesh reset voids a held snoop: no answer, and its line is dropped. The RTL
+  already did this.
+* At a mesh reset every command from its miss until it issues again completes
+  with LINK_ERROR, also one whose fill had arrived.
+* A snoop outside a hold window is answered within 125 clk_q plus 18 clk_mesh
+  cycles. This needed one RTL change: a repeat of the behind outcome is
+  squashed while a snoop has a line closed, since a stream of FULL or EMPTY
+  repeats on a four-slot ring held the answer back for as long as it lasted
+  (4,844 ns in the bench on release 1.2's RTL, 41 ns on release 1.3's).
+* The bench found that an access to `WINDOW`, `HOLD` or `NODE` during a mesh
+  reset was acknowledged and lost, where the specification says it waits. The
+  register port now holds such an access until the link reset ends.
+
+The plan's section Functional ECO describes the design, and a fresh review of
+it gave E1 to E10 in `doc/design_review.rst`. Each change has a bench test
+that fails on release 1.2's RTL and passes on the patched copy (`--only
+design,bench` on each: 16 of 19 items against 19 of 19; the snoop,
+full_empty and reset_mesh runs fail on release 1.2). The patched bench alone
+catches 27 of 30 mutants in all modules and 20 of 20 in control logic, with
+coverage of 99.1% of lines and 97.7% of branches, on an earlier RTL patch of
+this release. `make model` passes with the settled rules (message model 6.9
+million states, 16 of 16 covers, 8 of 8 planted faults caught).
+
+Before and after, from the sign-off runs with `--record` of R12 and R13 and
+`make check-clock-tree` on each:
+
+| item | release 1.2 (R12) | release 1.3 (R13) |
+|---|---|---|
+| setup, perf / eff / shift at SS | +102.4 / +141.8 ps / +4.23 ns | +37.1 / +141.6 ps / +4.21 ns |
+| setup at TT / FF, perf | +246.7 / +298.8 ps | +245.6 / +297.4 ps |
+| hold at FF, perf and eff / shift | +12.9 / +6.2 ps | +12.9 / +6.3 ps |
+| clk_q skew, perf / eff at SS | 72.9 / 74.0 ps | 73.0 / 74.1 ps |
+| clk_q insertion, perf / eff at SS | 389.3 / 407.7 ps | 389.7 / 408.0 ps |
+| clk_mesh skew and insertion at SS | 60.0 and 315.3 ps | 59.9 and 315.8 ps |
+| scan_clk skew at SS | 75.8 ps | 76.2 ps |
+| standard cells, routed, and their area | 70,155, 12,404 um2 | 73,201, 12,702 um2 |
+| wire length, routed | 694.1 mm | 742.5 mm |
+| sign-off power (SRAMs counted twice) | 138.9 mW | 139.3 mW |
+| SLVT share | 2.6% | 4.6% |
+| DRC, router violations | 0 | 0 |
+
+The ECO added 3,737 cells (2,354 in the copied cones, 100 registers, 1,222
+setup and 4 slew buffers in perf, 61 hold buffers in shift), removed 639 dead
+cells and the 56 `hold_queue` flops, and moved no start cell. The perf setup
+at SS fell from +102.4 to +37.1 ps: the worst path now runs from a command
+buffer entry's state register, whose output also drives the copied cones, to
+the queue table read in the register unit.
 
 Release 1.2
 -----------
@@ -244,22 +319,27 @@ left column of the release 1.1 table above.
 Open points
 -----------
 
-* The mutants of the sign-off draw are all caught with the probe benches, but a
-  release counts the locked top-level bench alone, which catches 26 of 30 in
-  all modules and 16 of 20 in control logic (86.7% and 80.0%, against bars of
-  85% and 70%). Its six survivors are an inverted clock at one gate, a read
-  data load of the register port that does not wait for its answer, and four
-  changes to the waiter lists of queues that its runs never park on (7, 68 and
-  96). Probes for the first two and a probe run that parks on those queues
-  catch them (`runs/mutants.rst`).
-* The interface specification leaves three cases open, which the bench settles
-  its own way: what a mesh reset does to a snoop that the block holds (taken as
-  void), whether a command that waits for its retry after its fill has arrived
-  counts as waiting for a fill, and how soon a snoop is answered outside a hold
-  window (the bench allows 150 clk_q cycles). The RTL also holds a snoop while
-  any command of the line's queue waits in the buffer, where the specification
-  allows the wait only for operations on that line. This was found by reading
-  the RTL and is not tested.
+* Release 1.2 counts its locked top-level bench alone, which catches 26 of 30
+  mutants in all modules and 16 of 20 in control logic; its six survivors are
+  caught by probe benches (`runs/mutants.rst`). The patched bench of release
+  1.3 catches five of them at the ports. Three mutants of its draw survive the
+  patched bench alone and change nothing at a port: an inverted clock at the
+  gate of command buffer entry 4 (its entry loads half a cycle early while it
+  is free), the selector's interlock, and an extra read of the head ticket
+  SRAM. Probes catch all three.
+* Release 1.2 keeps the behaviour that release 1.3 settles (section Release
+  1.3). In release 1.3 one rule has no bench case: a waiter that misses right
+  behind its own fill keeps its wait (design review E10), and the message
+  model has no squash. The bench does not hold transmit flits to the third
+  clk_mesh edge after a mesh reset falls, and cmd_ready stays low about 320 ns
+  after the first credits that follow a mesh reset while the engine scans its
+  lines, which the interface specification does not state.
+* The ECO's copied cones cost setup: perf at SS has 37.1 ps left, against
+  102.4 ps in R12, and the perf repair round added 1,222 buffers. The cones
+  are found by function under random patterns, which missed 16 registers that
+  only rare states tell apart; the sign-off's proof found them, and
+  `eco/exact_cones.txt` lists them by hand so that their cones are copied
+  whole. A change of the patch needs that list checked again by the proof.
 * Skew keeps 7.1 ps of its 80 ps in clk_q (perf), 6.0 ps in eff and 4.2 ps
   in scan_clk at SS, and eff's clk_q insertion 12.3 ps of its 420 ps, less than
   release 1.1 (16.7, 16.0, 11.5 and 23.9 ps). The tree builder reached its
