@@ -26,7 +26,7 @@ R11  outline at 56%, chains in tree   sign-off     +103.3     0           +1.0  
      order, routed hold margin -0.1
 R12  hold margins from R11's          sign-off     +102.4     0           +6.2       0         0      12,404
      sign-off (3.5 ps, SRAM 6 ps)
-R13  functional ECO on R12          sign-off      +37.1      0           +6.3       n/a       0      12,702
+R13  functional ECO on R12            sign-off     +37.1      0           +6.3       n/a       0      12,702
      (``runs/eco.rst``)
 ===  ===============================  ===========  =========  ==========  =========  ========  =====  ==========
 
