@@ -973,6 +973,11 @@ A mesh reset already voided a held snoop in release 1.2: the engine's snoop
 state and both crossings reset. Only the command buffer's reset branch changes,
 so that an entry with ``fill_wait`` also gets LINK_ERROR.
 
+The bench of release 1.3 also found that an access to ``WINDOW``, ``HOLD`` or
+``NODE`` during a mesh reset was acknowledged and lost, although the interface
+specification says that it waits. The register unit's access state now stays
+in its access step while the engine's reset holds such a word.
+
 Layout
 ~~~~~~
 
@@ -981,11 +986,13 @@ logic far from the change, so the patch is found by function, not by
 structure: every net of both synthesized netlists gets a signature (its
 values under 16,384 random patterns of the register, macro and port outputs,
 in eight groups of different densities of ones), and an endpoint whose
-signature changed takes its cone from the new netlist. The walk back through
-that cone stops at any net whose value the frozen netlist already computes and
-whose driver R12 still holds. The equivalence proof of the final netlist
-against the new synthesized one catches any pattern set that missed a
-difference.
+signature changed takes its cone from the new netlist. The equivalence checker
+adds the points that it finds different between the two synthesized netlists,
+and the net whose change mends them (the squash term) is replaced in the
+database. The walk back through a changed cone stops at any net of R12's
+database with the same values and the same leaves. Registers that the
+sign-off's proof still found wrong, because only rare states tell their cones
+apart, are listed in ``eco/exact_cones.txt`` and take their cones whole.
 
 The changed cones sit where their fan-in is. The new entry flags take their
 inputs from the engine's miss entries and the CompAck, so they are placed
@@ -999,9 +1006,10 @@ Every start cell is locked while the new cells are legalized into free sites
 (R12 is 61.1% full after routing). Nets whose pins changed lose their wires and
 are routed again, first globally and then in detail. Timing is judged only
 after extraction, because estimates of the unchanged nets read setup 270 ps
-worse than R12's extraction. A round in perf then repairs setup and hold, and a
-round in shift repairs hold, each inserting buffers and swapping cells with
-start cells locked.
+worse than R12's extraction. A round in perf then repairs setup (sizes within
+a footprint in place, then buffers with start cells locked), slew and
+capacitance on the nets that the cones loaded, and hold, and a round in shift
+repairs hold. A start cell that a size widened takes back its size and place.
 
 The commit logic is the risk. The squash term and the buffer's state update
 sit on the S3 paths that closed at about +100 ps at SS in perf, and their

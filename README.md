@@ -157,7 +157,7 @@ following:
   waits for that line's own fill, from its miss until a pass of it finds the
   line at S3. Release 1.2 held it for any command of the line's queue. Each
   command buffer entry now keeps the line of its fill (`fill_wait`,
-  `line_wait`, `fill_seen`, `fill_line`, 80 flops), and the hold table lost
+  `line_wait`, `fill_seen`, `fill_line`, 88 flops, and 12 more in the engine), and the hold table lost
   its queue field (56 flops).
 * A mesh reset voids a held snoop: no answer, and its line is dropped. The RTL
   already did this.
