@@ -17,7 +17,7 @@ eco_liberty := $(foreach vt,LVT RVT SLVT,\
   $(foreach macro,$(macros),$(kit_lib)/$(macro).lib)
 eco_env = BUILD_DIR=$(ECO_BUILD) THREADS=$(ROUTE_THREADS)
 
-.PHONY: eco-src eco-synth eco-layout eco-frozen eco-frozen-check
+.PHONY: eco-src eco-synth eco-layout eco-frozen eco-frozen-check eco-picture
 
 eco: $(ECO_BUILD)/6_final.gds
 eco-layout: $(ECO_BUILD)/6_final.gds eco-frozen-check
@@ -106,3 +106,12 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/final.inputs
 	QT_QPA_PLATFORM=offscreen openroad -python flow/picture.py --def $(ECO_BUILD)/6_final.def \
 	  --out $(ECO_BUILD)/6_final.png --resolution 0.6 > $(ECO_BUILD)/6_final_picture.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/6_final_picture.log; exit 1; }
+
+# R13's placement with the cells that the ECO added (red) and where the removed ones sat (blue)
+eco-picture: $(ECO_BUILD)/eco.png
+
+$(ECO_BUILD)/eco.png: $(ECO_BUILD)/6_final.gds scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_BUILD)/6_final.def --start-def $(QAE_BUILD)/6_final.def \
+	  --start-cells $(ECO_BUILD)/start_cells.txt --removed $(ECO_BUILD)/eco_removed.txt \
+	  --removed $(ECO_BUILD)/eco_removed_registers.txt --out $@ > $(ECO_BUILD)/eco_picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/eco_picture.log; exit 1; }

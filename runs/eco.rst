@@ -91,5 +91,13 @@ and 1,377 routed nets lost their wires. The perf round added 1,222 buffers,
 since the copied cones lose the repair that R12 gave their originals, and the
 detailed routes of every stage ended with no violation.
 
+``runs/eco.png`` (``make eco-picture``) shows R13's placement with the cells
+that the ECO added in red and the places of the removed cells in blue. The
+added cells gather between the miss entries and the command buffer and along
+the S3 logic beside the ticket and sequence column, and the rest spread over
+the west region, where the copied cones of the snoop logic read their leaves.
+
+.. image:: eco.png
+
 The sign-off figures of the ECO layout, against R12, are in
 ``runs/signoff.rst`` (section Release 1.3).
