@@ -37,6 +37,9 @@ set ::eco_orphans {}
 set ::eco_registers [dict create]
 set ::eco_output_count 0
 set ::eco_removed_cells {}
+# R13's first sign-off found a clock slew of 62.5 ps at TT (limit 60) on a leaf that took 10 new sinks.
+set ::eco_leaf_sinks [dict create]
+set ::eco_leaf_limit 3
 set ::eco_removed_flops {}
 
 proc eco_inst {name} {
@@ -211,8 +214,9 @@ proc eco_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A new register hangs on the clock branch and scan chain of the nearest register of its group: the
-# registers that share its clock in the synthesized netlist. It joins the chain right after it.
+# A new register hangs on the clock branch and scan chain of the nearest register of its group (the
+# registers that share its clock in the synthesized netlist) whose leaf has room. It joins the chain
+# right after it.
 proc eco_clock_group {name members} {
   set inst [eco_inst $name]
   set sum_x 0
@@ -249,6 +253,11 @@ proc eco_clock_group {name members} {
     if {[eco_scan_successor [[$other findITerm QN] getNet]] eq "NULL"} {
       continue
     }
+    # A leaf of the tree takes a few new sinks at most, or its slew grows past the limit.
+    set leaf [[[$other findITerm CLK] getNet] getName]
+    if {[dict exists $::eco_leaf_sinks $leaf] && [dict get $::eco_leaf_sinks $leaf] >= $::eco_leaf_limit} {
+      continue
+    }
     if {$best eq "" || $distance < $best_distance} {
       set best $other
       set best_distance $distance
@@ -263,6 +272,7 @@ proc eco_clock_group {name members} {
     set y [expr {($y + $sum_y / $count) / 2}]
   }
   $inst setLocation $x $y
+  dict incr ::eco_leaf_sinks [[[$best findITerm CLK] getNet] getName]
   foreach pin {CLK SE} {
     [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
     eco_touch [[$best findITerm $pin] getNet]

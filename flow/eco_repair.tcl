@@ -116,6 +116,25 @@ foreach inst $locked {
 }
 global_route -end_incremental
 detailed_route -output_drc $build_dir/${eco_out}_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+# A violation left by the router goes by routing its nets again from their guides, as the closing
+# notes do for ECOs: R13's perf round once left one M6 short between a new net and scan enable.
+for {set round 0} {$round < 2} {incr round} {
+  set report [open $build_dir/${eco_out}_drc.rpt r]
+  set nets [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $report]]]
+  close $report
+  if {[llength $nets] == 0} {
+    break
+  }
+  foreach item $nets {
+    set net [$block findNet [string range $item 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $nets] nets of router violations routed again"
+  detailed_route -output_drc $build_dir/${eco_out}_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+}
 filler_placement $fill_cells
 global_connect
 check_placement
