@@ -14,6 +14,8 @@ qae,setup_slack_ns,0.102442
 qae,synth_cells,57452
 qae,timed_endpoints,145254
 qae,wire_length_um,694097
+qae_eco,bench_full_empty_ops_per_cycle,1
+qae_eco,bench_resident_ops_per_cycle,1.0005
 qae_eco,cell_area_um2,12702.2
 qae_eco,core_area_um2,29915.8
 qae_eco,die_area_um2,31428.9
