@@ -352,3 +352,70 @@ The project's checks in the same run, each passed:
 
 The hand-off wrote the 38 files of its manifest, with the LEF at 177.174 by
 177.39 um.
+
+Release 1.3, first clean run
+============================
+
+``make release`` ran from a clean checkout of commit dbfff9a with an empty
+build folder, in 98 minutes on this machine, with a CI run beside it for
+seven of them. It rebuilt R12 (the synthesized netlist and the final DEF equal
+those of R12 byte for byte), and ``signoff/qae.toml`` gave SIGNOFF PASS with
+the release bars (29 passed, the same verdict lines as release 1.2), every
+project check passed and the 38 hand-off views were built. It then built the
+ECO, whose project checks all passed (scan shift on the ECO netlist, four-state
+runs of the patched RTL and netlist, cell count, SLVT 4.6%, selector, skew and
+insertion of every domain), and ``signoff/qae_eco.toml`` with the release bars
+failed two checks:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 57 s
+  PASS  size         2 of 2 items passed, 64 s
+  PASS  structure    7 of 7 items passed, 79 s
+  PASS  grid         7 of 7 items passed, 90 s
+  PASS  bench        19 of 19 items passed, 115 s
+  PASS  design       14 of 14 items passed, 183 s
+  PASS  equiv        6 of 6 items passed, 238 s
+  PASS  coverage     3 of 3 items passed, 261 s
+  PASS  frozen       7 of 7 items passed, 322 s
+  PASS  crossings    14 of 14 items passed, 344 s
+  PASS  rtl          6 of 6 items passed, 344 s
+  PASS  parasitics   3 of 3 items passed, 367 s
+  PASS  electrical   19 of 19 items passed, 369 s
+  PASS  slack        63 of 63 items passed, 392 s
+  PASS  corners      14 of 14 items passed, 392 s
+  PASS  lvs          7 of 7 items passed, 455 s
+  PASS  gatesim      24 of 24 items passed, 505 s
+  PASS  macros       23 of 23 items passed, 567 s
+  PASS  drc          3 of 3 items passed, 742 s
+  PASS  routing      6 of 6 items passed, 743 s
+  PASS  power        7 of 7 items passed, 793 s
+  PASS  mutants      2 of 2 items passed, 795 s
+  PASS  ir           2 of 2 items passed, 906 s
+  PASS  exceptions   3 of 3 items passed, 2080 s
+  PASS  constrained  26 of 26 items passed, 2081 s
+  FAIL  clocks       18 of 21 items passed, 2081 s
+  PASS  sdc          33 of 33 items passed, 2083 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  FAIL  record       14 of 15 items passed, 0 s
+  SIGNOFF FAIL qae_eco (not signed off): 28 passed; failed: clocks, record; not applicable: antenna, rebuilt, levels, faults
+
+* ``clocks``: four clock pins of new registers saw a slew of 62.5 ps at TT,
+  against 60 ps, on a leaf of the clk_q tree that had taken ten of the new
+  sinks. The ECO now gives a leaf three new sinks at most (``runs/eco.rst``).
+* ``record``: the two bench figures had not been recorded for this
+  configuration, since the recording run left the bench out. They were then
+  recorded with ``--only bench --record``.
+
+The mutants check counted 27 of 30 in all modules and 20 of 20 in control
+logic for the patched bench alone, with the three survivors that no port shows
+(an inverted clock at the gate of command buffer entry 4, the selector's
+interlock, an extra read of the head ticket SRAM). The goals check judged
+``cells_added`` at 3,741 (at most 4,908; 695 removed, 1 resized, 0 moved), ``die_area_um2`` at 31,429 and the
+throughput at 1.0005. The release stopped at the ECO's sign-off, so the ECO's
+hand-off views were not built in this run.
