@@ -48,6 +48,15 @@ replaced.
 Placement and timing
 --------------------
 
+The release run's sign-off of R13h found four clock pins of new registers at
+62.5 ps of slew at TT (limit 60), on a leaf of the clk_q tree that had taken
+ten of the new sinks; another leaf had taken 26. A leaf now takes three new
+sinks at most, and a new register hangs on the nearest register of its group
+whose leaf has room (R13). The perf round of R13 also left one M6 short
+between a new net and a scan enable buffer's net after its detailed route, so
+nets named in the router's violation report are routed again from their
+guides, which cleared it.
+
 New cells go to the mean place of what they connect to, relaxed over the new
 nets. An endpoint counts four times, and the driver of a net with more than 8
 loads does not count, since it says little about where the net runs. With
@@ -78,20 +87,22 @@ R13d   no net replaced on patterns only  581    -14.8    +24.0   +13.0  25 regis
 R13e   leaves compared, all locked       797    -71.2    -28.7   +13.0  96 registers differ; passed
 R13f   values from the database          943    -328.9   +77.2   +13.0  16 registers differ; 78 moved
 R13g   exact cones for those 16          2,354  -736.9   +18.7   +11.4  passed; 4 moved by sizing
-R13    sized cells take back their       2,354  -736.9   +25.6   +11.0  passed; passed
-       size and place
+R13h   sized cells take back their       2,354  -736.9   +25.6   +11.0  passed; passed; clock slew
+       size and place                                                   62.5 ps at TT (limit 60)
+R13    three new sinks per clock leaf    2,354  -843.0   +31.1   +13.0  ``runs/signoff.rst``
 =====  ================================  =====  =======  ======  =====  ===============================
 
 Setup and hold are the flow's own extracted figures in perf at SS, before and
 after the perf round (R12's flow read +91.0 ps where sign-off read +102.4
-ps). In R13 the shift round found two hold misses and added 61 buffers, and
-shift hold ended at +3.6 ps in the flow. R13's edit added 2,454 cells (100 registers) and removed
-639 dead cells and the 56 ``hold_queue`` flops, whose chains close over them,
-and 1,377 routed nets lost their wires. The perf round added 1,222 buffers,
-since the copied cones lose the repair that R12 gave their originals, and the
-detailed routes of every stage ended with no violation.
+ps). R13's edit added 2,454 cells (100 registers) and removed 639 dead cells
+and the 56 ``hold_queue`` flops, whose chains close over them, and 1,437
+routed nets lost their wires. Its perf round added 1,238 setup buffers, since
+the copied cones lose the repair that R12 gave their originals, and 7 slew
+buffers, and its shift round found three hold misses and added 57 buffers;
+shift hold ended at +3.9 ps in the flow. The detailed routes of every stage
+ended with no violation, after the one short above was routed again.
 
-``runs/eco.png`` (``make eco-picture``) shows R13's placement with the cells
+``runs/eco.png`` (``make eco-picture``) shows R13h's placement with the cells
 that the ECO added in red and the places of the removed cells in blue. The
 added cells gather between the miss entries and the command buffer and along
 the S3 logic beside the ticket and sequence column, and the rest spread over
