@@ -419,3 +419,57 @@ interlock, an extra read of the head ticket SRAM). The goals check judged
 ``cells_added`` at 3,741 (at most 4,908; 695 removed, 1 resized, 0 moved), ``die_area_um2`` at 31,429 and the
 throughput at 1.0005. The release stopped at the ECO's sign-off, so the ECO's
 hand-off views were not built in this run.
+
+Release 1.3, ECO sign-off after the fixes
+=========================================
+
+With three new sinks per clock leaf at most and the bench figures recorded
+(commit 16ed720), the ECO layout R13 was built again in the working build and
+``signoff run signoff/qae_eco.toml --release`` ran alone, in 35 minutes. The
+verdict lines::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 63 s
+  PASS  size         2 of 2 items passed, 67 s
+  PASS  structure    7 of 7 items passed, 85 s
+  PASS  grid         7 of 7 items passed, 107 s
+  PASS  bench        19 of 19 items passed, 127 s
+  PASS  design       14 of 14 items passed, 207 s
+  PASS  equiv        6 of 6 items passed, 273 s
+  PASS  coverage     3 of 3 items passed, 293 s
+  PASS  frozen       7 of 7 items passed, 395 s
+  PASS  crossings    14 of 14 items passed, 415 s
+  PASS  rtl          6 of 6 items passed, 480 s
+  PASS  electrical   19 of 19 items passed, 521 s
+  PASS  parasitics   3 of 3 items passed, 525 s
+  PASS  corners      14 of 14 items passed, 530 s
+  PASS  slack        63 of 63 items passed, 536 s
+  PASS  lvs          7 of 7 items passed, 538 s
+  PASS  macros       23 of 23 items passed, 597 s
+  PASS  gatesim      24 of 24 items passed, 617 s
+  PASS  power        7 of 7 items passed, 764 s
+  PASS  drc          3 of 3 items passed, 777 s
+  PASS  routing      6 of 6 items passed, 799 s
+  PASS  mutants      2 of 2 items passed, 810 s
+  PASS  ir           2 of 2 items passed, 868 s
+  PASS  clocks       21 of 21 items passed, 2079 s
+  PASS  exceptions   3 of 3 items passed, 2079 s
+  PASS  constrained  26 of 26 items passed, 2080 s
+  PASS  sdc          33 of 33 items passed, 2080 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS qae_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Slack of R13 at every corner: setup +60.0 ps in perf and +140.8 ps in eff at
+SS, +4.21 ns in shift; hold +12.9 ps at FF in perf and eff and +7.3 ps in
+shift. The frozen check counted 3,756 cells added, 695 removed and none moved
+or resized. ``make checks-eco`` on the same layout passed: scan shift of the
+eight chains, four-state runs, cell count, SLVT 4.6%, selector, and skew and
+insertion of every domain (clk_q 76.9 and 78.0 ps of skew, 393.6 and 411.9 ps
+of insertion in perf and eff at SS, scan_clk 79.5 ps). This is not a
+clean-checkout release run: ``make release`` of both layouts has not been run
+on this commit, and the ECO's hand-off views were not built after the fix.
