@@ -355,8 +355,11 @@ Open points
   whole. A change of the patch needs that list checked again by the proof.
 * R13's clock skew keeps 3.1 ps of its 80 ps in clk_q (perf), 2.0 ps in eff
   and 0.5 ps in scan_clk at SS, because new registers hang on leaves with
-  room rather than on the nearest. The ECO's hand-off views were not built
-  after the fix, and the hand-off SDC check's bad cases were not run on them.
+  room rather than on the nearest.
+* `make handoff-eco` fails: in its sub-make the level's build and the ECO's
+  are one folder, and the hand-off's rules reach the ECO's diagnosis step
+  (`eco_points.json`), which then fails. So the ECO has no hand-off views yet,
+  and the hand-off SDC check's bad cases were not run on them.
 * Skew keeps 7.1 ps of its 80 ps in clk_q (perf), 6.0 ps in eff and 4.2 ps
   in scan_clk at SS, and eff's clk_q insertion 12.3 ps of its 420 ps, less than
   release 1.1 (16.7, 16.0, 11.5 and 23.9 ps). The tree builder reached its
