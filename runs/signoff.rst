@@ -473,5 +473,5 @@ insertion of every domain (clk_q 76.9 and 78.0 ps of skew, 393.6 and 411.9 ps
 of insertion in perf and eff at SS, scan_clk 79.5 ps). This is not a
 clean-checkout release run: ``make release`` of both layouts has not been run
 on this commit. ``make handoff-eco`` then failed in its sub-make, at the
-ECO's diagnosis step, which the hand-off's rules reach when the level's build
-and the ECO's are one folder, so the ECO has no hand-off views yet.
+ECO's diagnosis step, which the hand-off's rules reach, after R12's floorplan
+stage, when the level's build and the ECO's are one folder, so the ECO has no hand-off views yet.

@@ -357,8 +357,8 @@ Open points
   and 0.5 ps in scan_clk at SS, because new registers hang on leaves with
   room rather than on the nearest.
 * `make handoff-eco` fails: in its sub-make the level's build and the ECO's
-  are one folder, and the hand-off's rules reach the ECO's diagnosis step
-  (`eco_points.json`), which then fails. So the ECO has no hand-off views yet,
+  are one folder, and the hand-off's rules reach R12's floorplan stage and the
+  ECO's diagnosis step (`eco_points.json`) there, which then fails. So the ECO has no hand-off views yet,
   and the hand-off SDC check's bad cases were not run on them.
 * Skew keeps 7.1 ps of its 80 ps in clk_q (perf), 6.0 ps in eff and 4.2 ps
   in scan_clk at SS, and eff's clk_q insertion 12.3 ps of its 420 ps, less than
