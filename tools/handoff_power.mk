@@ -4,6 +4,8 @@ power_modes := perf eff shift
 power_dir := $(QAE_BUILD)/power
 power_report_dir := $(QAE_BUILD)/handoff/reports
 POWER_THREADS ?= 4
+# the sign-off report whose power and drop the summary compares with
+power_signoff_report ?= $(SIGNOFF_BUILD)/qae/report.json
 
 power_bench := tb/qae_tb_pkg.sv tb/qae_tb.sv tb/qae_power_tb.sv
 power_models := scripts/scan_shift/clock_gate_cells.v $(wildcard models/*.sv)
@@ -65,7 +67,7 @@ $(power_dir)/results/%.figures: $(power_dir)/%.saif $(power_dir)/feed/macro_mw.t
 $(power_report_dir)/power_summary.rpt: $(foreach mode,$(power_modes),$(power_dir)/results/$(mode).figures \
   $(power_dir)/$(mode).saif) scripts/handoff_power.py signoff/qae.limits.toml
 	python3 scripts/handoff_power.py report --limits signoff/qae.limits.toml --work $(power_dir)/results \
-	  --saif-dir $(power_dir) --signoff $(SIGNOFF_BUILD)/qae/report.json --out $(power_report_dir) $(power_modes) \
+	  --saif-dir $(power_dir) --signoff $(power_signoff_report) --out $(power_report_dir) $(power_modes) \
 	  || { rm -f $@; exit 1; }
 
 # Each bad case must fail: parasitics of only part of the nets, activity matched under the wrong
