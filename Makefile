@@ -183,9 +183,17 @@ checks-eco: eco-layout
 	$(eco_make) -k checks selector scan-shift check-clock-tree \
 	  SCAN_NETLIST=$(ECO_BUILD)/6_final.v SLVT_DEF=$(ECO_BUILD)/6_final.def
 
+# The views target runs in the sub-make itself: make passes no -o to a further sub-make, where the
+# ECO's final GDS would take R12's stages as its prerequisites too. The power runs use the patched
+# bench and compare with the ECO's sign-off.
+eco_handoff_vars = power_bench="$(addprefix $(ECO_SRC)/,$(power_bench))" \
+  power_signoff_report=$(SIGNOFF_BUILD)/qae_eco/report.json
+
 handoff-eco: eco-layout
-	$(eco_make) handoff
-	$(eco_make) handoff-sdc-check-bad
+	$(eco_make) -j$(handoff_jobs) $(eco_handoff_vars) handoff-views
+	@cat $(ECO_BUILD)/handoff/reports/timing_summary.rpt $(ECO_BUILD)/handoff/reports/sdc_check.rpt \
+	  $(ECO_BUILD)/handoff/reports/power_summary.rpt
+	$(eco_make) $(eco_handoff_vars) handoff-sdc-check-bad
 
 # A release is the whole sign-off with the release bars, where nothing may be
 # open and extra benches do not count, followed by the hand-off views, for R12
