@@ -197,9 +197,10 @@ handoff-eco: eco-layout
 
 # A release is the whole sign-off with the release bars, where nothing may be
 # open and extra benches do not count, followed by the hand-off views, for R12
-# and then for its ECO.
+# and then for its ECO, whose start must be R12 byte for byte.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
+	$(MAKE) eco-start-check eco-start-check-bad
 	$(MAKE) signoff-eco SIGNOFF_FLAGS=--release
 	$(MAKE) handoff-eco

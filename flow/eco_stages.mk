@@ -115,3 +115,26 @@ $(ECO_BUILD)/eco.png: $(ECO_BUILD)/6_final.gds scripts/eco_picture.py
 	  --start-cells $(ECO_BUILD)/start_cells.txt --removed $(ECO_BUILD)/eco_removed.txt \
 	  --removed $(ECO_BUILD)/eco_removed_registers.txt --out $@ > $(ECO_BUILD)/eco_picture.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/eco_picture.log; exit 1; }
+
+# R12 as the ECO's start: checksums of its synthesized netlist, final netlist and final DEF, written
+# by make eco-start-sums from a build of R12. make eco-start-check compares a build with them, so that
+# a rebuild of R12 is seen to be the start that signoff/qae_eco.frozen.toml was written from, byte for
+# byte; eco-start-check-bad changes one line of a copy of the DEF and must be rejected.
+eco_start_files := 1_synth.v 6_final.v 6_final.def
+
+.PHONY: eco-start-sums eco-start-check eco-start-check-bad
+
+eco-start-sums: $(QAE_BUILD)/6_final.gds
+	{ echo "# R12, the ECO's start: checksums written by make eco-start-sums from $(QAE_BUILD); do not edit"; \
+	  cd $(QAE_BUILD) && sha256sum $(eco_start_files); } > eco/start.sha256
+
+eco-start-check: $(QAE_BUILD)/6_final.gds
+	grep -v '^#' eco/start.sha256 | (cd $(QAE_BUILD) && sha256sum --check --strict -)
+
+eco-start-check-bad: $(QAE_BUILD)/6_final.gds
+	@rm -rf $(ECO_BUILD)/start_bad && mkdir -p $(ECO_BUILD)/start_bad
+	@cd $(QAE_BUILD) && cp $(eco_start_files) $(abspath $(ECO_BUILD))/start_bad/
+	@sed -i '1s/^/# a changed line\n/' $(ECO_BUILD)/start_bad/6_final.def
+	@if grep -v '^#' eco/start.sha256 | (cd $(ECO_BUILD)/start_bad && sha256sum --check --strict -); then \
+	  echo "eco-start-check-bad: a changed DEF passed"; exit 1; \
+	else echo "eco-start-check-bad: the changed DEF was rejected, as it must be"; fi
