@@ -246,15 +246,15 @@ each from its release run:
 | die | 186.948 x 187.380 um, 35,030 um2 | 177.174 x 177.390 um, 31,429 um2 |
 | utilization at the outline / placed / final | 47.9% / 49.3% / 53.2% | 56.0% / 57.8% / 61.1% |
 | overflow at global route | 0 | 0 |
-| wire length, routed | 694.1 mm | 747.3 mm |
-| standard cells, routed, and their area | 70,155, 12,404 um2 | 73,216, 12,701 um2 |
+| wire length, routed | 640.7 mm | 694.1 mm |
+| standard cells, routed, and their area | 73,707, 12,659 um2 | 70,155, 12,404 um2 |
 | hold buffers, of them on scan inputs | 7,858 (620 um2), 3,999 | 4,716 (382 um2), 626 |
-| setup, perf / eff / shift at SS | +102.4 / +141.8 ps / +4.23 ns | +60.0 / +140.8 ps / +4.21 ns |
-| hold at FF, perf and eff / shift | +12.9 / +6.2 ps | +12.9 / +7.3 ps |
-| clk_q skew, perf / eff at SS | 72.9 / 74.0 ps | 76.9 / 78.0 ps |
-| clk_q insertion, perf / eff at SS | 389.3 / 407.7 ps | 393.6 / 411.9 ps |
-| clk_mesh skew and insertion at SS | 60.0 and 315.3 ps | 60.0 and 317.1 ps |
-| scan_clk skew at SS | 75.8 ps | 79.5 ps |
+| setup, perf / eff / shift at SS | +101.5 / +146.5 ps / +4.14 ns | +102.4 / +141.8 ps / +4.23 ns |
+| hold at FF, perf and eff / shift | +8.3 / +8.3 ps | +12.9 / +6.2 ps |
+| clk_q skew, perf / eff at SS | 63.3 / 64.0 ps | 72.9 / 74.0 ps |
+| clk_q insertion, perf / eff at SS | 379.9 / 396.1 ps | 389.3 / 407.7 ps |
+| clk_mesh skew and insertion at SS | 48.2 and 308.5 ps | 60.0 and 315.3 ps |
+| scan_clk skew at SS | 68.5 ps | 75.8 ps |
 | cell power in perf: clock, registers, combinational, leakage | 12.0 mW: 5.35, 5.36, 1.29, 0.04 | 11.8 mW: 5.06, 5.35, 1.30, 0.05 |
 | cell power in eff / shift | 7.30 / 7.50 mW | 7.14 / 7.48 mW |
 | block power with SRAMs at the specified power, perf / eff / shift | 61.6 / 56.9 / 57.0 mW | 61.3 / 56.7 / 57.0 mW |
@@ -299,11 +299,11 @@ through them. Before and after, each from its release run:
 | standard-cell area, routed | 14,395 um2 | 12,659 um2 |
 | utilization, placed / final | 57.9% / 60.4% | 49.3% / 53.2% |
 | hold buffers | 6,230 (507 um2) | 7,858 (620 um2) |
-| setup, perf / eff / shift at SS | +102.4 / +141.8 ps / +4.23 ns | +60.0 / +140.8 ps / +4.21 ns |
+| setup, perf / eff / shift at SS | +73.9 / +88.6 ps / +4.98 ns | +101.5 / +146.5 ps / +4.14 ns |
 | hold, perf / shift at FF | +13.9 / +5.1 ps | +8.3 / +8.3 ps |
 | clk_q skew, perf at SS | 56.0 ps | 63.3 ps |
-| clk_q insertion, perf / eff at SS | 389.3 / 407.7 ps | 393.6 / 411.9 ps |
-| clk_mesh skew and insertion at SS | 60.0 and 315.3 ps | 60.0 and 317.1 ps |
+| clk_q insertion, perf / eff at SS | 368.5 ps | 379.9 / 396.1 ps |
+| clk_mesh skew and insertion at SS | 42.1 and 317.5 ps | 48.2 and 308.5 ps |
 | sign-off IR drop, VDD / VSS | 1.98% / 2.63% | 1.98% / 2.57% |
 
 Closed for this release: the power target, the gated groups and their review
