@@ -1,6 +1,6 @@
-diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
---- a/tb/qae_tb.sv	2026-12-23 17:31:13.971348375 +0000
-+++ b/tb/qae_tb.sv	2026-12-23 17:33:02.731848714 +0000
+diff -ruN a/tb/qae_tb.sv b/tb/qae_tb.sv
+--- a/tb/qae_tb.sv	2026-12-23 22:51:58.654036014 +0000
++++ b/tb/qae_tb.sv	2026-12-23 22:55:11.416225677 +0000
 @@ -557,9 +557,17 @@
      command_source.push_back(c);
    endfunction
@@ -19,7 +19,33 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        accept_command(command_current);
        busy = 1'b0;
      end
-@@ -654,6 +662,19 @@
+@@ -621,6 +629,25 @@
+     end
+   end
+ 
++  // Transmit channels in a mesh reset. A monitor sees at each edge the flit launched at the
++  // edge before, so a flit seen at the third edge after rst_mesh_n falls was already leaving,
++  // and from the fourth on no transmit flitv may be 1 until the reset ends. An edge in the same
++  // time step as the fall is not counted.
++  int mesh_reset_edges = 0;
++
++  always @(posedge clk_mesh) begin
++    if (rst_mesh_n) mesh_reset_edges = 0;
++    else if ($realtime > mesh_reset_at) mesh_reset_edges++;
++    if (checks_on && mesh_reset_edges > 3) begin
++      if (chi_txreq_flitv)
++        fail($sformatf("REQ flit at clk_mesh edge %0d of a mesh reset", mesh_reset_edges));
++      if (chi_txrsp_flitv)
++        fail($sformatf("RSP flit at clk_mesh edge %0d of a mesh reset", mesh_reset_edges));
++      if (chi_txdat_flitv)
++        fail($sformatf("DAT flit at clk_mesh edge %0d of a mesh reset", mesh_reset_edges));
++    end
++  end
++
+   // Every clocked output comes from a flop of its own clock, so in zero-delay simulation it
+   // changes only at a rising edge, while that clock is high. A change while the clock is low
+   // means the port was launched from the falling edge.
+@@ -654,6 +681,19 @@
    transfer_t fills_open[int];
    transfer_t writebacks_open[int];
  
@@ -39,7 +65,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
    bit link_up = 1'b0;
    int credit_rsp = 0;
    int credit_snp = 0;
-@@ -674,25 +695,6 @@
+@@ -674,25 +714,6 @@
    int beat_gap_max = 0;
  
    always @(posedge clk_mesh) begin
@@ -65,7 +91,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
      chi_txreq_lcrdv <= 1'b0;
      chi_txrsp_lcrdv <= 1'b0;
      chi_txdat_lcrdv <= 1'b0;
-@@ -714,17 +716,41 @@
+@@ -714,17 +735,41 @@
  
    int data_beats_sent[int];
  
@@ -108,7 +134,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        if (rsp_out.size() > 0 && credit_rsp > 0 && chance(send_percent)) begin
          automatic rsp_t answer = rsp_out.pop_front();
          if (answer.opcode == COMP_DBID_RESP && writebacks_open.exists(int'(answer.dbid)))
-@@ -734,9 +760,12 @@
+@@ -734,9 +779,12 @@
          credit_rsp--;
        end
        if (snp_out.size() > 0 && credit_snp > 0 && chance(send_percent)) begin
@@ -122,7 +148,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        end
        if (dat_out.size() > 0 && credit_dat > 0 && chance(send_percent)) begin
          automatic int pick = reorder_data ? random_range(0, dat_out.size() - 1) : 0;
-@@ -770,6 +799,8 @@
+@@ -770,6 +818,8 @@
      bit with_data;
      bit race;
      bit starved;
@@ -131,7 +157,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
      int beats;
      bit [1:0] ids;
      bit [511:0] data;
-@@ -1020,6 +1051,8 @@
+@@ -1020,6 +1070,8 @@
              fail($sformatf("CompAck for dbid %0d after %0d of 2 CompData beats", dbid,
                             data_beats_sent[dbid]));
            fill_busy.delete(fills_open[dbid].line);
@@ -140,7 +166,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
            fills_open.delete(dbid);
          end
        end
-@@ -1122,8 +1155,84 @@
+@@ -1122,8 +1174,84 @@
        set_owner(s.line, (s.kind == SNP_SHARED && (resp == RESP_SC || resp == RESP_SC_PD)) ?
                  HELD_SHARED : NOT_HELD);
      snoops[txn] = s;
@@ -165,14 +191,14 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
 +  // the slower clk_q source whenever the selector is on clk_pb or on its way
 +  function automatic real clk_q_period();
 +    return (clk_sel || clk_sel_ack) ? period_pb + 2.0 * drift_pb : period_pa;
-   endfunction
- 
++  endfunction
++
 +  function automatic void snoop_taken(int txn);
 +    if (!snoops.exists(txn)) return;
 +    snoops[txn].taken_edge = mesh_edge($realtime) + 1;
 +    snoop_order.push_back(txn);
-+  endfunction
-+
+   endfunction
+ 
 +  function automatic void check_snoop_bound(int txn);
 +    snoop_t s = snoops[txn];
 +    int answer_edge = mesh_edge($realtime) - 1;
@@ -225,7 +251,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
    // monitors of the three outgoing channels
    always @(posedge clk_mesh) begin
      if (rst_mesh_n) begin
-@@ -1162,6 +1271,9 @@
+@@ -1162,6 +1290,9 @@
        release_snoop_answers.delete();
        foreach (snoops[i]) snoops[i].done = 1'b1;
        snoops_open = 0;
@@ -235,7 +261,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        foreach (owner[line]) set_owner(line, NOT_HELD);
      end
    endfunction
-@@ -1174,6 +1286,7 @@
+@@ -1174,6 +1305,7 @@
    typedef struct {
      bit [41:0] line;
      bit [4:0] kind;
@@ -243,7 +269,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
      int id;
    } snoop_request_t;
  
-@@ -1183,7 +1296,7 @@
+@@ -1183,7 +1315,7 @@
    realtime snoop_latency[int];
  
    // snoop record and flit
@@ -252,7 +278,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
      snoop_t s;
      int txn;
      while (snoops.exists(next_snoop_txn) && !snoops[next_snoop_txn].done)
-@@ -1198,6 +1311,8 @@
+@@ -1198,6 +1330,8 @@
      s.with_data = 1'b0;
      s.race = 1'b0;
      s.starved = 1'b0;
@@ -261,7 +287,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
      s.beats = 0;
      s.ids = 2'b00;
      s.data = '0;
-@@ -1269,7 +1384,7 @@
+@@ -1269,7 +1403,7 @@
        r = snoop_requests.pop_front();
        peer_hold[r.line] = peer_hold.exists(r.line) ? peer_hold[r.line] + 1 : 1;
        wait_line_free(r.line);
@@ -270,7 +296,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        start = $realtime;
        wait_snoop_answer(txn);
        snoop_latency[r.id] = snoops[txn].answered - start;
-@@ -1310,6 +1425,10 @@
+@@ -1310,6 +1444,10 @@
      return read_mask(address) != 0;
    endfunction
  
@@ -281,7 +307,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
    function automatic void reset_core_registers();
      foreach (shadow[address])
        if (address == REG_CTRL || address == REG_POLL || address >= 12'h400) shadow[address] = 0;
-@@ -1320,6 +1439,7 @@
+@@ -1320,6 +1458,7 @@
    function automatic void reset_link_registers();
      shadow[REG_WINDOW] = 32'h0;
      shadow[REG_HOLD] = 32'd64;
@@ -289,7 +315,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
      shadow[REG_NODE] = 32'h0;
      window = 8'h00;
      home_id = 7'd0;
-@@ -1341,7 +1461,8 @@
+@@ -1341,7 +1480,8 @@
  
    // The master moves on falling edges so that the block and the monitors, which act on
    // rising edges, never see it change in the same step. It drops its request when the
@@ -299,7 +325,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
    initial begin : register_master
      forever begin
        reg_request_t r;
-@@ -1370,6 +1491,8 @@
+@@ -1370,6 +1510,8 @@
          if (reg_ack) begin
            reg_values[r.id] = reg_rdata;
            reg_req <= 1'b0;
@@ -308,7 +334,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
            do @(negedge clk_reg); while (reg_ack && rst_reg_n);
            break;
          end
-@@ -1384,7 +1507,16 @@
+@@ -1384,7 +1526,16 @@
    // runs processes at one edge then cannot change what the checker sees.
    bit reg_ack_before = 1'b0;
    bit reg_req_at_rise = 1'b0;
@@ -326,7 +352,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
  
    always @(negedge clk_reg) begin
      if (checks_on) begin
-@@ -1392,8 +1524,18 @@
+@@ -1392,8 +1543,18 @@
        if (reg_ack && $isunknown(reg_rdata)) fail("reg_rdata unknown while reg_ack");
        if (reg_ack && !reg_ack_before && !reg_req_at_rise && rst_reg_n) fail("reg_ack rose without reg_req");
        if (reg_ack && reg_closed()) fail("reg_ack while the register port is in reset");
@@ -347,7 +373,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
      end
      reg_ack_before = reg_ack;
    end
-@@ -1576,6 +1718,7 @@
+@@ -1576,6 +1737,7 @@
    end
  
    int next_expect_row = 5000;
@@ -355,7 +381,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
    bit during_reset_done = 1'b0;
  
    // Software and test sequences live in a class so that the simulator keeps each
-@@ -1652,10 +1795,13 @@
+@@ -1652,10 +1814,13 @@
        return c;
      endfunction
  
@@ -370,7 +396,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        r.id = ++snoop_request_count;
        snoop_requests.push_back(r);
        while (snoop_requests_done < r.id) @(posedge clk_mesh);
-@@ -1761,8 +1907,12 @@
+@@ -1761,8 +1926,12 @@
      task automatic reg_write(bit [11:0] address, bit [31:0] data);
        bit [31:0] unused;
        if (address == REG_CTRL && data[1]) flush_requested = 1'b1;
@@ -383,7 +409,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        if (on_core_side(address)) shadow[address] = data;
        if (address == REG_WINDOW) window = data[7:0];
        if (address == REG_NODE) begin
-@@ -2090,6 +2240,7 @@
+@@ -2090,6 +2259,7 @@
        int parked_start;
        configure(7'd5, 7'd32, 8'h21, 64);
        enable(1'b1);
@@ -391,7 +417,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        run_case("full_empty.hex");
        wait_quiet();
  
-@@ -2136,6 +2287,23 @@
+@@ -2136,6 +2306,23 @@
        if (rate < 0.99) fail($sformatf("%0.4f operations per cycle with FULL and EMPTY outcomes", rate));
        wait_quiet();
  
@@ -415,7 +441,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        // Completions held back keep the command buffer full, so its entries are taken again in
        // turn while older ones wait beside them. On resident lines with no retry the queue must
        // still complete in the order of the command port.
-@@ -2158,12 +2326,11 @@
+@@ -2158,12 +2345,11 @@
  
      task automatic run_snoop();
        realtime latency;
@@ -429,7 +455,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        setup_queue(20, 40'h03_0000_0000, 4);
        setup_queue(21, 40'h03_0000_0100, 4);
        setup_queue(22, 40'h03_0000_0200, 5, 0, SHARED);
-@@ -2175,7 +2342,6 @@
+@@ -2175,7 +2361,6 @@
        while (owner_of(line) != HELD_UNIQUE) @(posedge clk_mesh);
        snoop_line(line, SNP_UNIQUE, latency);
        note($sformatf("snoop inside the hold window answered after %0.1f ns", latency));
@@ -437,7 +463,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        wait_quiet();
  
        // after the window, all three kinds
-@@ -2183,7 +2349,6 @@
+@@ -2183,7 +2368,6 @@
        for (int i = 0; i < 4; i++) begin
          line = line_of(20, longint'(4 * i));
          snoop_line(line, i == 0 ? SNP_SHARED : (i == 1 ? SNP_CLEAN_INVALID : SNP_UNIQUE), latency);
@@ -445,7 +471,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        end
  
        // a line no longer unique is requested again
-@@ -2204,7 +2369,6 @@
+@@ -2204,7 +2388,6 @@
        repeat (300) @(posedge clk_mesh);
        snoop_line(line, SNP_UNIQUE, latency);
        note($sformatf("snoop with cpl_ready low answered after %0.1f ns", latency));
@@ -453,7 +479,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        cpl_hold_low = 1'b0;
        wait_quiet();
  
-@@ -2218,7 +2382,6 @@
+@@ -2218,7 +2401,6 @@
          snoop_line(line_of(21, head_ticket[21]), SNP_UNIQUE, latency);
          note($sformatf("snoop against steady polling, HOLD %0d, answered after %0.1f ns",
                         shadow[REG_HOLD], latency));
@@ -461,7 +487,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
          wait_quiet();
        end
  
-@@ -2294,16 +2457,77 @@
+@@ -2294,16 +2476,200 @@
        // a snoop to a line that is not held, in the window and outside it
        snoop_line(line_of(20, 0), SNP_UNIQUE, latency);
        snoop_line(line_of(20, 0), SNP_UNIQUE, latency);
@@ -535,14 +561,137 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
 +        for (int k = 0; k < 4; k++) peer_hold[set_lines[k]] = 0;
 +        wait_quiet();
 +      end
++      squashed_waiter();
 +      reg_write(REG_HOLD, 32'd64);
++      flush();
++      audit(20, 37);
++    endtask
++
++    // A snoop waits in the hold window of the tail line of queue 37, and the one command that
++    // waits for that fill is squashed on its next pass. An older dequeue of the queue waits for
++    // the head line, which a peer has emptied. Both fills arrive with CTRL.enable at 0, so when
++    // issue resumes the dequeue goes first and the waiter one clk_q cycle behind it. The fill
++    // moved the head past its line, so the dequeue misses at S3 with the waiter in S2 and
++    // squashes it. The snoop must still wait for the waiter's next pass, which commits on the line.
++    task automatic squashed_waiter();
++      bit [41:0] head_line;
++      bit [41:0] next_line;
++      bit [41:0] tail_line;
++      command_t dequeue;
++      command_t waiter;
++      bit [2:0] status;
++      bit [63:0] payload;
++      int held_snoop;
++      bit refetched;
++      realtime start;
++      realtime resumed_at;
++      realtime missed_at;
++      realtime waiter_done_at;
++      realtime tail_acked_at;
++      real limit;
++      int hold = 1000;
++
++      // ten items, lines written back, the first four taken by a peer
++      reg_write(REG_HOLD, 32'(hold));
++      setup_queue(37, 40'h03_0050_0000, 4);
++      fill_ring(37, 10);
++      wait_quiet();
        flush();
 -      audit(20, 22);
-+      audit(20, 36);
++      head_line = line_of(37, 0);
++      next_line = line_of(37, 4);
++      tail_line = line_of(37, 10);
++      peers[0].queue = 37;
++      peers[0].head = 0;
++      peers[0].tail = 10;
++      for (int i = 0; i < 4; i++) begin
++        peer_dequeue(0, status, payload);
++        if (status != OK) fail($sformatf("peer dequeue %0d of queue 37 found no item", i));
++      end
++
++      // both miss, then both fills arrive with issue off
++      fills_held = 1'b1;
++      dequeue = make_command(37, DEQ_POLL);
++      waiter = make_command(37, ENQ, new_payload(37, 0));
++      send(dequeue);
++      send(waiter);
++      start = $realtime;
++      while (!(read_unique_open(head_line) && read_unique_open(tail_line)) && $realtime - start < 5000.0)
++        @(posedge clk_mesh);
++      if (!read_unique_open(head_line) || !read_unique_open(tail_line))
++        fail($sformatf("no ReadUnique for line %h or %h of queue 37", head_line, tail_line));
++      enable(1'b0);
++      peer_hold[next_line] = 1;
++      fill_acked_at.delete(head_line);
++      fill_acked_at.delete(tail_line);
++      fills_held = 1'b0;
++      start = $realtime;
++      while (!(fill_acked_at.exists(head_line) && fill_acked_at.exists(tail_line)) && $realtime - start < 5000.0)
++        @(posedge clk_mesh);
++      if (!fill_acked_at.exists(tail_line)) fail($sformatf("no CompAck for line %h", tail_line));
++      else tail_acked_at = fill_acked_at[tail_line];
++
++      // snoop in the window, held while issue is off
++      wait_line_free(tail_line);
++      held_snoop = open_snoop(tail_line, SNP_UNIQUE);
++      repeat (100) @(posedge clk_mesh);
++      if (snoops[held_snoop].done)
++        fail($sformatf("snoop of line %h answered with CTRL.enable at 0 while a command waits for its fill",
++                       tail_line));
++      if (!outstanding.exists(int'(dequeue.tag)) || !outstanding.exists(int'(waiter.tag)))
++        fail("a command of queue 37 completed with CTRL.enable at 0");
++
++      // issue resumes, the dequeue misses on the next line, the waiter is squashed behind it
++      refetched = 1'b0;
++      missed_at = 0.0;
++      waiter_done_at = 0.0;
++      start = $realtime;
++      fork
++        begin
++          enable(1'b1);
++          resumed_at = $realtime;
++        end
++        while ((!snoops[held_snoop].done || outstanding.exists(int'(waiter.tag))) && $realtime - start < 5000.0) begin
++          @(posedge clk_mesh);
++          if (missed_at == 0.0 && read_unique_open(next_line)) missed_at = $realtime;
++          if (read_unique_open(tail_line)) refetched = 1'b1;
++          if (waiter_done_at == 0.0 && !outstanding.exists(int'(waiter.tag))) waiter_done_at = $realtime;
++        end
++      join
++      if (missed_at == 0.0 || !outstanding.exists(int'(dequeue.tag)))
++        fail($sformatf("the dequeue of queue 37 did not miss on line %h after its fill", next_line));
++      else
++        note($sformatf("squashed waiter: CTRL.enable acknowledged at %0.1f ns, the dequeue ahead of the waiter missed after its own fill (ReadUnique for line %h at %0.1f ns, %0.1f ns after the CompAck of line %h), so the waiter, issued one clk_q cycle behind it, was squashed in S2",
++                       resumed_at, next_line, missed_at, missed_at - fill_acked_at[head_line], head_line));
++      if (!snoops[held_snoop].done) fail($sformatf("snoop of line %h never answered", tail_line));
++      if (waiter_done_at == 0.0) fail("the squashed waiter of queue 37 never completed");
++      if (refetched)
++        fail($sformatf("line %h fetched again before its squashed waiter completed, so the snoop closed it first",
++                       tail_line));
++
++      // the answer holds the waiter's commit and leaves within the bound after its pass
++      if (snoops[held_snoop].done) begin
++        snoop_t s = snoops[held_snoop];
++        int position = position_of(37, 10);
++        if (!s.with_data || s.resp != RESP_I_PD)
++          fail($sformatf("snoop of line %h after the waiter's commit answered resp %b, data %0d", tail_line,
++                         s.resp, s.with_data));
++        else if (slot_seq(s.data, position) != 64'd11 || slot_payload(s.data, position) != waiter.payload)
++          fail($sformatf("snoop data of line %h holds sequence %0d and payload %h in slot 10, not the waiter's commit",
++                         tail_line, slot_seq(s.data, position), slot_payload(s.data, position)));
++        limit = SNOOP_BOUND_Q * clk_q_period() + SNOOP_BOUND_MESH * period_mesh;
++        if (waiter_done_at > 0.0 && s.answered - waiter_done_at > limit)
++          fail($sformatf("snoop of line %h answered %0.1f ns after its waiter completed, the limit is %0.2f ns",
++                         tail_line, s.answered - waiter_done_at, limit));
++        note($sformatf("snoop held in the window of line %h answered %0.1f ns after the CompAck, the waiter completed at %0.1f ns",
++                       tail_line, s.answered - tail_acked_at, waiter_done_at));
++      end
++      peer_hold[next_line] = 0;
++      wait_quiet();
      endtask
  
      task automatic run_peer_lap();
-@@ -2381,6 +2605,19 @@
+@@ -2381,6 +2747,19 @@
            else drain_ring(queue, random_range(4, 20));
          end
        end
@@ -562,7 +711,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        wait_quiet(0, 80000.0);
        note($sformatf("%0d fills, %0d writebacks, %0d evictions", data_fills, writebacks, evicts));
        if (writebacks == 0 || evicts == 0) fail("no writeback or no eviction in the interleave run");
-@@ -2490,6 +2727,56 @@
+@@ -2490,6 +2869,56 @@
        wait_quiet();
      endtask
  
@@ -619,7 +768,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
      // reprogram a queue after a core reset without touching its ring in memory
      task automatic setup_queue_again(int queue, bit [39:0] base, int log2n);
        reg_write(reg_qbase(queue), {base[31:6], 6'h00});
-@@ -2504,8 +2791,6 @@
+@@ -2504,8 +2933,6 @@
        int reads_before;
        int waiting_lines[] = '{COMMAND_ENTRIES, 4, 5};
        bit [41:0] line;
@@ -628,7 +777,36 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        configure(7'd0, 7'd0, 8'h00, 64);
        fill_delay_max = 300;
        setup_queue(50, 40'h00_0700_0000, 6);
-@@ -2634,55 +2919,13 @@
+@@ -2583,6 +3010,28 @@
+         fail($sformatf("the command port took %0d commands before the mesh resets and %0d after",
+                        capacity_before, capacity_after));
+ 
++      // A mesh reset that falls while the first of seven ReadUniques is on chi_txreq and the
++      // others still cross to the port, so that the transmit check meets flits at the edges
++      // where the reset reaches the REQ channel. The flit is looked for at a falling edge,
++      // where its value does not depend on the order of processes at the rising one.
++      for (int k = 0; k < COMMAND_ENTRIES; k++) setup_queue(56 + k, 40'h00_0718_0000 + 40'(k) * 40'h40, 2);
++      fills_held = 1'b1;
++      for (int k = 0; k < COMMAND_ENTRIES; k++) send(make_command(56 + k, ENQ, new_payload(56 + k, 0)));
++      do @(negedge clk_mesh); while (!chi_txreq_flitv);
++      set_pin_rst_mesh_n(1'b0);
++      make_uncertain();
++      for (int k = 0; k < COMMAND_ENTRIES; k++) queue_mode[56 + k] = UNKNOWN;
++      fills_held = 1'b0;
++      reset_link_registers();
++      #40.0;
++      command_source.delete();
++      set_pin_rst_mesh_n(1'b1);
++      wait_port_open();
++      while ($realtime - last_completion_at < 2000.0) @(posedge clk_mesh);
++      purge_uncertain();
++      uncertain_enqueues.delete();
++      for (int k = 0; k < COMMAND_ENTRIES; k++) uncertain_dequeues[56 + k] = 0;
++
+       // Every command waiting for a fill when the mesh reset comes completes with LINK_ERROR.
+       // The usable buffer entries are filled three times, first with one miss each, then on four
+       // lines so that three commands wait behind a miss that another one opened, and last on
+@@ -2634,55 +3083,13 @@
          for (int k = 0; k < lines; k++) uncertain_dequeues[56 + k] = 0;
        end
  
@@ -689,7 +867,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
  
        // HOLD applies to fills after its write. Ten fills under a long window leave every hold
        // entry in use, HOLD then goes to 0 and one more line is filled. A snoop to that line must
-@@ -2704,8 +2947,6 @@
+@@ -2704,8 +3111,6 @@
        repeat (50) @(posedge clk_mesh);
        snoop_line(line, SNP_UNIQUE, latency);
        note($sformatf("snoop of a line filled with HOLD at 0 answered after %0.1f ns", latency));
@@ -698,7 +876,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
        enable(1'b1);
        wait_quiet();
        reg_write(REG_HOLD, 32'd64);
-@@ -2713,6 +2954,123 @@
+@@ -2713,6 +3118,123 @@
        audit(64, 65);
      endtask
  
@@ -822,7 +1000,7 @@ diff -ruN tb_a/tb/qae_tb.sv tb_b/tb/qae_tb.sv
      task automatic run_reset_reg();
        configure(7'd5, 7'd32, 8'h71, 64);
        setup_queue(60, 40'h08_0000_0000, 4);
-@@ -2969,6 +3327,8 @@
+@@ -2969,6 +3491,8 @@
      endcase
      note($sformatf("%0d completions, %0d fills, %0d writebacks, %0d evictions", completions_seen,
                     data_fills, writebacks, evicts));
