@@ -368,6 +368,12 @@ covers it. Bench runs are named by their ``+test`` argument.
        whether either ends the wait.
      - Only a pass that finds the line at S3 ends the wait (completion, park
        or retry on the sequence). A miss or a squash keeps it. The RTL clears
-       ``fill_seen`` only on those results.
-     - None yet: no bench run makes a waiter miss right behind its fill,
-       and the message model has no squash (README, Open points)
+       ``fill_seen`` only on those results. The interface specification now
+       also says how long a miss on another line, where the fill moved the
+       ticket, keeps the wait.
+     - ``+test=snoop`` (a dequeue misses right behind its own fill on the line
+       that its ticket moved to, and the waiter issued behind it is squashed
+       while a snoop waits in the window). A waiting command cannot miss on
+       its own tags behind its fill, since it becomes ready only after its
+       miss entry completes, by which time the tag and line state are
+       written, so no run has that case. The message model has no squash.

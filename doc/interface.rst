@@ -374,15 +374,18 @@ most ``HOLD`` clk_q cycles after the CompAck of the line's fill leaves the block
 and only while a command waits for that fill. Such a command missed on the line
 and waited for the line's own ReadUnique. It keeps the line from that miss until
 a pass of it through the pipeline finds the line at S3, where it completes,
-parks or retries on the slot sequence. A pass that misses again, as one right
-behind its own fill can, keeps the wait. So while the window runs, the last
+parks or retries on the slot sequence. A pass that is squashed keeps the wait.
+A pass that misses on another line, because the fill moved the command's ticket
+there, keeps it too, until the fill of that other line arrives or a later pass
+completes, parks or retries. So while the window runs, the last
 waiting command makes its pass on the line before the snoop closes it. A window
 that runs out first gives no such pass, and ``HOLD`` at 0 turns the window off
 and with it any protection against ping-pong. A command that is merely ready,
-that waits for another line, or that waits for a line only because its own line
+that missed only on another line, or that waits for a line only because its own line
 is that fill's victim, never holds a snoop, even when it belongs to the same
 queue. A line under a snoop is never chosen as a victim or flushed before the
-snoop is answered. ``HOLD`` is an upper bound, and the block may answer sooner.
+snoop is answered. ``HOLD`` bounds the wait, and the block may answer sooner
+only once no command waits for the line.
 Snoops to different lines may be answered in any order.
 
 The block takes snoops one at a time in the order in which they arrive. Outside

@@ -110,5 +110,56 @@ the west region, where the copied cones of the snoop logic read their leaves.
 
 .. image:: eco.png
 
+Bench cases added after R13
+---------------------------
+
+Two cases went into ``eco/bench.patch`` after R13 was routed (commit
+00552dd). They change no RTL, so the layout stays R13.
+
+* ``+test=snoop`` gained the squashed waiter of design review E10. Queue 37
+  has a dequeue waiting for the head line, which a peer has emptied, and an
+  enqueue waiting for the tail line. Both fills arrive with ``CTRL.enable`` at
+  0, and a SnpUnique to the tail line must still be open 100 cycles later.
+  When issue resumes, the fill has moved the dequeue's ticket to the next
+  line, so it misses there right behind its own fill, and the enqueue one
+  clk_q cycle behind it is squashed in S2. The snoop must then be answered
+  with the enqueue's commit in its data, within the bound after the enqueue
+  completes, with no second ReadUnique for the line.
+* Every run now fails on a transmit flit of REQ, RSP or DAT from the fourth
+  clk_mesh edge after ``rst_mesh_n`` falls until it rises (a flit seen at the
+  third edge was launched before it). ``+test=reset_mesh`` gained a mesh reset
+  that falls while the first of seven ReadUniques is on ``chi_txreq``, so the
+  check meets a flit at the edge where the rule starts.
+
+Runs with ``--only lock,design,bench`` (one output folder each):
+
+=============================================  ==============================================
+design                                         result
+=============================================  ==============================================
+patched RTL                                    bench 19 of 19
+release 1.2's RTL, patched bench               bench 16 of 19: snoop (also the new case, answered
+                                               1,135 ns after the waiter, limit 174.25 ns),
+                                               full_empty and reset_mesh fail
+patched RTL, transmit flops reset one edge     reset_mesh fails: "REQ flit at clk_mesh edge 4
+late                                           of a mesh reset"
+patched RTL, a squash clears the wait          snoop fails: "line 1100c014002 fetched again
+                                               before its squashed waiter completed"
+=============================================  ==============================================
+
+The two planted faults were edits of a scratch copy of the patched RTL and
+were not kept. In the passing run the snoop log shows the dequeue's ReadUnique
+for the next line 142 ns after the head line's CompAck, before any completion,
+and the held snoop answered 166 ns after its CompAck. That the enqueue was
+squashed is shown by the second planted fault, not by a port. A waiting
+command missing on its own tags right behind its fill was not produced: it
+becomes ready only after its miss entry completes, when the tag and line
+state are already written.
+
+Before the transmit check met a flit at the reset, the late reset passed every
+run, because no run had a flit leaving at that edge. The bench's bound check
+on the held snoop counts from the enqueue's completion at the port, not from
+its pass at S3, and does not skip cycles without credit (the home gives
+credits every cycle in this run).
+
 The sign-off figures of the ECO layout, against R12, are in
 ``runs/signoff.rst`` (section Release 1.3).
