@@ -191,3 +191,45 @@ Cell power in ``perf`` is 11.8 mW (clock 5.06, registers 5.35, combinational
 The clock network gives back 0.29 mW on the shorter wires. The hot spots are
 now the sequence RAM ``u_seq_low`` on ``VDD`` and the tail ticket RAM on
 ``VSS``. The bad cases of the SDC check were not run again for this release.
+
+Release 1.3
+-----------
+
+``make handoff-eco`` writes the same views of the ECO layout R13 into
+``build/qae_eco/handoff``, with the method of release 1.2 unchanged. Its power
+runs use the patched bench and compare with the ECO's sign-off. In the working
+build it wrote the 38 files of its manifest in 12 minutes. The SDC check::
+
+  PASS perf SS: setup 59.97 (59.97), hold 41.16 (41.16); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS perf FF: setup 297.00 (297.00), hold 12.85 (12.85); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS eff SS: setup 140.81 (140.81), hold 41.16 (41.16); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS eff FF: setup 297.00 (297.00), hold 12.85 (12.85); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS shift SS: setup 4211.73 (4211.73), hold 35.61 (35.61); 28 figures, largest difference +0.00 ps, limit 1 ps
+  PASS shift FF: setup 4959.14 (4959.14), hold 7.30 (7.30); 28 figures, largest difference +0.00 ps, limit 1 ps
+
+The bad cases of the SDC check ran on R13's perf FF view, and both were
+rejected::
+
+  FAIL perf FF: setup 297.00 (297.00), hold 12.85 (12.85); 33 figures, largest difference +0.00 ps, limit 1 ps
+  handoff-sdc-check-bad: the misspelt_pin case was rejected, as it must be
+  FAIL perf FF: setup 297.00 (297.00), hold 12.85 (12.85); 33 figures, largest difference +10.00 ps at group clk_q min, limit 1 ps
+  handoff-sdc-check-bad: the lost_hold_uncertainty case was rejected, as it must be
+
+Power and drop (``reports/power_summary.rpt``)::
+
+  mode   total   clock  registers  comb.   SRAM  leakage   VDD mV  VDD %   VSS mV  VSS %   (mW; % of 0.63 V)
+  perf    61.7    5.14       5.44   1.50   49.6    0.075     5.27   0.84     4.23   0.67
+  eff     56.9    3.15       3.25   0.88   49.5    0.075     4.71   0.75     4.18   0.66
+  shift   57.3    1.65       4.11   1.92   49.5    0.060     4.72   0.75     4.20   0.67
+  Limit 3% of 0.63 V on each rail: PASS in every mode
+
+Cell power in ``perf`` is 12.2 mW (clock 5.14, registers 5.44, combinational
+1.50, leakage 0.08), against 11.8 mW on R12 and the target of 15 mW. The ECO's
+100 registers, its copied cones and the 1,238 setup buffers of its perf round
+give the 0.4 mW. The drop per mode is R12's within 0.01 mV.
+
+The first attempt at this target ran the views through a further sub-make,
+to which make passes no ``-o``. There the ECO's final GDS, whose build folder
+stands in for the level's, took R12's stages as prerequisites too, and the
+run reached R12's floorplan stage. The views now run in the ECO's sub-make
+itself.

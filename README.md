@@ -151,8 +151,10 @@ Release 1.3
 
 Release 1.3 changes function by an ECO on R12's routed database, which stays
 frozen: R12's RTL, bench and scripts are unchanged, so `make gds` still
-rebuilds R12 byte for byte, and release 1.2 stays buildable from its commit
-ba17a8e with `make release`. The changes are patches in `eco/` (`rtl.patch`,
+rebuilds R12 byte for byte (`make eco-start-check` compares its synthesized
+netlist, final netlist and final DEF with `eco/start.sha256`, and `make
+release` runs it before the ECO), and release 1.2 stays buildable from its
+commit ba17a8e with `git checkout ba17a8e; make release`. The changes are patches in `eco/` (`rtl.patch`,
 `bench.patch`) that `make eco` applies to a copy under `build/qae_eco/src`,
 synthesizes with the frozen script and brings into R12's final database
 (`runs/eco.rst`). The ECO has its own sign-off configuration,
@@ -184,15 +186,24 @@ following:
 * The bench found that an access to `WINDOW`, `HOLD` or `NODE` during a mesh
   reset was acknowledged and lost, where the specification says it waits. The
   register port now holds such an access until the link reset ends.
+* A pass that is squashed keeps a command's hold on its line, and so does a
+  miss on another line where the fill moved the command's ticket, until that
+  line's fill arrives or a later pass completes, parks or retries. The block
+  answers before `HOLD` runs out only once no command waits for the line.
+  This states what the RTL does (design review E10).
 
 The plan's section Functional ECO describes the design, and a fresh review of
 it gave E1 to E10 in `doc/design_review.rst`. Each change has a bench test
 that fails on release 1.2's RTL and passes on the patched copy (`--only
 design,bench` on each: 16 of 19 items against 19 of 19; the snoop,
-full_empty and reset_mesh runs fail on release 1.2). The patched bench alone
-catches 27 of 30 mutants in all modules and 20 of 20 in control logic, with
-coverage of 99.1% of lines and 97.7% of branches, on an earlier RTL patch of
-this release. `make model` passes with the settled rules (message model 6.9
+full_empty and reset_mesh runs fail on release 1.2). Two cases followed R13
+(`runs/eco.rst`, section Bench cases added after R13): E10's squashed waiter
+in `+test=snoop`, which also fails on release 1.2's RTL, and in every run a
+check that no transmit flit leaves from the fourth clk_mesh edge of a mesh
+reset, which a planted late reset fails. The patched bench alone catches 27 of
+30 mutants in all modules (90.0%) and 20 of 20 in control logic, with coverage
+of 99.1% of lines and 97.7% of branches (sign-off of the final patch, `--only
+lock,design,bench,coverage,mutants,gatesim`, 6 passed). `make model` passes with the settled rules (message model 6.9
 million states, 16 of 16 covers, 8 of 8 planted faults caught).
 
 Before and after, from the sign-off runs of R12 (with `--record`) and of R13
@@ -341,26 +352,26 @@ Open points
   is free), the selector's interlock, and an extra read of the head ticket
   SRAM. Probes catch all three.
 * Release 1.2 keeps the behaviour that release 1.3 settles (section Release
-  1.3). In release 1.3 one rule has no bench case: a waiter that misses right
-  behind its own fill keeps its wait (design review E10), and the message
-  model has no squash. The bench does not hold transmit flits to the third
-  clk_mesh edge after a mesh reset falls, and cmd_ready stays low about 320 ns
-  after the first credits that follow a mesh reset while the engine scans its
-  lines, which the interface specification does not state.
-* The ECO's copied cones cost setup: perf at SS has 37.1 ps left, against
-  102.4 ps in R12, and the perf repair round added 1,222 buffers. The cones
+  1.3). In release 1.3 the squashed waiter of design review E10 is shown
+  squashed only by a planted fault, not at a port, and a waiting command that
+  misses on its own tags right behind its fill was not produced (by the RTL's
+  order of events it cannot occur). The message model has no squash. The
+  bench's bound on that held snoop counts from the waiter's completion at the
+  port, not from its pass at S3, and skips no cycle without credit. cmd_ready
+  stays low about 320 ns after the first credits that follow a mesh reset
+  while the engine scans its lines, which the interface specification does
+  not state.
+* The ECO's copied cones cost setup: perf at SS has 60.0 ps left, against
+  102.4 ps in R12, and the perf repair round added 1,238 buffers. The cones
   are found by function under random patterns, which missed 16 registers that
   only rare states tell apart; the sign-off's proof found them, and
   `eco/exact_cones.txt` lists them by hand so that their cones are copied
   whole. A change of the patch needs that list checked again by the proof.
 * R13's clock skew keeps 3.1 ps of its 80 ps in clk_q (perf), 2.0 ps in eff
-  and 0.5 ps in scan_clk at SS, because new registers hang on leaves with
-  room rather than on the nearest.
-* `make handoff-eco` fails: in its sub-make the level's build and the ECO's
-  are one folder, and the hand-off's rules reach R12's floorplan stage and the
-  ECO's diagnosis step (`eco_points.json`) there, which then fails. So the ECO has no hand-off views yet,
-  and the hand-off SDC check's bad cases were not run on them.
-* Skew keeps 7.1 ps of its 80 ps in clk_q (perf), 6.0 ps in eff and 4.2 ps
+  and 0.5 ps in scan_clk at SS, and eff's clk_q insertion 8.1 ps of its 420
+  ps, because new registers hang on leaves with room rather than on the
+  nearest.
+* In R12, skew keeps 7.1 ps of its 80 ps in clk_q (perf), 6.0 ps in eff and 4.2 ps
   in scan_clk at SS, and eff's clk_q insertion 12.3 ps of its 420 ps, less than
   release 1.1 (16.7, 16.0, 11.5 and 23.9 ps). The tree builder reached its
   latest sinks later on the smaller core, and the early leaves are brought up
