@@ -102,7 +102,7 @@ buffers, and its shift round found three hold misses and added 57 buffers;
 shift hold ended at +3.9 ps in the flow. The detailed routes of every stage
 ended with no violation, after the one short above was routed again.
 
-``runs/eco.png`` (``make eco-picture``) shows R13h's placement with the cells
+``runs/eco.png`` (``make eco-picture``, drawn from R13 of the release 1.3 run) shows R13's placement with the cells
 that the ECO added in red and the places of the removed cells in blue. The
 added cells gather between the miss entries and the command buffer and along
 the S3 logic beside the ticket and sequence column, and the rest spread over

@@ -190,15 +190,18 @@ Cell power in ``perf`` is 11.8 mW (clock 5.06, registers 5.35, combinational
 1.30, leakage 0.05), against 12.0 mW in release 1.1 and the target of 15 mW.
 The clock network gives back 0.29 mW on the shorter wires. The hot spots are
 now the sequence RAM ``u_seq_low`` on ``VDD`` and the tail ticket RAM on
-``VSS``. The bad cases of the SDC check were not run again for this release.
+``VSS``. The bad cases of the SDC check were not run again for this release;
+they were run on R12's views of the release 1.3 run (section Release 1.3).
 
 Release 1.3
 -----------
 
 ``make handoff-eco`` writes the same views of the ECO layout R13 into
 ``build/qae_eco/handoff``, with the method of release 1.2 unchanged. Its power
-runs use the patched bench and compare with the ECO's sign-off. In the working
-build it wrote the 38 files of its manifest in 12 minutes. The SDC check::
+runs use the patched bench and compare with the ECO's sign-off. In the
+release run of commit f6bc448 (``runs/signoff.rst``, section Release 1.3) it
+wrote the 38 files of its manifest, with the reports below, as it had in the
+working build before. The SDC check::
 
   PASS perf SS: setup 59.97 (59.97), hold 41.16 (41.16); 33 figures, largest difference +0.00 ps, limit 1 ps
   PASS perf FF: setup 297.00 (297.00), hold 12.85 (12.85); 33 figures, largest difference +0.00 ps, limit 1 ps
@@ -221,6 +224,7 @@ Power and drop (``reports/power_summary.rpt``)::
   perf    61.7    5.14       5.44   1.50   49.6    0.075     5.27   0.84     4.23   0.67
   eff     56.9    3.15       3.25   0.88   49.5    0.075     4.71   0.75     4.18   0.66
   shift   57.3    1.65       4.11   1.92   49.5    0.060     4.72   0.75     4.20   0.67
+  Sign-off (build/signoff/qae_eco/report.json): 139.3 mW; perf here as sign-off counts it: 139.5 mW.
   Limit 3% of 0.63 V on each rail: PASS in every mode
 
 Cell power in ``perf`` is 12.2 mW (clock 5.14, registers 5.44, combinational

@@ -268,7 +268,9 @@ Not done
   smaller than release 1.1's.
 * The chains in tree order carry 47.8 mm more wire than chains by location. A
   walk that also keeps neighbouring leaves close was not tried.
-* The bad cases of the hand-off SDC check were not run again on R12.
+* The bad cases of the hand-off SDC check were not run again on R12 for
+  release 1.2. They were run on R12's views in the release 1.3 run, and both
+  were rejected (``runs/signoff.rst``, section Release 1.3).
 * The west region runs at 71% of its rows after placement against 51% in the
   east column. It routes without overflow, but the columns' widths were not
   balanced again.

@@ -26,7 +26,8 @@ R11  outline at 56%, chains in tree   sign-off     +103.3     0           +1.0  
      order, routed hold margin -0.1
 R12  hold margins from R11's          sign-off     +102.4     0           +6.2       0         0      12,404
      sign-off (3.5 ps, SRAM 6 ps)
-R13  functional ECO on R12            sign-off     +37.1      0           +6.3       n/a       0      12,702
+R13  functional ECO on R12, at most  sign-off     +60.0      0           +7.3       n/a       0      12,701
+     three new sinks a clock leaf
      (``runs/eco.rst``)
 ===  ===============================  ===========  =========  ==========  =========  ========  =====  ==========
 
@@ -46,4 +47,6 @@ check but the record of figures, which release 1.0 had set. R11 and R12 are the
 layouts of release 1.2 in the outline at 56%, recorded in the outline record
 (``runs/outline.rst``) with the runs between them. R11's sign-off was stopped
 after its timing, power, drop, DRC and mutant checks had passed, once its hold
-figures had given the margins of R12.
+figures had given the margins of R12. R13 is release 1.3's ECO layout, built
+from R12's final database by the ECO stages, with no global route of its own;
+its earlier attempts are rows of the ECO record.

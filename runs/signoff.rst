@@ -475,3 +475,100 @@ clean-checkout release run: ``make release`` of both layouts has not been run
 on this commit. ``make handoff-eco`` then failed in its sub-make, at the
 ECO's diagnosis step, which the hand-off's rules reach, after R12's floorplan
 stage, when the level's build and the ECO's are one folder, so the ECO has no hand-off views yet.
+
+
+Release 1.3
+===========
+
+``make release`` ran from a clean checkout of commit f6bc448 with an empty
+build folder, on a new machine whose build folder held nothing of earlier
+sessions, in 100 min 51 s. It rebuilt R12, ran ``signoff/qae.toml`` with the
+release bars and every project check of R12 (done after 39 minutes), built
+R12's hand-off views (11 minutes), compared R12 with the ECO's start
+(``make eco-start-check``: the synthesized netlist, final netlist and final
+DEF equal ``eco/start.sha256``, and the changed-DEF case was rejected), built
+the ECO layout R13 (7 minutes), ran ``signoff/qae_eco.toml`` with the release
+bars and every project check of R13 (31 minutes), and built R13's hand-off
+views with the SDC check's bad cases (13 minutes). The build of R12 and R13
+equals that of the working build byte for byte (synthesized netlist and final
+DEF of R12, final DEF of R13). The verdict lines of R12::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  bench        19 of 19 items passed, 102 s
+  PASS  equiv        6 of 6 items passed, 214 s
+  PASS  slack        63 of 63 items passed, 361 s
+  PASS  drc          3 of 3 items passed, 652 s
+  PASS  mutants      2 of 2 items passed, 766 s
+  PASS  ir           2 of 2 items passed, 893 s
+  PASS  clocks       21 of 21 items passed, 2056 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS qae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and of R13::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 47 s
+  PASS  size         2 of 2 items passed, 47 s
+  PASS  structure    7 of 7 items passed, 55 s
+  PASS  bench        19 of 19 items passed, 99 s
+  PASS  grid         7 of 7 items passed, 163 s
+  PASS  design       14 of 14 items passed, 192 s
+  PASS  equiv        6 of 6 items passed, 197 s
+  PASS  frozen       7 of 7 items passed, 295 s
+  PASS  coverage     3 of 3 items passed, 295 s
+  PASS  crossings    14 of 14 items passed, 308 s
+  PASS  macros       23 of 23 items passed, 355 s
+  PASS  rtl          6 of 6 items passed, 363 s
+  PASS  parasitics   3 of 3 items passed, 381 s
+  PASS  electrical   19 of 19 items passed, 382 s
+  PASS  corners      14 of 14 items passed, 386 s
+  PASS  slack        63 of 63 items passed, 390 s
+  PASS  lvs          7 of 7 items passed, 407 s
+  PASS  gatesim      24 of 24 items passed, 445 s
+  PASS  power        7 of 7 items passed, 575 s
+  PASS  drc          3 of 3 items passed, 642 s
+  PASS  mutants      2 of 2 items passed, 667 s
+  PASS  routing      6 of 6 items passed, 669 s
+  PASS  ir           2 of 2 items passed, 690 s
+  PASS  exceptions   3 of 3 items passed, 1824 s
+  PASS  clocks       21 of 21 items passed, 1824 s
+  PASS  constrained  26 of 26 items passed, 1824 s
+  PASS  sdc          33 of 33 items passed, 1826 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS qae_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Worst slack of each mode and corner, from the sign-off runs (ps):
+
+=========  =========  =========  =========  =========  =========  =========
+mode       setup SS   setup TT   setup FF   hold SS    hold TT    hold FF
+=========  =========  =========  =========  =========  =========  =========
+perf, R12  +102.4     +246.7     +298.8     +41.2      +24.7      +12.9
+perf, R13  +60.0      +245.3     +297.0     +41.2      +24.7      +12.9
+eff, R12   +141.8     +246.7     +298.8     +41.2      +24.7      +12.9
+eff, R13   +140.8     +245.3     +297.0     +41.2      +24.7      +12.9
+shift, R12 +4226.4    +4698.7    +4967.4    +34.8      +17.3      +6.2
+shift, R13 +4211.7    +4688.6    +4959.1    +35.6      +17.2      +7.3
+=========  =========  =========  =========  =========  =========  =========
+
+R13's frozen check counted 3,756 cells added, 695 removed, 0 moved and 0
+resized, its goal ``cells_added`` 3,756 of at most 4,908. The patched bench
+alone caught 90.0% of mutants in all modules and 100.0% in control logic, with
+99.1% of lines and 97.7% of branches. Sign-off IR drop of R13 is 2.05% on VDD
+and 1.88% on VSS (R12 2.04% and 1.87%), sign-off power 139.3 mW against 138.9.
+The project checks of R13 (``make checks-eco``): SLVT 4.6% of 73,216 cells,
+57,088 instances, the four-state runs of the patched RTL and netlist, the
+selector (5.40 cycles, 0.625 ns), scan shift of all 19,413 scan flops on the
+eight chains over 3,450 scan_clk cycles, and skew and insertion of every
+domain in each mode at both corners (clk_q 76.9 and 78.0 ps of skew and 393.6
+and 411.9 ps of insertion in perf and eff at SS, clk_mesh 60.0 and 317.1 ps,
+scan_clk 79.5 ps). The hand-off SDC check of R13 and its two bad cases are in
+``runs/handoff.rst`` (section Release 1.3). The bad cases of the SDC check
+were also run afterwards on R12's hand-off views of this run (``make
+handoff-sdc-check-bad`` in the same build), and both were rejected.

@@ -23,18 +23,14 @@ is `runs/congestion.png` (`make congestion-picture`).
 Status
 ------
 
-Release 1.3 is a functional ECO of R12 (section Release 1.3 below), layout
-R13, and it is not declared. Its first clean-checkout `make release` gave
-SIGNOFF PASS for R12 with every project check and hand-off view, and failed
-the ECO's sign-off on clock slew at TT (four new sinks on one crowded clock
-leaf) and on two bench figures that were not yet recorded (`runs/signoff.rst`,
-section Release 1.3, first clean run). Both were fixed; the ECO's sign-off
-with the release bars was then run again in the working build of commit
-16ed720 (result below), and a clean-checkout `make release` of both layouts
-has not been run since. That sign-off gave SIGNOFF PASS qae_eco (30 passed;
-N/A antenna, rebuilt, levels, faults), with the goals (`cells_added` 3,756 of
-at most 4,908), the 17 recorded figures and every project check on the ECO
-layout met (`runs/signoff.rst`).
+Release 1.3 is declared on commit f6bc448: a functional ECO of R12 (section
+Release 1.3 below), layout R13. `make release` from a clean checkout of
+f6bc448 with an empty build folder rebuilt R12 byte for byte, gave SIGNOFF PASS
+for `signoff/qae.toml` (29 passed) and `signoff/qae_eco.toml` (30 passed) with
+the release bars, passed every project check on both layouts and built both
+layouts' hand-off views, in 100 min 51 s (`runs/signoff.rst`, section Release
+1.3). CI passed on 094bd8d in 6 min 36 s; the commits after f6bc448 touch
+documents and records only.
 
 Release 1.2 is release 1.1's RTL and bench in the outline that 56% of its
 clock-gated netlist gives (section Release 1.2 below), layout R12. `make
@@ -59,6 +55,8 @@ Targets and results
 -------------------
 
 Figures are from the sign-off run of R12 unless the run column says otherwise.
+Release 1.3's layout R13 meets every target as well, and its figures stand
+beside R12's in the table of section Release 1.3.
 The worst slack of each mode at each corner is tabled in `runs/outline.rst`.
 
 | target | specification | measured | run |
@@ -149,7 +147,8 @@ levels to check beyond what the sign-off command times on the one layout.
 Release 1.3
 -----------
 
-Release 1.3 changes function by an ECO on R12's routed database, which stays
+Release 1.3 is commit f6bc448, built by `git checkout f6bc448; make release`.
+It changes function by an ECO on R12's routed database, which stays
 frozen: R12's RTL, bench and scripts are unchanged, so `make gds` still
 rebuilds R12 byte for byte (`make eco-start-check` compares its synthesized
 netlist, final netlist and final DEF with `eco/start.sha256`, and `make
@@ -206,8 +205,8 @@ of 99.1% of lines and 97.7% of branches (sign-off of the final patch, `--only
 lock,design,bench,coverage,mutants,gatesim`, 6 passed). `make model` passes with the settled rules (message model 6.9
 million states, 16 of 16 covers, 8 of 8 planted faults caught).
 
-Before and after, from the sign-off runs of R12 (with `--record`) and of R13
-(with the release bars) and `make check-clock-tree` on each:
+Before and after, each from the release run of f6bc448 (sign-off, `make
+check-clock-tree` and the hand-off's power and drop):
 
 | item | release 1.2 (R12) | release 1.3 (R13) |
 |---|---|---|
@@ -221,7 +220,13 @@ Before and after, from the sign-off runs of R12 (with `--record`) and of R13
 | standard cells, routed, and their area | 70,155, 12,404 um2 | 73,216, 12,701 um2 |
 | wire length, routed | 694.1 mm | 747.3 mm |
 | sign-off power (SRAMs counted twice) | 138.9 mW | 139.3 mW |
+| cell power in perf: clock, registers, combinational, leakage | 11.8 mW: 5.06, 5.35, 1.30, 0.05 | 12.2 mW: 5.14, 5.44, 1.50, 0.08 |
+| cell power in eff / shift | 7.14 / 7.48 mW | 7.36 / 7.74 mW |
+| static drop per mode, worst VDD / VSS | 0.84% / 0.67% | 0.84% / 0.67% |
+| sign-off IR drop, VDD / VSS | 2.04% / 1.87% | 2.05% / 1.88% |
 | SLVT share | 2.6% | 4.6% |
+| mutants caught by the bench alone, all / control | 86.7% / 80.0% | 90.0% / 100.0% |
+| coverage, lines / branches | 99.1% / 97.4% | 99.1% / 97.7% |
 | DRC, router violations | 0 | 0 |
 
 The ECO added 3,756 cells (2,354 in the copied cones, 100 registers, and the
@@ -230,6 +235,16 @@ buffers of the repair rounds), removed 695 (639 dead cells, the 56
 no start cell, as the sign-off's frozen check counts them. The perf setup at SS
 fell from +102.4 to +60.0 ps, and clk_q's skew rose by 4 ps, since the new
 registers hang on leaves of the tree away from their nearest group member.
+
+Closed for this release: the snoop hold by the snooped line, the three cases
+that the interface specification had left open (mesh reset in a hold window,
+LINK_ERROR after a fill, the bound on a snoop's answer), the register port in
+a mesh reset, the fresh review E1 to E10 with a run or model for each but
+E10's own-tag miss, a bench case for each change that fails on release 1.2's
+RTL, the ECO flow with a database after each stage and its `[frozen]`
+sign-off, new scan flops on their chains with scan shift passed, and the
+ECO's hand-off views with the SDC check's bad cases, which were also run
+again on R12's views. The open points below say what is not.
 
 Release 1.2
 -----------
@@ -383,8 +398,7 @@ Open points
   against R11, whose margin of -0.1 ps also passed sign-off with +1.0 ps.
 * The west region runs at 71% of its rows after placement against 51% in the
   east column. It routes without overflow, but the column widths were not
-  balanced again. The bad cases of the hand-off SDC check were not run again
-  on R12.
+  balanced again.
 * Groups whose enable follows the S3 outcome stay on multiplexers (the miss
   entries' allocation fields, the line dirty bits, the command buffer entries'
   state and wait fields), so 4,287 AO32 cells remain.
