@@ -29,7 +29,7 @@ f6bc448 with an empty build folder rebuilt R12 byte for byte, gave SIGNOFF PASS
 for `signoff/qae.toml` (29 passed) and `signoff/qae_eco.toml` (30 passed) with
 the release bars, passed every project check on both layouts and built both
 layouts' hand-off views, in 100 min 51 s (`runs/signoff.rst`, section Release
-1.3). CI passed on 094bd8d in 6 min 36 s; the commits after f6bc448 touch
+1.3). CI passed on 36ec981 in 5 min 48 s; the commits after f6bc448 touch
 documents and records only.
 
 Release 1.2 is release 1.1's RTL and bench in the outline that 56% of its
