@@ -146,7 +146,7 @@ test: ci
 ci:
 	$(MAKE) -k -j2 ci-steps
 
-ci-steps: ci-bench ci-bench-eco ci-mutants synth place equiv early check-floorplan \
+ci-steps: ci-bench ci-mutants synth place equiv early check-floorplan \
   checks check-slvt-bad check-cells-bad xcheck-bad assertion-cases
 
 # The whole sign-off, outside CI: every stage, the command, and the project's
@@ -161,10 +161,11 @@ SIGNOFF_FLAGS ?=
 signoff-run: gds
 	signoff run signoff/qae.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/qae
 
-# The functional ECO of release 1.3 on R12: its layout, sign-off, the project's
-# checks and the hand-off views. The checks and views run in a sub-make that
-# takes the ECO's build for the level's, with the ECO's netlists held as made,
-# so that none of R12's stages runs there, and with the patched RTL.
+# A functional ECO on the start layout (ECO_START): its layout, sign-off, the
+# project's checks and the hand-off views. The checks and views run in a sub-make
+# that takes the ECO's build for the level's, with the ECO's netlists held as
+# made, so that none of the start's stages runs there, and with the patched RTL.
+# Release 1.4 carries no ECO, and none of these targets is part of its release.
 eco_make = $(MAKE) --no-print-directory QAE_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.gds \
   -o $(ECO_BUILD)/1_synth.v rtl_files="$(addprefix $(ECO_SRC)/,$(rtl_files))"
 
@@ -196,11 +197,7 @@ handoff-eco: eco-layout
 	$(eco_make) $(eco_handoff_vars) handoff-sdc-check-bad
 
 # A release is the whole sign-off with the release bars, where nothing may be
-# open and extra benches do not count, followed by the hand-off views, for R12
-# and then for its ECO, whose start must be R12 byte for byte.
+# open and extra benches do not count, followed by the hand-off views.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
-	$(MAKE) eco-start-check eco-start-check-bad
-	$(MAKE) signoff-eco SIGNOFF_FLAGS=--release
-	$(MAKE) handoff-eco

@@ -1,12 +1,16 @@
-# Functional ECO of level qae (release 1.3) on R12's routed database
+# Functional ECO of level qae on a released layout
 #
 # The patches in eco/ go onto a copy of the RTL and bench, the copy is synthesized with the frozen
-# script, and the cones that changed are brought into R12's final database, which stays as make
-# builds it. Each stage reruns when the content of one of its inputs changes.
+# script, and the cones that changed are brought into the start layout's final database, which stays
+# as make builds it. ECO_START is the build folder of that layout, by default the level's own. Each
+# stage reruns when the content of one of its inputs changes. Release 1.4 carries no ECO, so eco/
+# holds no patch and these targets stop at their first step.
 
 ECO_BUILD ?= build/qae_eco
 ECO_SRC ?= $(ECO_BUILD)/src
-eco_patches := eco/rtl.patch eco/bench.patch
+ECO_START ?= $(QAE_BUILD)
+eco_patches := $(wildcard eco/*.patch)
+eco_exact := $(wildcard eco/exact_cones.txt)
 eco_sources := $(shell find rtl tb tests/cases constraints models -type f | sort) design.json
 eco_liberty := $(foreach vt,LVT RVT SLVT,\
   $(kit_lib)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -32,10 +36,10 @@ $(ECO_BUILD)/%.inputs: layout-force
 
 $(ECO_BUILD)/src.inputs: $(eco_patches) $(eco_sources) scripts/eco_copy.py
 $(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/src.inputs tools/synth.tcl tools/eco.mk
-$(ECO_BUILD)/points.inputs: $(ECO_BUILD)/1_synth.v $(QAE_BUILD)/1_synth.v tools/eco.mk
-$(ECO_BUILD)/cones.inputs: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/eco_points.json $(QAE_BUILD)/1_synth.v \
-  $(QAE_BUILD)/6_final.v $(QAE_BUILD)/6_final.def scripts/eco_cones.py eco/exact_cones.txt
-$(ECO_BUILD)/edit.inputs: $(ECO_BUILD)/eco_edits.tcl $(QAE_BUILD)/6_final.odb $(layout_common) \
+$(ECO_BUILD)/points.inputs: $(ECO_BUILD)/1_synth.v $(ECO_START)/1_synth.v tools/eco.mk
+$(ECO_BUILD)/cones.inputs: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/eco_points.json $(ECO_START)/1_synth.v \
+  $(ECO_START)/6_final.v $(ECO_START)/6_final.def scripts/eco_cones.py $(eco_exact)
+$(ECO_BUILD)/edit.inputs: $(ECO_BUILD)/eco_edits.tcl $(ECO_START)/6_final.odb $(layout_common) \
   constraints/perf.sdc constraints/common.tcl flow/eco_edit.tcl
 $(ECO_BUILD)/route.inputs: $(ECO_BUILD)/7_1_edit.odb $(layout_common) flow/eco_route.tcl
 $(ECO_BUILD)/repair.inputs: $(ECO_BUILD)/7_2_route.odb $(layout_common) constraints/perf.sdc \
@@ -46,27 +50,28 @@ $(ECO_BUILD)/final.inputs: $(ECO_BUILD)/7_4_repair_shift.odb $(layout_common) fl
   flow/gds.py flow/picture.py
 
 $(ECO_SRC)/design.json: $(ECO_BUILD)/src.inputs
+	@test -n "$(eco_patches)" || { echo "eco: eco/ holds no patch, so there is no ECO to build"; exit 1; }
 	python3 scripts/eco_copy.py --dest $(ECO_SRC) $(addprefix --patch ,$(eco_patches))
 
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.inputs $(ECO_SRC)/design.json
 	$(call run_eco_synthesis,$(ECO_SRC),$(ECO_BUILD))
 
 $(ECO_BUILD)/eco_points.json: $(ECO_BUILD)/points.inputs
-	$(call run_eco_points,$(QAE_BUILD)/1_synth.v,$(ECO_BUILD)/1_synth.v,$(ECO_BUILD)/points,$@)
+	$(call run_eco_points,$(ECO_START)/1_synth.v,$(ECO_BUILD)/1_synth.v,$(ECO_BUILD)/points,$@)
 
 # Registers listed in eco/exact_cones.txt take their cones whole, with no net of the frozen netlist
 # inside: the random patterns took a frozen net for one of their cone's nets, and the equivalence
 # proof of the sign-off found the register's next state wrong.
 $(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/cones.inputs
-	python3 scripts/eco_cones.py --old $(QAE_BUILD)/1_synth.v --new $(ECO_BUILD)/1_synth.v \
-	  --final $(QAE_BUILD)/6_final.v --def $(QAE_BUILD)/6_final.def $(addprefix --liberty ,$(eco_liberty)) \
-	  --points $(ECO_BUILD)/eco_points.json --exact eco/exact_cones.txt \
+	python3 scripts/eco_cones.py --old $(ECO_START)/1_synth.v --new $(ECO_BUILD)/1_synth.v \
+	  --final $(ECO_START)/6_final.v --def $(ECO_START)/6_final.def $(addprefix --liberty ,$(eco_liberty)) \
+	  --points $(ECO_BUILD)/eco_points.json $(addprefix --exact ,$(eco_exact)) \
 	  --tcl $@ --json $(ECO_BUILD)/eco_cones.json > $(ECO_BUILD)/eco_cones.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/eco_cones.log; rm -f $@; exit 1; }
 	@tail -1 $(ECO_BUILD)/eco_cones.log
 
 $(ECO_BUILD)/7_1_edit.odb: $(ECO_BUILD)/edit.inputs
-	$(eco_env) ECO_START=$(QAE_BUILD)/6_final.odb $(PNR) -threads $(ROUTE_THREADS) -exit flow/eco_edit.tcl \
+	$(eco_env) ECO_START=$(ECO_START)/6_final.odb $(PNR) -threads $(ROUTE_THREADS) -exit flow/eco_edit.tcl \
 	  > $(ECO_BUILD)/7_1_edit.log 2>&1 || { tail -20 $(ECO_BUILD)/7_1_edit.log; rm -f $@; exit 1; }
 	@grep '^eco:' $(ECO_BUILD)/7_1_edit.log
 
@@ -75,7 +80,7 @@ $(ECO_BUILD)/7_1_edit.odb: $(ECO_BUILD)/edit.inputs
 $(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/7_1_edit.odb scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py --removed $(ECO_BUILD)/eco_removed.txt \
 	  --removed-registers $(ECO_BUILD)/eco_removed_registers.txt --sinks $(ECO_BUILD)/eco_sinks.txt \
-	  --start $(QAE_BUILD)/6_final.def --out $@
+	  --start $(ECO_START)/6_final.def --out $@
 
 eco-frozen: $(ECO_BUILD)/frozen.toml
 	cp $< signoff/qae_eco.frozen.toml
@@ -107,33 +112,33 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/final.inputs
 	  --out $(ECO_BUILD)/6_final.png --resolution 0.6 > $(ECO_BUILD)/6_final_picture.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/6_final_picture.log; exit 1; }
 
-# R13's placement with the cells that the ECO added (red) and where the removed ones sat (blue)
+# The ECO layout's placement with the cells that it added (red) and where the removed ones sat (blue)
 eco-picture: $(ECO_BUILD)/eco.png
 
 $(ECO_BUILD)/eco.png: $(ECO_BUILD)/6_final.gds scripts/eco_picture.py
-	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_BUILD)/6_final.def --start-def $(QAE_BUILD)/6_final.def \
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_BUILD)/6_final.def --start-def $(ECO_START)/6_final.def \
 	  --start-cells $(ECO_BUILD)/start_cells.txt --removed $(ECO_BUILD)/eco_removed.txt \
 	  --removed $(ECO_BUILD)/eco_removed_registers.txt --out $@ > $(ECO_BUILD)/eco_picture.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/eco_picture.log; exit 1; }
 
-# R12 as the ECO's start: checksums of its synthesized netlist, final netlist and final DEF, written
-# by make eco-start-sums from a build of R12. make eco-start-check compares a build with them, so that
-# a rebuild of R12 is seen to be the start that signoff/qae_eco.frozen.toml was written from, byte for
+# The ECO's start: checksums of its synthesized netlist, final netlist and final DEF, written by make
+# eco-start-sums from a build of the start layout. make eco-start-check compares a build with them, so
+# that a rebuild is seen to be the start that signoff/qae_eco.frozen.toml was written from, byte for
 # byte; eco-start-check-bad changes one line of a copy of the DEF and must be rejected.
 eco_start_files := 1_synth.v 6_final.v 6_final.def
 
 .PHONY: eco-start-sums eco-start-check eco-start-check-bad
 
-eco-start-sums: $(QAE_BUILD)/6_final.gds
-	{ echo "# R12, the ECO's start: checksums written by make eco-start-sums from $(QAE_BUILD); do not edit"; \
-	  cd $(QAE_BUILD) && sha256sum $(eco_start_files); } > eco/start.sha256
+eco-start-sums: $(ECO_START)/6_final.gds
+	{ echo "# The ECO's start: checksums written by make eco-start-sums from $(ECO_START); do not edit"; \
+	  cd $(ECO_START) && sha256sum $(eco_start_files); } > eco/start.sha256
 
-eco-start-check: $(QAE_BUILD)/6_final.gds
-	grep -v '^#' eco/start.sha256 | (cd $(QAE_BUILD) && sha256sum --check --strict -)
+eco-start-check: $(ECO_START)/6_final.gds
+	grep -v '^#' eco/start.sha256 | (cd $(ECO_START) && sha256sum --check --strict -)
 
-eco-start-check-bad: $(QAE_BUILD)/6_final.gds
+eco-start-check-bad: $(ECO_START)/6_final.gds
 	@rm -rf $(ECO_BUILD)/start_bad && mkdir -p $(ECO_BUILD)/start_bad
-	@cd $(QAE_BUILD) && cp $(eco_start_files) $(abspath $(ECO_BUILD))/start_bad/
+	@cd $(ECO_START) && cp $(eco_start_files) $(abspath $(ECO_BUILD))/start_bad/
 	@sed -i '1s/^/# a changed line\n/' $(ECO_BUILD)/start_bad/6_final.def
 	@if grep -v '^#' eco/start.sha256 | (cd $(ECO_BUILD)/start_bad && sha256sum --check --strict -); then \
 	  echo "eco-start-check-bad: a changed DEF passed"; exit 1; \

@@ -1,4 +1,5 @@
-# Sign-off configuration of the functional ECO of level qae (release 1.3) on layout R12
+# Sign-off configuration of a functional ECO of level qae on a released layout; make eco-frozen writes
+# its [frozen] list, and each ECO sets its own goals
 include = ["signoff/qae.limits.toml", "signoff/qae.power.toml", "signoff/qae_eco.frozen.toml"]
 design = "$eco_src/design.json"
 
@@ -155,9 +156,9 @@ scheme = "reset"
 from = ["rst_por_n", "rst_q_n", "rst_mesh_n", "rst_reg_n"]
 reason = "asynchronous resets, each released through a synchronizer of the clock it resets"
 
-# The ECO's own bound on what it adds: the cells of the patch's synthesized cones and its new
-# registers (2,354 and 100, build/qae_eco/eco_cones.json), and at most one repair cell for each,
-# since the copied cones lose the repair that R12 gave their originals (runs/eco.rst)
+# The ECO's own bound on what it adds, derived for each ECO from the cells of the patch's synthesized
+# cones and its new registers (build/qae_eco/eco_cones.json), with at most one repair cell for each.
+# The figure below is release 1.3's (runs/eco.rst).
 [[goal]]
 figure = "cells_added"
 max = 4908
