@@ -3,7 +3,7 @@
 HOLD_LAYOUT_DIR ?= $(QAE_BUILD)
 HOLD_BUFFERS_DIR ?= $(QAE_BUILD)/hold_buffers
 hold_modes := perf shift
-hold_steps := 4_cts 5_route 5_eco 5_eco_shift
+hold_steps := 4_cts 5_route 5_clock 5_eco 5_eco_shift
 
 .PHONY: hold-buffers
 

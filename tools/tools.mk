@@ -7,6 +7,9 @@ EQCHECK := eqcheck
 EQCHECK_THREADS := 4
 EQCHECK_WALL_S := 1800
 
+# The router's own clock evening step, sourced by the clock stage of the layout
+clock_repair_hook := tools/clock_repair.tcl
+
 tool_versions = $(shell $(GATESYN) --version; $(PNR) --version; $(POPPY) --version; $(EQCHECK) --version)
 
 # synthesis
