@@ -33,7 +33,11 @@ set column_channel 14.04
 # A strip of rows beside a macro is kept at least this tall, so that it gets taps.
 set min_row_run 14.04
 set channel_density 50
-set strip_density 60
+# The east column's channels and the strip under the banks are filled further than the channels of the
+# ticket column, so that the placer moves logic out of the west region, which otherwise packs to the
+# placer's own cap while the east column stays near half full.
+set east_channel_density 60
+set strip_density 70
 
 # M7 straps of the power grid, which the macro placement also reads
 set m7_strap_width 0.544
@@ -110,5 +114,8 @@ set sync_first_stage *u_sync_*meta*
 
 # routing
 set route_slack_floor 50
+# Skew (ps) that the evening of the routed trees aims at, and its most rounds
+set clock_repair_skew 40
+set clock_repair_rounds 3
 set route_time_limit 4500
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

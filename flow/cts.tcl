@@ -197,6 +197,23 @@ foreach inst $power_gates {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $cts_max_skew
 
+# The selector's gates take their raw clocks from the port buffers. The tree builder may put a buffer
+# of the clk_pa or clk_pb tree between them, which then sits in clk_q's insertion in one mode alone
+# (19 ps in eff on R12), so each gate is joined to its port buffer again.
+foreach {port side} {clk_pa a clk_pb b} {
+  set port_net [port_clock_net $port]
+  set gate [$block findInst u_clk_sel.u_icg_${side}.u_icg]
+  if {$gate eq "NULL"} {
+    error "cts: no selector gate u_clk_sel.u_icg_${side}.u_icg"
+  }
+  set clock_pin [$gate findITerm CLK]
+  if {[$clock_pin getNet] ne $port_net} {
+    puts "cts: [$gate getName] joined to [$port_net getName] again, from [[$clock_pin getNet] getName]"
+    $clock_pin disconnect
+    $clock_pin connect $port_net
+  }
+}
+
 # The selector's synchronizers have four flops a side, which the tree builder may leave on the mux.
 foreach name {clk_pa clk_pb} {
   set net [dict get $roots $name]

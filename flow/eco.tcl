@@ -3,7 +3,7 @@
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] kit.tcl]
 
-set eco_in [env_or ECO_IN 5_route]
+set eco_in [env_or ECO_IN 5_clock]
 set eco_out [env_or ECO_OUT 5_eco]
 set mode [file rootname [file tail $sdc_file]]
 

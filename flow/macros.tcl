@@ -74,11 +74,11 @@ proc channel_blockage {x0 y0 x1 y1 {density ""}} {
 }
 
 # Place pairs left to right from x, each pair facing inward across its channel.
-proc place_pairs {insts master x y channel} {
+proc place_pairs {insts master x y channel {density ""}} {
   foreach {west east} $insts {
     put $west $x $y MY
     set x [expr {$x + [width_of $master]}]
-    channel_blockage $x $y [expr {$x + $channel}] [expr {$y + [height_of $master]}]
+    channel_blockage $x $y [expr {$x + $channel}] [expr {$y + [height_of $master]}] $density
     set x [expr {$x + $channel}]
     put $east $x $y R0
     set x [expr {$x + [width_of $master]}]
@@ -123,12 +123,12 @@ set column_x [expr {$core_x1 - $column_width}]
 
 # DAT FIFOs under the DAT pins, in west of out as the pins are
 set fifo_y [expr {$core_y1 - $port_strip - [height_of fakeregfile_64x64]}]
-place_pairs [concat $dat_in $dat_out] fakeregfile_64x64 $column_x $fifo_y $fifo_channel
+place_pairs [concat $dat_in $dat_out] fakeregfile_64x64 $column_x $fifo_y $fifo_channel $east_channel_density
 
 # Banks straight below, across the fill channel
 set bank_y [expr {$fifo_y - $fifo_bank_channel - [height_of fakeram_256x128]}]
-channel_blockage $column_x [expr {$bank_y + [height_of fakeram_256x128]}] $core_x1 $fifo_y
-place_pairs $banks fakeram_256x128 $column_x $bank_y $bank_channel
+channel_blockage $column_x [expr {$bank_y + [height_of fakeram_256x128]}] $core_x1 $fifo_y $east_channel_density
+place_pairs $banks fakeram_256x128 $column_x $bank_y $bank_channel $east_channel_density
 
 # The rows under the banks take the merge of the four banks' read data, whose inputs arrive from
 # both bank channels at once, so cells fill them only partly too.

@@ -25,14 +25,16 @@ pdn_inputs := $(QAE_BUILD)/2_floorplan.odb $(layout_common) flow/pdn.tcl
 place_inputs := $(QAE_BUILD)/3_pdn.odb $(layout_sdc) $(layout_common) flow/place.tcl flow/scan.tcl
 cts_inputs := $(QAE_BUILD)/4_place.odb $(layout_sdc) $(layout_common) flow/cts.tcl flow/scan.tcl
 route_inputs := $(QAE_BUILD)/4_cts.odb $(layout_sdc) $(layout_common) flow/route.tcl
-eco_inputs := $(QAE_BUILD)/5_route.odb $(layout_sdc) $(layout_common) flow/eco.tcl
+clock_inputs := $(QAE_BUILD)/5_route.odb $(layout_sdc) $(layout_common) flow/clock_eco.tcl $(clock_repair_hook)
+eco_inputs := $(QAE_BUILD)/5_clock.odb $(layout_sdc) $(layout_common) flow/eco.tcl
 eco_shift_inputs := $(QAE_BUILD)/5_eco.odb constraints/shift.sdc $(layout_common) flow/eco.tcl
 final_inputs := $(QAE_BUILD)/5_eco_shift.odb $(layout_common) flow/finish.tcl flow/gds.py flow/picture.py
 
-layout_env = BUILD_DIR=$(QAE_BUILD) NETLIST=$(QAE_BUILD)/1_synth.v SDC_FILE=$(layout_sdc_file) THREADS=$(LAYOUT_THREADS)
+layout_env = BUILD_DIR=$(QAE_BUILD) NETLIST=$(QAE_BUILD)/1_synth.v SDC_FILE=$(layout_sdc_file) THREADS=$(LAYOUT_THREADS) \
+  CLOCK_REPAIR_HOOK=$(clock_repair_hook)
 
 .PHONY: floorplan pdn place picture check-floorplan check-floorplan-bad layout-force \
-  cts route eco finish gds check-clock-tree check-clock-tree-bad
+  cts route clock-eco eco finish gds check-clock-tree check-clock-tree-bad
 
 floorplan: $(QAE_BUILD)/2_floorplan.odb
 pdn: $(QAE_BUILD)/3_pdn.odb
@@ -40,6 +42,7 @@ place: $(QAE_BUILD)/4_place.def
 picture: $(QAE_BUILD)/4_place.png
 cts: $(QAE_BUILD)/4_cts.odb
 route: $(QAE_BUILD)/5_route.odb
+clock-eco: $(QAE_BUILD)/5_clock.odb
 eco: $(QAE_BUILD)/5_eco_shift.odb
 finish gds: $(QAE_BUILD)/6_final.gds
 
@@ -54,6 +57,7 @@ $(QAE_BUILD)/pdn.inputs: $(pdn_inputs)
 $(QAE_BUILD)/place.inputs: $(place_inputs)
 $(QAE_BUILD)/cts.inputs: $(cts_inputs)
 $(QAE_BUILD)/route.inputs: $(route_inputs)
+$(QAE_BUILD)/clock.inputs: $(clock_inputs)
 $(QAE_BUILD)/eco.inputs: $(eco_inputs)
 $(QAE_BUILD)/eco_shift.inputs: $(eco_shift_inputs)
 $(QAE_BUILD)/final.inputs: $(final_inputs)
@@ -81,6 +85,12 @@ $(QAE_BUILD)/4_cts.odb: $(QAE_BUILD)/cts.inputs
 $(QAE_BUILD)/5_route.odb: $(QAE_BUILD)/route.inputs
 	$(layout_env) THREADS=$(ROUTE_THREADS) $(PNR) -threads $(ROUTE_THREADS) -exit flow/route.tcl > $(QAE_BUILD)/5_route.log 2>&1 \
 	  || { tail -20 $(QAE_BUILD)/5_route.log; rm -f $@; exit 1; }
+
+# The trees evened out on the routed design, before the repair rounds time hold against them
+$(QAE_BUILD)/5_clock.odb: $(QAE_BUILD)/clock.inputs
+	$(layout_env) THREADS=$(ROUTE_THREADS) $(PNR) -threads $(ROUTE_THREADS) -exit flow/clock_eco.tcl > $(QAE_BUILD)/5_clock.log 2>&1 \
+	  || { tail -20 $(QAE_BUILD)/5_clock.log; rm -f $@; exit 1; }
+	@grep '^clock eco:' $(QAE_BUILD)/5_clock.log
 
 $(QAE_BUILD)/5_eco.odb: $(QAE_BUILD)/eco.inputs
 	$(layout_env) THREADS=$(ROUTE_THREADS) $(PNR) -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(QAE_BUILD)/5_eco.log 2>&1 \
@@ -117,9 +127,13 @@ check-floorplan-bad: $(QAE_BUILD)/4_place.def
 	python3 tests/cases/floorplan_bad/make_bad.py $< $(QAE_BUILD)/floorplan_bad \
 	  --outline $(QAE_BUILD)/outline.json --settings flow/config.tcl
 
-# Skew and insertion of every domain on the final layout, each mode at both corners
+# Skew and insertion of every domain on the final layout, each mode at both corners, against the
+# specification's limits, and at SS against release 1.4's targets: 80% of the skew limit and 90% of
+# the insertion limits, so that a later change on this layout keeps room under the limits.
+clock_targets_slow := TARGET_SKEW=64 TARGET_Q_INSERTION=378 TARGET_MESH_INSERTION=315
 clock_tree_check = for corner in slow fast; do for mode in perf eff shift; do \
-	  LAYOUT=$(QAE_BUILD)/6_final.odb SDC_FILE=constraints/$$mode.sdc CORNER=$$corner THREADS=$(LAYOUT_THREADS) \
+	  targets=$$([ $$corner = slow ] && echo "$(clock_targets_slow)"); \
+	  env $$targets LAYOUT=$(QAE_BUILD)/6_final.odb SDC_FILE=constraints/$$mode.sdc CORNER=$$corner THREADS=$(LAYOUT_THREADS) \
 	    $(PNR) -threads $(LAYOUT_THREADS) -exit scripts/clock_tree.tcl > $(QAE_BUILD)/clock_tree_$${mode}_$$corner.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(QAE_BUILD)/clock_tree_$${mode}_$$corner.log; \
 	  [ $$status -eq 0 ] || failed=1; \

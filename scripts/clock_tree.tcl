@@ -11,6 +11,9 @@ set mode [file rootname [file tail $sdc_file]]
 set corner [lindex $timing_corners 0]
 set max_skew [env_or MAX_SKEW 80]
 set max_insertion [dict create clk_mesh [env_or MAX_MESH_INSERTION 350] clk_q [env_or MAX_Q_INSERTION 420]]
+# The release's own targets, tighter than the specification's limits, where the caller gives them
+set target_skew [env_or TARGET_SKEW ""]
+set target_insertion [dict create clk_mesh [env_or TARGET_MESH_INSERTION ""] clk_q [env_or TARGET_Q_INSERTION ""]]
 
 if {[file extension $layout] eq ".def"} {
   read_def $layout
@@ -54,13 +57,59 @@ if {"clk_q" in $domains} {
   }
 }
 
+# The register files' write clocks have only setup and hold checks, so all_registers leaves them out.
+# Every SRAM clock pin is therefore added by name, in the domain that the timer gives it.
+set sram_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+      regsub -all {([][])} "[$inst getName]/[[$iterm getMTerm] getName]" {\\\1} pin_name
+      lappend sram_pins [get_pins $pin_name]
+    }
+  }
+}
+if {[llength $sram_pins] == 0} {
+  puts "FAIL no SRAM clock pins found"
+  exit 1
+}
+
+proc judge {verdict_limit value what} {
+  upvar 1 failures failures
+  if {$verdict_limit eq ""} {
+    return
+  }
+  set verdict [expr {$value <= $verdict_limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  puts [format "%s %s %.1f ps (%s %s)" $verdict [lindex $what 0] $value [lindex $what 1] $verdict_limit]
+}
+
 set failures 0
 puts "clock tree: mode $mode, corner $corner, parasitics $parasitics"
+set placed_srams {}
 foreach domain $domains {
   set pins {}
+  set names [dict create]
   foreach pin [all_registers -edge_triggered -clock [get_clocks $domain] -clock_pins] {
     if {$domain eq "clk_q" || ![dict exists $generated_pins [get_full_name $pin]]} {
       lappend pins $pin
+      dict set names [get_full_name $pin] 1
+    }
+  }
+  foreach pin $sram_pins {
+    if {[dict exists $names [get_full_name $pin]]} {
+      lappend placed_srams [get_full_name $pin]
+      continue
+    }
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    set own [expr {"clk_q" in $clocks ? "clk_q" : [lindex [lmap name $domains {expr {$name in $clocks ? $name : [continue]}}] 0]}]
+    if {$own eq $domain} {
+      lappend pins $pin
+      lappend placed_srams [get_full_name $pin]
     }
   }
   if {[llength $pins] == 0} {
@@ -101,7 +150,16 @@ foreach domain $domains {
       incr failures
     }
     puts [format "%s %s insertion %.1f ps (limit %s) from its source port" $verdict $domain $latest $limit]
+    judge [dict get $target_insertion $domain] $latest [list "$domain insertion" target]
   }
+  judge $target_skew $skew [list "$domain skew" target]
+}
+
+# In a functional mode every SRAM clock pin belongs to one of the domains, in shift to scan_clk.
+set unplaced [lmap pin $sram_pins {expr {[get_full_name $pin] in $placed_srams ? [continue] : [get_full_name $pin]}}]
+if {[llength $unplaced] > 0} {
+  puts "FAIL SRAM clock pins in no domain: [lrange $unplaced 0 3]"
+  incr failures
 }
 
 if {$failures > 0} {
