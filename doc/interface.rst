@@ -443,8 +443,8 @@ holds a port closed, its ready, valid, ``flitv`` and ``lcrdv`` outputs and
 =============  ==================================  =================================  ====================
 port           ``rst_q_n`` alone                   ``rst_mesh_n`` alone               ``rst_reg_n`` alone
 =============  ==================================  =================================  ====================
-``cmd_ready``  0, until the automatic flush after  0, until the mesh side and engine  unaffected
-               release has finished                are out of reset
+``cmd_ready``  0, until the automatic flush after  0, until the automatic flush       unaffected
+               release has finished                after release has finished
 ``cpl_valid``  0, an offered completion is         0, an offered completion is        unaffected
                withdrawn                           withdrawn
 CHI channels   unaffected, fills, writebacks and   all 0, credits void on both sides  unaffected
@@ -497,6 +497,36 @@ The ports show whether a command whose fill had arrived issued again before
 the reset only where nothing else could issue it, for example with
 ``CTRL.enable`` at 0 from before its fill. Where it could have issued again,
 either completion may be seen, LINK_ERROR or a normal one.
+
+When ``rst_mesh_n`` releases, the engine runs the same automatic flush as after
+a core reset, and ``cmd_ready`` stays 0 until it has finished. Because the reset
+has dropped every line, nothing is written back, but the flush still steps
+through all 256 line entries, one per clk_q cycle. It starts one clk_q cycle
+after the engine leaves link reset, the same event that lets the receive
+credits out. The first credits therefore come a few clk_mesh cycles into the
+scan, and ``cmd_ready`` rises about 257 clk_q cycles after them. In ``STATUS``,
+``link_ready`` rises early in the scan and ``flush_done`` only at its end.
+
+For a mesh reset alone, ``cmd_ready`` is 1 within 262 clk_q cycles plus 4
+clk_mesh cycles. The count starts at the rising edge of ``rst_mesh_n`` and ends
+at the rising clk_mesh edge after which ``cmd_ready`` is 1. A ``CTRL.flush``
+write during the scan adds a pass of 256 clk_q cycles.
+
+=======================================  ======================
+part                                     worst case
+=======================================  ======================
+reset synchronizer on clk_q, four flops  5 clk_q
+start of the flush                       1 clk_q
+scan of the 256 line entries             256 clk_q
+synchronizer on clk_mesh, two flops      3 clk_mesh
+``cmd_ready`` port register              1 clk_mesh
+total                                    262 clk_q + 4 clk_mesh
+=======================================  ======================
+
+Each synchronizer counts one cycle more than it has flops, because the edge
+that it takes is asynchronous to its clock. For example, in ``perf`` (clk_q
+1.25 ns, clk_mesh 1 ns) ``cmd_ready`` is 1 by 262 x 1.25 + 4 x 1 = 331.5 ns
+after ``rst_mesh_n`` rises, and in ``eff`` (clk_q 2.5 ns) by 659 ns.
 
 A register reset drops an access in progress. If the access had already reached
 clk_q, it is made there and only its acknowledge is lost.
