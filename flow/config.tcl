@@ -33,11 +33,12 @@ set column_channel 14.04
 # A strip of rows beside a macro is kept at least this tall, so that it gets taps.
 set min_row_run 14.04
 set channel_density 50
-# The east column's channels and the strip under the banks are filled further than the channels of the
-# ticket column, so that the placer moves logic out of the west region, which otherwise packs to the
-# placer's own cap while the east column stays near half full.
-set east_channel_density 60
-set strip_density 70
+# The FIFO row's channels and the strip under the banks are filled further than the channels at the
+# macros' pin edges, so that the placer moves logic out of the west region, which otherwise packs to
+# the placer's own cap while the east column stays near half full. The bank channels keep the pin
+# escapes of the banks, where M3 ran one track over at 60%.
+set east_channel_density 70
+set strip_density 75
 
 # M7 straps of the power grid, which the macro placement also reads
 set m7_strap_width 0.544
@@ -62,10 +63,34 @@ set routing_adjustment 0.3
 # reserve takes one of the 4 or 9, and 0.05 left the same two over as 0.1. Placement spreads cells
 # by the reserve of 0.1, and the router takes M6 whole.
 set layer_adjustments {M5-M7 0.2 M6 0.1}
-set route_layer_adjustments {M5-M7 0.2 M6 0.0}
+# M3 runs along the macros' M4 pin edges. With the east column fuller it was one track over at the
+# banks' pin edges and over the tail ticket register file in three layouts out of five, so the router
+# keeps 25% of M3 in reserve rather than 30%.
+set route_layer_adjustments {M5-M7 0.2 M6 0.0 M3 0.25}
 set place_density 0.68
 set route_target 0.85
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# spare cells
+# The mix follows the logic of the command buffer, the ownership engine and S2/S3 of the slot pipe
+# (inverters, AO32 enable muxes, two-input gates) and what a change of about ten gates needs. The
+# flops are plain DFFHQNx1. The tree stage restitches every SDFH flop onto the chains, and stops on
+# a dont-touch one, while the shift run fails on any SDFH flop left off a chain.
+set spare_mix {DFFHQNx1 2 INVx1 3 INVx2 1 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AO21x1 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 AO22x1 1 AO32x1 2 XOR2x2 1}
+set spare_flavour _ASAP7_75t_R
+set spare_tie TIELOx1_ASAP7_75t_L
+# Islands shared over a grid of columns by rows in proportion to the placed cells of each tile, and
+# extra islands over the clusters of the blocks that the last functional change went to
+set spare_grid {4 4}
+set spare_grid_islands 20
+set spare_focus {own u_core.u_own.* 6 cmd_buf u_core.u_cmd_buf.* 3 slot_pipe u_core.u_slot_pipe.s[23]_* 3}
+set spare_rows 2
+# bounds of the floorplan check: share of the standard cells (%) and island size (um)
+set spare_share {0.8 1.5}
+set spare_island_span 12
+# Each floorplan region is held this close (points) to the placed density of all rows.
+set region_tolerance 8
+
 
 # clock trees and repair (ps)
 set cts_max_skew 50
@@ -88,7 +113,11 @@ set balance_tolerance 8
 # Trees of fewer sinks than small_tree_sinks therefore aim this far (ps) under the estimated middle.
 set small_tree_sinks 200
 set small_tree_offset 25
-set setup_margin 10
+# Setup margins of the repair after the tree and at global route. The density spread of release 1.4
+# moved logic away from its fan-in, and with the old margins of 10 and 0 ps perf closed at +46 ps
+# after the routed rounds; 100 and 110 ps gave +136 ps for 28 um2 more at the tree stage.
+set setup_margin 100
+set route_setup_margin 110
 # Hold margin at the fast corner, on top of the fakeram inputs' own 50 ps hold requirement. The
 # tree stage's estimate of release 1.0 (14.4 ps worst after repair) came within 0.5 ps of routed
 # and signed-off hold (13.9 ps), so 5 ps covers the estimate with room for detours.

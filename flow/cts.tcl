@@ -518,7 +518,7 @@ report_clock_skew -digits 1
 # timing repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

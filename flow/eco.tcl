@@ -42,7 +42,7 @@ if {$mode ne "shift"} {
     repair_timing -setup -setup_margin 0 -few_cells
   }
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 # Sign-off read shift hold at the input ports up to 8.5 ps below the flow, while paths between
 # registers agreed. The ports get a margin of their own: their minimum input delay is lowered by it
@@ -52,7 +52,7 @@ if {$mode eq "shift"} {
     error "eco: the shift constraints no longer name their timed inputs and reference"
   }
   set_input_delay {*}$::shift_outside -min [expr {-$shift_port_hold_margin}] $::timed_inputs
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
 }
 
 # Sign-off read hold at SRAM data inputs up to 5.2 ps below the flow in R11, so each SRAM input

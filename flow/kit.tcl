@@ -49,3 +49,15 @@ foreach corner $timing_corners {
     read_liberty {*}$corner_option $platform_dir/lib/NLDM/$macro.lib
   }
 }
+
+# Hold repair with a margin. The router's repair pads every end that meets hold narrowly for any
+# margin of 0 or more: on R14h that took 3,127 scan inputs with 20 ps of hold to be buffered in the
+# shift round alone. The margin is therefore carried as extra hold uncertainty for the repair, which
+# itself runs just under 0, where it pads only ends that fail. The specification's 10 ps comes back
+# afterwards.
+set hold_uncertainty 10
+proc repair_hold {margin} {
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [all_clocks]
+  repair_timing -hold -hold_margin -0.1
+  set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
+}

@@ -128,7 +128,7 @@ place_pairs [concat $dat_in $dat_out] fakeregfile_64x64 $column_x $fifo_y $fifo_
 # Banks straight below, across the fill channel
 set bank_y [expr {$fifo_y - $fifo_bank_channel - [height_of fakeram_256x128]}]
 channel_blockage $column_x [expr {$bank_y + [height_of fakeram_256x128]}] $core_x1 $fifo_y $east_channel_density
-place_pairs $banks fakeram_256x128 $column_x $bank_y $bank_channel $east_channel_density
+place_pairs $banks fakeram_256x128 $column_x $bank_y $bank_channel
 
 # The rows under the banks take the merge of the four banks' read data, whose inputs arrive from
 # both bank channels at once, so cells fill them only partly too.

@@ -41,6 +41,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+source $flow_dir/spares.tcl
+
 # A buffer at each port, so that the top's wiring sees one known load and the logic one known driver
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 

@@ -56,11 +56,11 @@ estimate_parasitics -global_routing
 
 # Timing must be nearly met before the long detailed route starts.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $route_setup_margin
 # The trees' stage already padded hold. Here only real misses are mended, since each round of padding
 # added about 2,000 buffers, and their wires overflowed the AO clusters again. A margin of zero
 # would pad narrow endpoints all the same, so the routed rounds' margin applies.
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 checked_global_route "repair" -end_incremental
 estimate_parasitics -global_routing

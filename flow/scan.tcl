@@ -259,57 +259,232 @@ proc scan_enable_tree {fanout} {
 
 # Restitch once the clock trees stand. A chain stitched by location hops between clock branches
 # whose arrivals differ by up to the skew, and each hop that captures later than it launches needs
-# hold buffers on the scan input. The flops of each domain are taken instead in the order of a walk
-# down their clock tree, so that neighbours on a chain share a gate or a leaf buffer wherever they
-# can. The walk goes to the nearest unvisited sink or branch first, so the chain stays short. Each
-# chain keeps its domain, its ports and its port buffers, and the domain's chains stay equal.
+# hold buffers on the scan input. A walk down the tree keeps neighbours on one branch, but jumps
+# across the die between the upper branches. Here the flops of each domain are grouped by the leaf
+# net at their clock pin, a power gate's output or a leaf buffer's, and each group stays whole on
+# its chain. The groups follow each other by location, each entered near the end of the last.
+# Each chain keeps its domain, its ports and its port buffers, and the domain's chains stay equal.
 proc is_repeater {inst} {
   return [regexp {^(BUFx|INVx|CKINV|HB[0-9]x)} [[$inst getMaster] getName]]
 }
 
-proc clock_walk {net x y} {
-  upvar 1 order order
-  set items {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+# Early arrival at a pin, the earlier of the given edges
+proc pin_arrival {inst pin {edges rise}} {
+  regsub -all {([][])} "[$inst getName]/$pin" {\\\1} name
+  set arrivals {}
+  foreach edge $edges {
+    set arrival [get_property [get_pins $name] arrival_min_$edge]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "CLK"} {
-      lappend items [list sink $inst]
-    } elseif {([is_repeater $inst] || ([string match ICG* $master] && $pin eq "CLK"))} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend items [list branch $inst [$output getNet]]
+  }
+  return [expr {[llength $arrivals] > 0 ? [tcl::mathfunc::min {*}$arrivals] : 0.0}]
+}
+
+proc clock_groups {flops} {
+  set groups [dict create]
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $inst
+  }
+  return $groups
+}
+
+# Nets from a leaf up through the tree's buffers and gates, each with its driver's early arrival
+proc tree_path {net} {
+  set path {}
+  while {$net ne "NULL" && [llength $path] < 128} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend path [$net getName] [pin_arrival $inst [[$driver getMTerm] getName]]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [expr {[llength $path] > 0 ? $path : [list "" 0.0]}]
+}
+
+# Latency of two leaves below their deepest shared net, summed over both
+proc unshared_latency {path other} {
+  set arrivals [dict create {*}$path]
+  foreach {name arrival} $other {
+    if {[dict exists $arrivals $name]} {
+      return [expr {[lindex $path 1] + [lindex $other 1] - 2 * $arrival}]
+    }
+  }
+  return [expr {[lindex $path 1] + [lindex $other 1]}]
+}
+
+# Each hop is weighed by its length in um plus hold_weight um for each ps by which its estimated
+# shift hold slack at FF falls under the target. The estimate is a fit to the placement estimate on
+# R12's trees after restitching, with the launch flop's clock to QN delay, 0.68 ps per um of hop,
+# the skew from launch to capture and 0.07 ps per ps of latency that the two leaves do not share,
+# which the derates take. Within a leaf it came within 1.9 ps of the timer at one sigma. Between
+# leaves the routed trees drift from the estimate by more the less of their latency is shared, so
+# the target rises by branch_hold_spread for each ps of it.
+set hold_weight 3.0
+set leaf_hold_target 21.5
+set branch_hold_spread 0.06
+
+# A node lists x, y, the early clock arrival, the clock to QN delay and the flop. The unshared
+# latency of a hop within a leaf is 0.
+proc hop_cost {launch capture unshared} {
+  lassign $launch x y arrival delay
+  lassign $capture capture_x capture_y capture_arrival
+  set distance [expr {(abs($capture_x - $x) + abs($capture_y - $y)) / $::scan_dbu}]
+  set slack [expr {-18.0 + 1.01 * $delay + 0.68 * $distance - 1.12 * ($capture_arrival - $arrival) - 0.071 * $unshared}]
+  set target [expr {$::leaf_hold_target + $::branch_hold_spread * $unshared}]
+  if {$unshared > 0} {
+    set slack [expr {$slack - 1.0}]
+  }
+  return [expr {$distance + $::hold_weight * max(0.0, $target - $slack)}]
+}
+
+# Greedy path through a group's nodes from the launch node, by hop cost
+proc cheapest_path {launch members unshared} {
+  set pending $members
+  set path {}
+  while {[llength $pending] > 0} {
+    lassign $launch x y
+    set best 0
+    set best_cost 1e30
+    set index 0
+    foreach node $pending {
+      if {(abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)) / $::scan_dbu < $best_cost} {
+        set cost [hop_cost $launch $node $unshared]
+        if {$cost < $best_cost} {
+          set best $index
+          set best_cost $cost
+        }
+      }
+      incr index
+    }
+    set launch [lindex $pending $best]
+    lappend path $launch
+    set pending [lreplace $pending $best $best]
+    set unshared 0
+  }
+  return $path
+}
+
+# 2-opt on a path whose first node stays put. Hop costs differ by direction, so a reversed segment
+# is costed from prefix sums of the backward hops.
+proc improve_path {nodes unshared} {
+  set count [llength $nodes]
+  set costs {}
+  for {set a 0} {$a < $count} {incr a} {
+    for {set b 0} {$b < $count} {incr b} {
+      lappend costs [expr {$a == $b ? 0.0 : [hop_cost [lindex $nodes $a] [lindex $nodes $b] [expr {$a == 0 ? $unshared : 0}]]}]
+    }
+  }
+  set path {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend path $index
+  }
+  set improved 1
+  for {set pass 0} {$improved && $pass < 100} {incr pass} {
+    set improved 0
+    set forward {0.0}
+    set backward {0.0}
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+      lappend forward [expr {[lindex $forward end] + [lindex $costs [expr {$a * $count + $b}]]}]
+      lappend backward [expr {[lindex $backward end] + [lindex $costs [expr {$b * $count + $a}]]}]
+    }
+    for {set i 1} {$i < $count - 1 && !$improved} {incr i} {
+      set before [lindex $path [expr {$i - 1}]]
+      set first [lindex $path $i]
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        set last [lindex $path $j]
+        set old [expr {[lindex $costs [expr {$before * $count + $first}]] + [lindex $forward $j] - [lindex $forward $i]}]
+        set new [expr {[lindex $costs [expr {$before * $count + $last}]] + [lindex $backward $j] - [lindex $backward $i]}]
+        if {$j < $count - 1} {
+          set after [lindex $path [expr {$j + 1}]]
+          set old [expr {$old + [lindex $costs [expr {$last * $count + $after}]]}]
+          set new [expr {$new + [lindex $costs [expr {$first * $count + $after}]]}]
+        }
+        if {$new < $old - 1e-6} {
+          set path [concat [lrange $path 0 [expr {$i - 1}]] [lreverse [lrange $path $i $j]] [lrange $path [expr {$j + 1}] end]]
+          set improved 1
+          break
         }
       }
     }
   }
-  while {[llength $items] > 0} {
-    set best 0
-    set best_distance 1e30
-    set index 0
-    foreach item $items {
-      lassign [location [lindex $item 1]] item_x item_y
-      set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
+  return [lmap index [lrange $path 1 end] {lindex $nodes $index}]
+}
+
+# A domain's flops, group after group. The next group is the one whose cheapest entry hop from
+# the current end is least; the bounding boxes of the groups bound that search. The hop from the
+# chain's port has a margin of its own, so the first group goes by distance alone.
+proc group_order {groups x y root} {
+  set ::scan_dbu [expr {double([[db_block] getDbUnitsPerMicron])}]
+  set boxes {}
+  set nodes [dict create]
+  set paths [dict create]
+  set off_tree 0
+  dict for {name members} $groups {
+    set group_nodes {}
+    foreach inst $members {
+      set clock [pin_arrival $inst CLK]
+      lappend group_nodes [list {*}[location $inst] $clock [expr {[pin_arrival $inst QN {rise fall}] - $clock}] $inst]
     }
-    set item [lindex $items $best]
-    set items [lreplace $items $best $best]
-    lassign [location [lindex $item 1]] x y
-    if {[lindex $item 0] eq "sink"} {
-      lappend order [lindex $item 1]
-    } else {
-      lassign [clock_walk [lindex $item 2] $x $y] x y
+    dict set nodes $name $group_nodes
+    set xs [lmap node $group_nodes {lindex $node 0}]
+    set ys [lmap node $group_nodes {lindex $node 1}]
+    lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] $name]
+    set path [tree_path [[[lindex $members 0] findITerm CLK] getNet]]
+    dict set paths $name $path
+    if {[lsearch -exact $path [$root getName]] < 0} {
+      incr off_tree [llength $members]
     }
   }
-  return [list $x $y]
+
+  set order {}
+  set launch [list $x $y 0.0 1e3]
+  set current ""
+  while {[llength $boxes] > 0} {
+    lassign $launch x y
+    set bounds {}
+    set index 0
+    foreach box $boxes {
+      lassign $box x_min y_min x_max y_max
+      lappend bounds [list [expr {(max($x_min - $x, $x - $x_max, 0) + max($y_min - $y, $y - $y_max, 0)) / $::scan_dbu}] $index]
+      incr index
+    }
+    set best 0
+    set best_cost 1e30
+    set best_unshared 0
+    foreach bound [lsort -real -index 0 $bounds] {
+      lassign $bound distance index
+      if {$distance >= $best_cost} {
+        break
+      }
+      set name [lindex $boxes $index 4]
+      set unshared [expr {$current eq "" ? 0 : [unshared_latency [dict get $paths $current] [dict get $paths $name]]}]
+      foreach node [dict get $nodes $name] {
+        set cost [hop_cost $launch $node $unshared]
+        if {$cost < $best_cost} {
+          set best $index
+          set best_cost $cost
+          set best_unshared $unshared
+        }
+      }
+    }
+    set current [lindex $boxes $best 4]
+    set boxes [lreplace $boxes $best $best]
+    set path [improve_path [concat [list $launch] [cheapest_path $launch [dict get $nodes $current] $best_unshared]] $best_unshared]
+    lappend order {*}[lmap node $path {lindex $node 4}]
+    set launch [lindex $path end]
+  }
+  return [list $order $off_tree]
 }
 
 # The net that feeds a scan input from its port or flop, through any repair buffers
@@ -408,29 +583,29 @@ proc scan_restitch {chains roots} {
     dict lappend chain_domains [lindex $clocks 0] $chain
   }
 
-  # each domain in the order of its tree walk
+  # each domain by clock groups, from the head of its first chain
+  estimate_parasitics -placement
   set domains [scan_domains]
   set parts [dict create]
   dict for {domain flops} $domains {
     if {![dict exists $roots $domain] || ![dict exists $chain_domains $domain]} {
       error "scan: domain $domain has no tree root or no chain"
     }
-    set order {}
-    set root [dict get $roots $domain]
-    lassign [location [$root getFirstOutput]] x y
-    clock_walk $root $x $y
-    set walked [dict create]
-    foreach inst $order {
-      dict set walked [$inst getName] 1
+    set head [dict get $heads [lindex [lsort -integer [dict get $chain_domains $domain]] 0]]
+    if {[$head getFirstOutput] ne "NULL"} {
+      lassign [location [$head getFirstOutput]] x y
+    } else {
+      set box [[lindex [$head getBTerms] 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set strays [lmap inst $flops {if {[dict exists $walked [$inst getName]]} continue else {set inst}}]
-    if {[llength $order] + [llength $strays] != [llength $flops]} {
-      error "scan: the walk of $domain found [llength $order] flops, of which some are not in the domain"
+    set groups [clock_groups $flops]
+    lassign [group_order $groups $x $y [dict get $roots $domain]] order off_tree
+    if {[llength $order] != [llength $flops]} {
+      error "scan: $domain ordered [llength $order] of its [llength $flops] flops"
     }
-    # A flop that the walk misses is clocked from outside the tree; it joins the end of its domain.
-    set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-    set order [concat $order [serpentine $strays $band]]
-    puts "scan: $domain walked, [llength $order] flops, [llength $strays] off the tree"
+    # A flop clocked from outside the tree keeps its own group and its place by location.
+    puts "scan: $domain ordered, [llength $order] flops in [dict size $groups] clock groups, $off_tree off the tree"
     dict set parts $domain [cut_chains $order [llength [dict get $chain_domains $domain]]]
   }
 
