@@ -22,7 +22,7 @@ ss_liberty := $(foreach vt,LVT RVT SLVT,\
 .PHONY: all synth floorplan place model selector test ci signoff early equiv checks \
   ci-bench ci-mutants check-slvt check-slvt-bad check-cells check-cells-bad hash-force \
   power-sources equiv-synth equiv-place early-synth ci-steps \
-  xcheck xcheck-rtl xcheck-synth xcheck-bad xcheck-case \
+  xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-bad xcheck-case \
   signoff-steps signoff-run release ci-bench-eco signoff-eco signoff-eco-steps signoff-eco-run \
   checks-eco handoff-eco
 .DELETE_ON_ERROR:
@@ -95,6 +95,18 @@ xcheck-rtl: $(QAE_BUILD)/xcheck/icg.v
 xcheck-synth: $(QAE_BUILD)/xcheck/icg.v $(QAE_BUILD)/1_synth.v
 	$(call run_xcheck,synth,$(QAE_BUILD)/1_synth.v)
 
+# The tree stage sizes each power gate for its load, so the final netlist holds gates of other
+# drives too. They take the kit's ICGx2 model under their own names. The final netlist carries the
+# spare cells, which the run must leave without effect.
+$(QAE_BUILD)/xcheck/icg_drives.v: $(QAE_BUILD)/xcheck/icg.v
+	for drive in x1 x3 x4 x5 x8DC; do \
+	  awk '/^`timescale/ {scale = $$0} /^module ICGx2_ASAP7_75t_L/ {print scale; keep = 1} keep {print} /^endmodule/ {keep = 0}' $< \
+	    | sed "s/ICGx2_ASAP7_75t_L/ICG$${drive}_ASAP7_75t_L/"; \
+	done > $@
+
+xcheck-final: $(QAE_BUILD)/xcheck/icg.v $(QAE_BUILD)/xcheck/icg_drives.v $(QAE_BUILD)/6_final.gds
+	$(call run_xcheck,final,$(QAE_BUILD)/6_final.v $(QAE_BUILD)/xcheck/icg_drives.v)
+
 xcheck-bad: $(QAE_BUILD)/xcheck/icg.v
 	@if $(MAKE) --no-print-directory xcheck-case; then \
 	  echo "xcheck-bad: a design with an unreset control output passed"; exit 1; \
@@ -154,7 +166,7 @@ ci-steps: ci-bench ci-mutants synth place equiv early check-floorplan \
 signoff:
 	$(MAKE) -k -j2 signoff-steps SCAN_NETLIST=$(QAE_BUILD)/6_final.v SLVT_DEF=$(QAE_BUILD)/6_final.def
 
-signoff-steps: signoff-run checks selector scan-shift check-clock-tree check-floorplan
+signoff-steps: signoff-run checks selector scan-shift check-clock-tree check-floorplan xcheck-final
 
 SIGNOFF_FLAGS ?=
 

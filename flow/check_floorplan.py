@@ -25,6 +25,9 @@ NORTH_PREFIXES = ("cmd_", "cpl_", "chi_")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ALLOWED_MACRO_ORIENTATIONS = {"N", "FN", "S", "FS"}
 REPEATER = re.compile(r"^(BUFx|INVx|CKINV|HB\dx)")
+SPARE = re.compile(r"^spare_(\w+?)_(\d+)$")
+SPARE_TIE = re.compile(r"^spare_(\w+)_tie$")
+EAST_COLUMN = ("fakeram_256x128", "fakeregfile_64x64")
 
 
 class Check:
@@ -92,6 +95,42 @@ def read_def(path):
     return die, rows, components, pins, nets, routed_layers
 
 
+def read_lef_pins(paths):
+    """Signal pins of each LEF macro by direction, supplies left out."""
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = {}
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif pin and words[0] == "DIRECTION":
+                pins[macro][pin] = words[1]
+            elif pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                pins[macro].pop(pin, None)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return pins
+
+
+def interval_length(start, end, cuts):
+    """Length of [start, end) that none of the intervals in cuts covers."""
+    length, position = 0.0, start
+    for cut_start, cut_end in sorted(cuts):
+        if cut_end <= position or cut_start >= end:
+            continue
+        length += max(0.0, cut_start - position)
+        position = max(position, cut_end)
+    return length + max(0.0, end - position)
+
+
 def layer_index(layer):
     return LAYER_ORDER.index(layer) if layer in LAYER_ORDER else -1
 
@@ -111,6 +150,7 @@ def main():
     lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
     lefs += [os.path.join(lef_dir, f"{macro}.lef") for macro in macro_masters]
     sizes, _ = read_lef_sizes(lefs)
+    lef_pins = read_lef_pins(lefs[:3])
     die, rows, components, pins, nets, routed_layers = read_def(args.def_file)
     check = Check()
 
@@ -260,8 +300,12 @@ def main():
                     pending.append(net_of[(inst, "Y")])
         return (found, seen) if with_nets else found
 
+    # Spare cells are off the chains whatever their master.
+    def is_spare(name):
+        return SPARE.match(name) is not None or SPARE_TIE.match(name) is not None
+
     chains = int(settings["scan_chains"])
-    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH") and not is_spare(n)}
     stitched = set()
     for index in range(chains):
         net = pin_nets.get(f"scan_in[{index}]")
@@ -286,8 +330,115 @@ def main():
     check.expect(scan_flops and not missing, f"all {len(scan_flops)} scan flops are on a chain ({len(missing)} are not)")
     plain = sorted(n for n, c in components.items() if re.match(r"DFFHQNx\d", c["master"]))
     excluded = settings["scan_exclude"].split()
-    strays = [n for n in plain if not any(fnmatch.fnmatchcase(n, pattern) for pattern in excluded)]
+    strays = [n for n in plain if not is_spare(n) and not any(fnmatch.fnmatchcase(n, pattern) for pattern in excluded)]
     check.expect(not strays, f"every plain flop lies in a block kept off the chains ({len(strays)} do not, first {strays[:3]})")
+
+    # spare cells: islands, mix and share, ties, open outputs, clock, size of each island
+    flavour = settings["spare_flavour"]
+    words = settings["spare_mix"].split()
+    mix = [master + flavour for master, count in zip(words[0::2], words[1::2]) for _ in range(int(count))]
+    planned = [f"grid{index}" for index in range(int(settings["spare_grid_islands"]))]
+    words = settings["spare_focus"].split()
+    for label, _, count in zip(words[0::3], words[1::3], words[2::3]):
+        planned += [f"{label}{index}" for index in range(int(count))]
+    islands = {}
+    for name in components:
+        match = SPARE.match(name)
+        if match:
+            islands.setdefault(match.group(1), {})[int(match.group(2))] = name
+    for island in planned:
+        members = islands.get(island, {})
+        wrong = [members[index] for index, master in enumerate(mix)
+                 if index in members and components[members[index]]["master"] != master]
+        check.expect(len(members) == len(mix) and sorted(members) == list(range(len(mix))) and not wrong,
+                     f"island {island} holds its {len(mix)} spare cells ({len(members)} found, "
+                     f"{len(wrong)} of another master)")
+    unplanned = sorted(set(islands) - set(planned))
+    check.expect(not unplanned, f"no spare cell outside the {len(planned)} planned islands ({unplanned[:3]})")
+    spares = [name for members in islands.values() for name in members.values()]
+    logic = [n for n, c in cells.items() if c["master"] != settings["tap_master"]]
+    share = 100.0 * len(spares) / max(1, len(logic))
+    low, high = (float(value) for value in settings["spare_share"].split())
+    check.expect(low <= share <= high, f"{len(spares)} spare cells in all, {share:.2f}% of the {len(logic)} "
+                                       f"standard cells, within {low}% to {high}%")
+
+    clock_nets = {}
+    for flop in scan_flops:
+        net = net_of.get((flop, "CLK"))
+        clock_nets[net] = clock_nets.get(net, 0) + 1
+    flop_roots = {}
+    for net, count in clock_nets.items():
+        root = clock_root(net)
+        flop_roots[root] = flop_roots.get(root, 0) + count
+    main_root = max(flop_roots, key=flop_roots.get) if flop_roots else None
+    loose, driven, unclocked, spread = [], [], [], []
+    span = float(settings["spare_island_span"])
+    for island, members in sorted(islands.items()):
+        tie = f"spare_{island}_tie"
+        tie_pins = lef_pins.get(components.get(tie, {}).get("master"), {})
+        tie_net = next((net_of.get((tie, pin)) for pin, way in tie_pins.items() if way == "OUTPUT"), None)
+        if components.get(tie, {}).get("master") != settings["spare_tie"] or tie_net is None:
+            loose.append(f"{island} has no {settings['spare_tie']} driving a net")
+        outlines = []
+        for name in members.values():
+            cell = components[name]
+            for pin, way in lef_pins.get(cell["master"], {}).items():
+                net = net_of.get((name, pin))
+                if way == "OUTPUT" and net is not None:
+                    driven.append(f"{name}/{pin}")
+                elif way == "INPUT" and pin == "CLK" and clock_root(net) != main_root:
+                    unclocked.append(f"{name}/{pin}")
+                elif way == "INPUT" and pin != "CLK" and (net is None or net != tie_net):
+                    loose.append(f"{name}/{pin}")
+            if cell["x"] is not None:
+                width, height = sizes[cell["master"]]
+                outlines.append((cell["x"], cell["y"], cell["x"] + width, cell["y"] + height))
+        if outlines:
+            extent = (max(b[2] for b in outlines) - min(b[0] for b in outlines),
+                      max(b[3] for b in outlines) - min(b[1] for b in outlines))
+            if max(extent) > span:
+                spread.append(f"{island} {extent[0]:.1f} x {extent[1]:.1f} um")
+    check.expect(not loose, f"every spare input is on the tie of its island ({len(loose)} are not, first {loose[:3]})")
+    check.expect(not driven, f"every spare output is open ({len(driven)} drive a net, first {driven[:3]})")
+    check.expect(not unclocked, f"every spare flop is clocked from the tree of most scan flops, {main_root} "
+                                f"({len(unclocked)} are not, first {unclocked[:3]})")
+    check.expect(not spread, f"every island lies within {span:.0f} x {span:.0f} um ({len(spread)} do not, first {spread[:3]})")
+
+    # Density of each floorplan region: cells and taps over its rows, less macros and halos. The east
+    # column is the banks' and DAT FIFOs' column at the east core edge, the west region the rest.
+    column = [m for m in macros.values() if m["master"] in EAST_COLUMN and m["x"] is not None]
+    column_x = min(m["x"] for m in column) if column else core[2]
+    check.expect(column and abs(core[2] - column_x - outline["east_column_um"][0]) < 0.06,
+                 f"east column starts at x = {column_x:.3f} um, {core[2] - column_x:.3f} um wide "
+                 f"(outline {outline['east_column_um'][0]:.3f} um)")
+    regions = {"west region": (core[0], column_x), "east column": (column_x, core[2])}
+    row_height = float(settings["row_height"])
+    rows_in = {name: 0.0 for name in regions}
+    cells_in = {name: 0.0 for name in regions}
+    for x, y, sites, step in rows:
+        cuts = [(b[0], b[2]) for _, b in boxes if b[1] < y + row_height - 1e-6 and b[3] > y + 1e-6]
+        for name, (x0, x1) in regions.items():
+            start, end = max(x, x0), min(x + sites * step, x1)
+            if end > start:
+                rows_in[name] += interval_length(start, end, cuts) * row_height
+    for cell in cells.values():
+        if cell["x"] is None:
+            continue
+        width, height = sizes[cell["master"]]
+        for name, (x0, x1) in regions.items():
+            cells_in[name] += max(0.0, min(cell["x"] + width, x1) - max(cell["x"], x0)) * height
+    if min(rows_in.values()) <= 0:
+        sys.exit(f"check_floorplan: a region has no rows ({rows_in})")
+    mean = 100.0 * sum(cells_in.values()) / sum(rows_in.values())
+    tolerance = float(settings["region_tolerance"])
+    print(f"density: core {sum(cells_in.values()):.0f} um2 of cells in {sum(rows_in.values()):.0f} um2 of rows, {mean:.1f}%")
+    for name in regions:
+        density = 100.0 * cells_in[name] / rows_in[name]
+        offset = density - mean
+        print(f"density: {name} {cells_in[name]:.0f} um2 of cells in {rows_in[name]:.0f} um2 of rows, {density:.1f}%")
+        check.expect(abs(offset) <= tolerance, f"{name} at {density:.1f}% of its rows, {abs(offset):.2f} points "
+                                               f"{'over' if offset > 0 else 'under'} the core's {mean:.1f}% "
+                                               f"(at most {tolerance:.0f})")
 
     for item in check.passes:
         print(f"pass: {item}")

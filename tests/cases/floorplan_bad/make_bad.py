@@ -57,6 +57,68 @@ def outline_of_release_1_0(text, outline):
     return bad, old
 
 
+def drop_cells(text, pattern):
+    text = re.sub(rf"^\s*- {pattern} .*?;\n", "", text, flags=re.M)
+    return re.sub(rf" \( {pattern} \S+ \)", "", text)
+
+
+def island_removed(text):
+    return drop_cells(text, r"spare_own0_(?:\d+|tie)")
+
+
+# Half of every island goes, which leaves the spares well under their share.
+def spares_too_few(text):
+    return drop_cells(text, r"spare_\w+?_(?:1[1-9]|2\d)")
+
+
+def island_renamed(text):
+    return text.replace("spare_cmd_buf2_", "spare_cmd_buf7_")
+
+
+def spare_input_off_tie(text):
+    return text.replace(" ( spare_grid3_7 B )", "", 1)
+
+
+def spare_output_driven(text):
+    return text.replace(" ( spare_grid3_7 B )", " ( spare_grid3_7 B ) ( spare_grid3_2 Y )", 1)
+
+
+def spare_flop_unclocked(text):
+    return text.replace(" ( spare_grid3_0 CLK )", "", 1)
+
+
+def island_spread(text):
+    return re.sub(r"(- spare_grid3_21 \S+ \+ PLACED \( )(\d+) (\d+)",
+                  lambda m: f"{m.group(1)}{int(m.group(2)) - 30000} {m.group(3)}", text, count=1)
+
+
+def plain_flop_stray(text):
+    return re.sub(r"(- u_core\.u_cmd_buf\S+ )SDFHx1_ASAP7_75t_R ", r"\1DFFHQNx1_ASAP7_75t_R ", text, count=1)
+
+
+# Every second logic cell of the west region is moved onto the rows of the east column, spread
+# along them, which overfills the column.
+def region_overfilled(text):
+    column_x = min(int(x) for x in re.findall(r"- \S+ (?:fakeram_256x128|fakeregfile_64x64) \+ \w+ \( (\S+) \S+ \)", text))
+    rows = [(int(x), int(y), int(sites) * int(step))
+            for x, y, sites, step in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY \d+ STEP (\d+)", text, flags=re.M)
+            if int(x) >= column_x]
+    count = [0]
+
+    def move(match):
+        name, master, x = match.group(1), match.group(2), int(match.group(3))
+        if x >= column_x or name.startswith("spare_"):
+            return match.group(0)
+        count[0] += 1
+        if count[0] % 2:
+            return match.group(0)
+        row_x, row_y, length = rows[count[0] // 2 % len(rows)]
+        offset = (count[0] // 2 // len(rows) * 540) % max(1, length - 2000)
+        return f"- {name} {master} + PLACED ( {row_x + offset} {row_y} ) N ;"
+
+    return re.sub(r"- (\S+) ((?!TAPCELL|FILLER|fake)\S+) \+ PLACED \( (\d+) (\d+) \) \S+ ;", move, text)
+
+
 FAULTS = {
     "macro_turned": turn_macro,
     "pin_east": pin_on_east_edge,
@@ -65,6 +127,29 @@ FAULTS = {
     "cell_in_halo": cell_in_halo,
     "outline_shrunk": outline_shrunk,
     "outline_1_0": outline_of_release_1_0,
+    "island_removed": island_removed,
+    "spares_too_few": spares_too_few,
+    "island_renamed": island_renamed,
+    "spare_input_off_tie": spare_input_off_tie,
+    "spare_output_driven": spare_output_driven,
+    "spare_flop_unclocked": spare_flop_unclocked,
+    "island_spread": island_spread,
+    "plain_flop_stray": plain_flop_stray,
+    "region_overfilled": region_overfilled,
+}
+
+# The faults of the spare cells and the regions must fail their own rule, since the good layout
+# may already fail a region.
+EXPECTED = {
+    "island_removed": r"island own0 holds",
+    "spares_too_few": r"spare cells in all",
+    "island_renamed": r"outside the \d+ planned islands",
+    "spare_input_off_tie": r"every spare input is on the tie",
+    "spare_output_driven": r"every spare output is open",
+    "spare_flop_unclocked": r"every spare flop is clocked",
+    "island_spread": r"every island lies within",
+    "plain_flop_stray": r"every plain flop lies in a block",
+    "region_overfilled": r"east column at .* over the core",
 }
 
 
@@ -103,6 +188,8 @@ for name, fault in FAULTS.items():
         handle.write(bad)
     code, found = failures(path, args)
     new = sorted(found - known)
+    if name in EXPECTED:
+        new = [line for line in new if re.search(EXPECTED[name], line)]
     if code == 0 or not new:
         missed.append(name)
     print(f"{name}: {'rejected' if new and code else 'MISSED'}, {new[0] if new else 'no new failure'}")
