@@ -1017,6 +1017,144 @@ copied cones lose R12's repair. ``runs/eco.rst`` gives the slack before and
 after the repair round.
 
 
+Respin (release 1.4)
+--------------------
+
+Release 1.4 carries release 1.3's function without its ECO. The RTL and bench
+are release 1.3's, with the patches folded in, and the block is built again
+from synthesis on release 1.2's outline. The outline, pin sides, pin
+positions and order, layers, strap pitches and bump plan stay as R12's, so
+1.4 replaces 1.3 in the SoC floorplan as it is. The macros keep R12's places.
+The layout of this release is R14.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock record of R12 (``runs/clock_tree.rst``) shows where its margins
+went. At SS in perf, clk_q's earliest early arrival was 316.4 ps at a
+completion FIFO word in the south-east and its latest late one 389.3 ps at a
+command buffer payload flop, 7 and 8 levels below the root, both behind power
+gates. Three things made up the 72.9 ps of skew:
+
+* The early and the late reading of one pin differ by 25 ps on average, about
+  7% of the insertion, because coupling slows late edges and speeds early ones
+  at every stage. This part falls only with the insertion.
+* The tree builder balances on estimated wires. After routing the late
+  arrivals of clk_q spread over 48 ps (1% to 99%: 36 ps), and the tails are
+  gates with a small tree below them, fed from an overloaded leaf (75 ps of
+  slew into a gate's clock pin) or hung two buffers deep.
+* In eff, clk_pb reached the selector's gate through a buffer that the tree
+  builder had put on the raw clk_pb net for the synchronizer flops, 19 ps that
+  perf does not have (407.7 against 389.3 ps).
+
+The delay cells added 66 early-leaf delays (26 ps each, on 1,028 paths), 25
+SRAM clock buffers and 38 cells of shift delay chains. The west region, at
+67% of its area against 46% in the east column, also made clock wires detour
+in the congested logic.
+
+The release keeps the tree builder's tree through the power gates, with each
+gate copied above 32 clock pins and sized for its load, the SRAM clock pins
+fed at the middle of the flops' arrival, and the shift delay chains. It adds
+three changes, each against one of the causes:
+
+* The selector's gates are joined to their port buffers again after the tree
+  is built, so that both sources reach the selector through the same two
+  cells and eff's insertion equals perf's within a few ps.
+* The east column's channels and the strip under the banks take more logic
+  (see Density), which takes congestion out of the west region, where the
+  trees' wires detoured.
+* A clock stage between routing and the repair rounds evens out the routed
+  trees against extracted wires with the router's own evening step: it
+  resizes and reconnects clock cells and keeps a round only where the skew
+  falls. The repair rounds then time hold against the trees as they stand.
+
+Two forms that were built to balance by construction did worse on this
+netlist, and were dropped: gates as the leaves of their branch with every last
+stage at most 24 pins within 20 um (clk_q skew 106.6 ps), and every leaf fed
+from the tree net whose arrival suits its own stage delay (the middle of the
+tree rose by 27 ps as the chosen nets took load). ``runs/clock_tree.rst`` has
+their figures.
+
+The release's clock targets are tighter than the specification's limits, so
+that a later change on this layout does not reach them: at SS, over every flop
+and SRAM clock pin, skew at most 64 ps in every domain and mode (80% of 80 ps),
+clk_q insertion at most 378 ps in perf and eff and clk_mesh at most 315 ps
+(90% of 420 and 350 ps). ``make check-clock-tree`` judges them beside the
+limits.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change needs cells already on the rows. The layout carries 704
+spare cells, about 1% of its routed cells, in 32 islands of 22 cells. The mix
+follows the logic of the command buffer, the ownership engine and S2 and S3
+of the slot pipeline, where release 1.3's change went: inverters (24% of that
+logic), the registers' AO32 enable multiplexers (17%) and two-input gates,
+plus what a change of about ten gates needs.
+
+=============================================  =====
+cells of one island (RVT)                      count
+=============================================  =====
+DFFHQNx1                                       2
+INVx1, INVx2, BUFx2                            3, 1, 1
+NAND2x1, NOR2x1, AND2x2, OR2x2                 2, 2, 1, 1
+AO21x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1     1 each
+AO22x1 (multiplexer), AO32x1, XOR2x2           1, 2, 1
+TIELOx1                                        1
+=============================================  =====
+
+Twenty islands are shared over a 4 x 4 grid of the core in proportion to the
+placed cells of each tile, and twelve more sit over the placed cells of the
+ownership engine (6), the command buffer (3) and S2 and S3 of the slot
+pipeline (3). Each island is a block of two rows, at most 12 x 12 um, placed
+after the last global placement and legalized with the rest. Every input is
+tied low by the island's tie cell and every output is open. The spares and
+their tie nets are dont-touch, so no repair resizes or removes them.
+
+A spare flop is a plain DFFHQNx1 whose clock pin hangs on clk_q's root net
+before the tree is built, so the tree builder places it as an ungated sink
+and a change only has to wire its D and QN. It is not on a scan chain: the
+chains restitch every scan flop, and a scan flop left off a chain would break
+the shift run. A flop that a metal-only change takes into use is therefore
+not scanned, and the record of that change must say so. The equivalence
+proof pairs the registers of both netlists and leaves the 64 spare flops
+unpaired, since no compare point reaches them. The floorplan check counts the
+cells of every island, their share of the standard cells (0.8% to 1.5%), that
+every input is on its tie, every output open and every spare flop on clk_q's
+tree.
+
+Density
+~~~~~~~
+
+The floorplan check measures each region's placed density as standard-cell
+and tap area over its rows, and holds the west region and the east column
+within 8 points of the whole core. R12 was placed at 74.0% in the west and
+54.7% in the east column against 66.0%. The placer packs every free area to
+the same cap and fills a partial blockage only to its own density, and nearly
+all of the east column's rows lie under such blockages: the FIFO row's
+channels and the channel above the banks (50%), and the strip under the banks
+(60%). The FIFO channels and the channel above the banks now take 70% and the
+strip 75%, while the banks' own channels keep 50% for their pin escapes. M3,
+which runs along the macros' M4 pin edges, then went one track over at a
+bank's pin edge in three trial layouts, so the router keeps 25% of M3 in
+reserve rather than 30%.
+
+Hold and setup
+~~~~~~~~~~~~~~
+
+The router's hold repair pads every end that meets hold narrowly whenever
+its margin is 0 or more. With the margins of release 1.2 the shift round of a
+trial layout buffered 3,127 scan inputs that had 20 ps of hold, and the layout
+carried 8,229 hold buffers. Each repair now runs just under 0 and takes its
+margin as extra hold uncertainty for that repair alone. The margins come from
+this layout's own gap between the flow's extracted hold and sign-off's, given
+in ``runs/hold_buffers.rst``.
+
+The density spread moves logic away from its fan-in. With the setup margins
+of release 1.2 (10 ps after the tree and 0 at global route) perf closed at
++46 ps after the routed rounds, so the repairs now aim at 100 and 110 ps.
+
+
 Verification
 ------------
 
