@@ -607,19 +607,29 @@ Scan
 There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. The ports are in
 the RTL from the start with the outputs tied low, and the chains are stitched by
 location after the first global placement. A chain stays within one clock
-domain, and each domain's chains are of equal length (five of 3,156 flops on
-clk_q, two of about 1,750 on clk_mesh and one of 88 on clk_reg).
+domain, and each domain's chains are equal to within one flop (in release 1.4
+four of 3,165 flops and one of 3,164 on clk_q, 1,751 and 1,750 on clk_mesh and
+88 on clk_reg).
 
 A scan flop's output reaches the next flop's scan input with almost no logic,
 so every hop whose capture clock arrives later than its launch clock needs hold
 buffers. Chains stitched by location hop between gated and ungated branches
 whose arrivals differ by up to the skew, which cost release 1.1 3,999 buffers
 on scan inputs. From release 1.2 the chains are stitched again once the clock
-trees stand. Each domain's flops are taken in the order of a walk down their
-tree that visits the nearest unvisited flop or branch first, so that
-neighbours on a chain share a gate or a leaf buffer wherever they can, and the
-walk is cut into the domain's chains of equal length. Each chain keeps its
-ports and their buffers. The kit's scan flop has only an inverted output, so a chain inverts at
+trees stand. Release 1.2 took each domain's flops in the order of a walk down
+their tree, which kept neighbours on one branch but jumped across the die
+between the upper branches (694.1 mm of wire in R12 against 640.7 mm). From
+release 1.4 the flops of a domain are grouped by the net at their clock pin (a
+power gate's output or a leaf buffer's), each group stays whole on its chain,
+and the groups follow each other by location, each entered near the end of the
+last. Within a group a greedy path, shortened by 2-opt, orders the flops. Each
+hop is weighed by its length plus 3 um for every ps by which its estimated
+shift hold at FF falls under 21.5 ps, since on R12 most scan-input buffers sat
+on short hops within one leaf from lightly loaded flops. The estimate is a fit
+to the placement estimate on R12's trees (clock to output, 0.68 ps per um of
+hop, the skew between the two flops and 0.07 ps per ps of tree latency that
+they do not share). The order is cut into the domain's chains, and each chain
+keeps its ports and their buffers. The kit's scan flop has only an inverted output, so a chain inverts at
 every stage, and no scan flop has an asynchronous clear. This is why the reset
 synchronizers' first flops and the selector's flops are left off the chains.
 
@@ -828,17 +838,11 @@ extraction, than the short trees beside their muxes.
 
 Hold is repaired at the fast corner in three places: after the tree, on
 placement estimates, after global routing, and in two ECO rounds on extracted
-wires, one in ``perf`` and one in ``shift``. The tree stage keeps a margin of
-5 ps over the 10 ps hold uncertainty. The margins of the later rounds come from
-the sign-off of R11. At its narrowest endpoints at FF the flow's extracted hold
-read up to 3.4 ps above sign-off's, and up to 5.2 ps at SRAM data inputs, so
-those rounds keep 3.5 ps, and every SRAM data input that the repair leaves under
-6 ps gets a delay buffer of its own. A margin of exactly 0 is never used, since
-the repair then pads far more endpoints (8,750 buffers against 2,726 at -0.1 ps
-and 4,716 at 3.5 ps on R11's trees). The shift round repairs shift and capture
-together, since ``scan_en`` is free in that mode, and gives the input ports
-10 ps more, because the flow and sign-off disagree there by up to 10 ps in
-either direction (R9 and R11).
+wires, one in ``perf`` and one in ``shift``. From release 1.4 a clock stage
+between routing and those rounds evens out the routed trees and sets the shift
+delay chains against the routed medians (see Respin), and the margins of every
+round come from R14's own gap to sign-off. The shift round repairs shift and
+capture together, since ``scan_en`` is free in that mode.
 
 
 Budgets
@@ -1055,7 +1059,7 @@ in the congested logic.
 The release keeps the tree builder's tree through the power gates, with each
 gate copied above 32 clock pins and sized for its load, the SRAM clock pins
 fed at the middle of the flops' arrival, and the shift delay chains. It adds
-three changes, each against one of the causes:
+four changes, each against one of the causes:
 
 * The selector's gates are joined to their port buffers again after the tree
   is built, so that both sources reach the selector through the same two
@@ -1067,6 +1071,12 @@ three changes, each against one of the causes:
   trees against extracted wires with the router's own evening step: it
   resizes and reconnects clock cells and keeps a round only where the skew
   falls. The repair rounds then time hold against the trees as they stand.
+* The same stage sets the shift delay chains again on the routed wires. The
+  tree stage sets them on estimates, which read clk_q about 40 ps late and
+  clk_mesh about 25 ps late, so clk_mesh came out 18 ps after clk_q in shift
+  (R14k: scan_clk skew 78.9 ps, and hold buffers at the mesh ports). Each chain
+  loses or gains whole delay buffers until the median of its tree's routed
+  sinks lies within half a buffer (about 10 ps) of clk_q's.
 
 Two forms that were built to balance by construction did worse on this
 netlist, and were dropped: gates as the leaves of their branch with every last
@@ -1086,7 +1096,8 @@ Spare cells
 ~~~~~~~~~~~
 
 A metal-only change needs cells already on the rows. The layout carries 704
-spare cells, about 1% of its routed cells, in 32 islands of 22 cells. The mix
+spare cells, about 1% of its routed cells, in 32 islands of 22 cells and a tie
+cell each. The mix
 follows the logic of the command buffer, the ownership engine and S2 and S3
 of the slot pipeline, where release 1.3's change went: inverters (24% of that
 logic), the registers' AO32 enable multiplexers (17%) and two-input gates,
@@ -1146,9 +1157,26 @@ The router's hold repair pads every end that meets hold narrowly whenever
 its margin is 0 or more. With the margins of release 1.2 the shift round of a
 trial layout buffered 3,127 scan inputs that had 20 ps of hold, and the layout
 carried 8,229 hold buffers. Each repair now runs just under 0 and takes its
-margin as extra hold uncertainty for that repair alone. The margins come from
-this layout's own gap between the flow's extracted hold and sign-off's, given
-in ``runs/hold_buffers.rst``.
+margin as extra hold uncertainty for that repair alone.
+
+The margins come from this layout's own gap between the flow's extracted hold
+and sign-off's. The endpoints that sign-off read under 15 ps at FF on R14l
+were timed again the flow's way (``scripts/hold_gap.py``):
+
+=============================  =========  =================================
+endpoints                      count      flow above sign-off (ps)
+=============================  =========  =================================
+flops, perf and shift          6, 183     +2.7 at most
+scan inputs                    23         +1.6 at most
+SRAM data inputs               16         +4.5 at most
+command port registers, shift  among 183  +4.9 at most
+=============================  =========  =================================
+
+So the tree stage and the routed rounds keep 3 ps, every SRAM data input that
+the repair leaves under 6 ps gets a delay buffer of its own, and the shift
+round lowers the input ports' minimum delay by 5.5 ps in its session for a
+second repair. The tree stage's margin is judged on estimated wires, and the
+routed rounds repair what it leaves.
 
 The density spread moves logic away from its fan-in. With the setup margins
 of release 1.2 (10 ps after the tree and 0 at global route) perf closed at

@@ -47,6 +47,171 @@ if {![info exists ::env(CLOCK_REPAIR_HOOK)] || ![file exists $::env(CLOCK_REPAIR
   error "clock eco: no clock repair step given (CLOCK_REPAIR_HOOK)"
 }
 source $::env(CLOCK_REPAIR_HOOK)
+
+# In scan shift one scan_clk edge reaches the five test muxes at once, and each smaller tree has a
+# delay chain on its mux's scan_clk input that the tree stage set on estimated wires. The estimate
+# reads the trees late by different amounts (clk_q by about 40 ps, clk_mesh by about 25), so on the
+# routed design clk_mesh came out 18 ps after clk_q in shift, which widened scan_clk's skew and cost
+# hold buffers at the mesh ports. Each chain now loses or gains whole delay buffers until the median
+# of its tree's routed sinks lies within half a buffer of clk_q's.
+proc tree_sinks {root} {
+  set pins {}
+  set front [list $root]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {[string match ICG* $master]} {
+          continue
+        } else {
+          regsub -all {([][])} "[$inst getName]/[[$iterm getMTerm] getName]" {\\\1} name
+          lappend pins [get_pins $name]
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+proc median_arrival {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "clock eco: a tree has no timed sink in shift"
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+proc chain_last {name} {
+  set last ""
+  set last_index -1
+  foreach inst [$::block getInsts] {
+    if {[regexp "^${name}_shift_delay_(\\d+)$" [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      set feeds_chain 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [string match ${name}_shift_delay_* [[$iterm getInst] getName]]} {
+          set feeds_chain 1
+        }
+      }
+      if {!$feeds_chain} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+proc mux_after {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock eco: [$inst getName] drives nothing"
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_clock_shift.spef
+read_spef $build_dir/5_clock_shift.spef
+unset_case_analysis [get_ports {test_mode scan_clk}]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports {clk_pa clk_pb clk_mesh clk_reg}]
+create_clock -name shift_balance -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks shift_balance]
+unset_timing_derate
+
+set scan_net [[$block findBTerm scan_clk] getNet]
+set selector_or [$block findInst u_clk_sel.u_or]
+if {$selector_or eq "NULL"} {
+  error "clock eco: the selector's OR gate is not in the design"
+}
+set q_root ""
+foreach iterm [[[$selector_or findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set q_root [[$iterm getInst] findITerm Y]
+  }
+}
+if {$q_root eq ""} {
+  error "clock eco: no test mux after the selector"
+}
+set target [median_arrival [tree_sinks [$q_root getNet]]]
+global_route -start_incremental
+foreach name {clk_mesh clk_reg clk_pa clk_pb} {
+  set last [chain_last $name]
+  if {$last eq ""} {
+    puts "clock eco: $name has no shift delay chain"
+    continue
+  }
+  set mux [mux_after $last]
+  set root [[$mux findITerm Y] getNet]
+  set median [median_arrival [tree_sinks $root]]
+  regsub -all {([][])} "[$last getName]/A" {\\\1} input_pin
+  regsub -all {([][])} "[$last getName]/Y" {\\\1} output_pin
+  set step [expr {[get_property [get_pins $output_pin] arrival_max_rise] - [get_property [get_pins $input_pin] arrival_max_rise]}]
+  set count [expr {round(($median - $target) / $step)}]
+  puts [format "clock eco: %s median in shift %.1f ps against clk_q's %.1f ps, %d delay buffers of %.1f ps off" \
+    $name $median $target $count $step]
+  if {$count > 0} {
+    for {set removed 0} {$removed < $count} {incr removed} {
+      set last [chain_last $name]
+      if {$last eq ""} {
+        break
+      }
+      set input_net [[$last findITerm A] getNet]
+      set output_net [[$last findITerm Y] getNet]
+      set loads [lmap iterm [$output_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $output_net
+    }
+  } elseif {$count < 0} {
+    set pins {}
+    foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        regsub -all {([][])} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" {\\\1} pin_name
+        lappend pins $pin_name
+      }
+    }
+    lassign [$mux getLocation] mux_x mux_y
+    for {set added 0} {$added < -$count} {incr added} {
+      insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+        -buffer_name ${name}_shift_delay_routed_$added -net_name ${name}_shift_delayed_routed_$added
+    }
+  }
+}
+delete_clock [get_clocks shift_balance]
+unset_case_analysis [get_ports {test_mode clk_pa clk_pb clk_mesh clk_reg}]
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/5_clock_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -118,21 +118,17 @@ set small_tree_offset 25
 # after the routed rounds; 100 and 110 ps gave +136 ps for 28 um2 more at the tree stage.
 set setup_margin 100
 set route_setup_margin 110
-# Hold margin at the fast corner, on top of the fakeram inputs' own 50 ps hold requirement. The
-# tree stage's estimate of release 1.0 (14.4 ps worst after repair) came within 0.5 ps of routed
-# and signed-off hold (13.9 ps), so 5 ps covers the estimate with room for detours.
-set hold_margin 5
-# From global routing on, the margin follows the sign-off of R11. At its narrowest endpoints at FF
-# the flow's extracted hold read up to 3.4 ps above sign-off's (0.8 ps on average in perf), so the
-# routed rounds keep 3.5 ps. A margin of exactly 0 pads far more than its neighbours (8,750 buffers
-# against 2,726 at -0.1 and 4,716 at 3.5 on R11's trees), so 0 is never used.
-set eco_hold_margin 3.5
-# At SRAM data inputs the flow read up to 5.2 ps above sign-off, so those keep 6 ps, each by a
-# delay buffer of its own where the repair left less.
+# Hold margins at the fast corner, each on top of the 10 ps hold uncertainty (and the fakeram
+# inputs' own 50 ps requirement), from the gap between the flow's extracted hold and sign-off's at
+# the endpoints that sign-off read under 15 ps on R14l (scripts/hold_gap.py): the flow read up to
+# 2.7 ps above sign-off at flops, 1.6 ps at scan inputs, 4.5 ps at SRAM data inputs and 4.9 ps at
+# the command port registers in shift. The tree stage takes the routed rounds' margin.
+set hold_margin 3
+set eco_hold_margin 3
+# SRAM data inputs keep 6 ps, each by a delay buffer of its own where the repair left less.
 set sram_hold_margin 6
-# The first sign-off of release 1.1 read shift-mode hold at input ports 8.5 ps below the flow's
-# figure after its shift round (-6.3 ps at FF against +2.2 ps), so the ports keep 10 ps in that round.
-set shift_port_hold_margin 10
+# Input ports in the shift round
+set shift_port_hold_margin 5.5
 
 # scan
 set scan_chains 8
