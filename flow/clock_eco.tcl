@@ -197,11 +197,13 @@ foreach name {clk_mesh clk_reg clk_pa clk_pb} {
       }
     }
     lassign [$mux getLocation] mux_x mux_y
+    $mux setDoNotTouch 0
     for {set added 0} {$added < -$count} {incr added} {
       insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx2_ASAP7_75t_L \
         -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
         -buffer_name ${name}_shift_delay_routed_$added -net_name ${name}_shift_delayed_routed_$added
     }
+    $mux setDoNotTouch 1
   }
 }
 delete_clock [get_clocks shift_balance]

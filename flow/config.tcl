@@ -39,6 +39,10 @@ set channel_density 50
 # escapes of the banks, where M3 ran one track over at 60%.
 set east_channel_density 70
 set strip_density 75
+# The rows under the north pins hold their port buffers and wires. At the general density they
+# packed to 75% and were one track over in global routing at spots that moved from run to run
+# (R14n), so they take at most 65%.
+set port_strip_density 65
 
 # M7 straps of the power grid, which the macro placement also reads
 set m7_strap_width 0.544
@@ -115,9 +119,12 @@ set small_tree_sinks 200
 set small_tree_offset 25
 # Setup margins of the repair after the tree and at global route. The density spread of release 1.4
 # moved logic away from its fan-in, and with the old margins of 10 and 0 ps perf closed at +46 ps
-# after the routed rounds; 100 and 110 ps gave +136 ps for 28 um2 more at the tree stage.
+# after the routed rounds; 100 ps after the tree gave +136 ps. With the AND-OR test muxes the
+# global-route estimate read 70 ps under the routed slack (86 against 157 ps on R14n), and a repair
+# there at 110 ps resized 13,000 cells and overflowed M2 and M4, so that stage mends only slack
+# under 60 ps.
 set setup_margin 100
-set route_setup_margin 110
+set route_setup_margin 60
 # Hold margins at the fast corner, each on top of the 10 ps hold uncertainty (and the fakeram
 # inputs' own 50 ps requirement), from the gap between the flow's extracted hold and sign-off's at
 # the endpoints that sign-off read under 15 ps on R14l (scripts/hold_gap.py): the flow read up to

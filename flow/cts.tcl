@@ -87,6 +87,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst $clock_path_cells {
+  $inst setDoNotTouch 0
   set master_name [[$inst getMaster] getName]
   regsub {_ASAP7_75t_[A-Z]+$} $master_name _ASAP7_75t_L lvt_name
   if {$lvt_name ne $master_name} {
@@ -195,7 +196,18 @@ foreach inst $power_gates {
 }
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $cts_max_skew
+# The tree builder would copy the AND-OR test muxes of the smaller trees, and the copies read scan_clk
+# ahead of the shift delay chains (seven copies on R14n, clk_pb's synchronizers 230 ps early in shift).
+# It also sizes the cells ahead of the roots by their load, for area. It took clk_q's mux to an AO22x1
+# and the selector's OR to an OR2x4, both in RVT, which put 36 ps and 12 ps on every clk_q sink, so
+# the clock path keeps its cells while the trees are built.
+foreach inst $clock_path_cells {
+  $inst setDoNotTouch 1
+}
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $cts_max_skew -no_gate_clones
+foreach inst $clock_path_cells {
+  $inst setDoNotTouch 0
+}
 
 # The selector's gates take their raw clocks from the port buffers. The tree builder may put a buffer
 # of the clk_pa or clk_pb tree between them, which then sits in clk_q's insertion in one mode alone
@@ -514,6 +526,13 @@ scan_restitch $scan_chains $roots
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
+
+# The repairs below and in later stages would size and swap the cells of the clock path for area,
+# as they did the selector's OR to an OR2x4 in RVT (32 ps on every clk_q sink), so those cells stay
+# as they are from here on.
+foreach inst $clock_path_cells {
+  $inst setDoNotTouch 1
+}
 
 # timing repair at both corners
 repair_design

@@ -125,6 +125,8 @@ set column_x [expr {$core_x1 - $column_width}]
 set fifo_y [expr {$core_y1 - $port_strip - [height_of fakeregfile_64x64]}]
 place_pairs [concat $dat_in $dat_out] fakeregfile_64x64 $column_x $fifo_y $fifo_channel $east_channel_density
 
+channel_blockage $core_x0 [expr {$core_y1 - $port_strip}] $column_x $core_y1 $port_strip_density
+
 # Banks straight below, across the fill channel
 set bank_y [expr {$fifo_y - $fifo_bank_channel - [height_of fakeram_256x128]}]
 channel_blockage $column_x [expr {$bank_y + [height_of fakeram_256x128]}] $core_x1 $fifo_y $east_channel_density

@@ -22,6 +22,7 @@ set_dont_use $dont_use_cells
 
 # scan flops, then a first placement to order the chains by
 scan_swap
+source $flow_dir/clock_muxes.tcl
 global_connect
 global_placement -density $place_density
 

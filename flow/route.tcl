@@ -18,7 +18,7 @@ set_dont_use $dont_use_cells
 # Overflow is counted against the adjusted capacity, which global_route itself lets pass as long as
 # free tracks remain. Any such overflow stops the run before detailed routing. The count is read from
 # the total row of the congestion table, and a route that prints no table is an error too.
-proc checked_global_route {step args} {
+proc global_route_overflow {step args} {
   utl::redirectStringBegin
   set failed [catch {global_route {*}$args -verbose} message]
   set text [utl::redirectStringEnd]
@@ -42,6 +42,11 @@ proc checked_global_route {step args} {
     error "route: no congestion table after $step"
   }
   puts "route: overflow after $step: $total tracks"
+  return [list $total $layers]
+}
+
+proc checked_global_route {step args} {
+  lassign [global_route_overflow $step {*}$args] total layers
   if {$total > 0} {
     error "route: global route after $step leaves $total tracks of overflow ([join $layers {, }])"
   }
@@ -62,7 +67,11 @@ repair_timing -setup -setup_margin $route_setup_margin
 # would pad narrow endpoints all the same, so the routed rounds' margin applies.
 repair_hold $eco_hold_margin
 detailed_placement
-checked_global_route "repair" -end_incremental
+# The incremental route can leave a few tracks of overflow that a complete route of the repaired
+# design clears (5 tracks on M2 and M4 on R14n), so that route follows where it does.
+if {[lindex [global_route_overflow "repair" -end_incremental] 0] > 0} {
+  checked_global_route "a complete route after repair" -critical_nets_percentage 0
+}
 estimate_parasitics -global_routing
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]

@@ -16,11 +16,9 @@ read_db $layout
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-set spef [file join [file dirname $layout] clock_tree_${mode}_${corner}.spef]
-if {![file exists $spef]} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file join [file dirname $layout] clock_sinks_${mode}_${corner}.spef]
+write_spef $spef
 read_spef $spef
 unset_timing_derate
 
