@@ -209,7 +209,9 @@ handoff-eco: eco-layout
 	$(eco_make) $(eco_handoff_vars) handoff-sdc-check-bad
 
 # A release is the whole sign-off with the release bars, where nothing may be
-# open and extra benches do not count, followed by the hand-off views.
+# open and extra benches do not count, followed by the hand-off views and the
+# hand-off SDC check's bad cases.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
+	$(MAKE) handoff-sdc-check-bad
