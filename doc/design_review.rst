@@ -13,7 +13,11 @@ from a review of the functional ECO of release 1.3, in which a snoop against a
 fill, a retry, a victim choice and a flush, a mesh reset in a hold window, the
 first snoop and command after a mesh reset, ``HOLD`` at 0 and 65,535, and the
 timing of the new logic were worked through the plan and the interface
-specification. Each row gives
+specification, and P1 to P12 from a review of the respin of release 1.4, in
+which a gated group split across two regions, SRAM clock pins against their
+flops, scan_clk across the five trees in shift, a clock switch on the new
+clock path, a spare flop and a 10-gate metal-only change in S3 were worked
+through the plan. Each row gives
 the failing case, the fix now in the specification, and the run or model that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -377,3 +381,112 @@ covers it. Bench runs are named by their ``+test`` argument.
        its own tags behind its fill, since it becomes ready only after its
        miss entry completes, by which time the tag and line state are
        written, so no run has that case. The message model has no squash.
+   * - P1
+     - medium
+     - A power-gated group split across the west region and the east column:
+       gates are copied by pin count only, so a copy can drive a net that
+       spans both regions, and the early-leaf delay tests only a leaf's latest
+       sink, so its near flops stay early. The plan also gave R12's region
+       densities on two bases.
+     - Not changed in this release. Every flop and SRAM clock pin counts in
+       the skew targets, and the plan now quotes the densities over rows
+       alone.
+     - ``make check-clock-tree`` on R14n (clk_q 57.0 and 57.4 ps against 64);
+       open in the README
+   * - P2
+     - medium
+     - The clock stage resizes and reconnects clock cells with no stated
+       limit, so it could move a sink to another gate, undo the selector's
+       rejoin, or trade insertion in eff for skew in perf.
+     - The cells from the ports to the roots are held from the tree builder
+       on, so the stage cannot touch the selector or the muxes. The stage
+       still judges its rounds in perf alone.
+     - Sign-off equivalence of the final netlist, ``make scan-shift`` on it,
+       and ``make check-clock-tree`` in every mode on R14n
+   * - P3
+     - medium
+     - SRAM clocks fed at the middle of the flops' arrival leave every SRAM
+       input to be padded for its 50 ps of hold, at the most crowded pin
+       edges, and give up setup on the SRAM-launched paths.
+     - Not changed in this release. R14n carries 1,612 hold buffers on SRAM
+       inputs (1,707 in R12).
+     - ``make hold-buffers`` (``runs/hold_buffers.rst``); open in the README
+   * - P4
+     - medium
+     - The plan named only SRAM data inputs for the 6 ps rule and did not say
+       when it runs, and a 4.5 ps gap close to 10% of 50 ps suggested the
+       SRAMs' derate as its cause.
+     - The plan now states the rule as the flow runs it: every SRAM input but
+       the clocks (2,485 pins), in each routed round ahead of that round's
+       detailed route. The flow reads the same constraints with the same
+       derates as sign-off, so the derate is not the cause; the gap was not
+       traced further.
+     - The rounds' logs of R14n (one buffer in perf, none in shift)
+   * - P5
+     - medium
+     - The shift delay chains are set by the medians of the trees at SS, which
+       bounds neither scan_clk's skew over the five trees nor hold in shift at
+       FF, and the plan gave no scan_clk figure for the final layout.
+     - The plan now gives R14n's scan_clk skew. Hold in shift at FF is judged
+       by sign-off.
+     - ``make check-clock-tree`` on R14n (56.2 ps at SS, 37.3 ps at FF);
+       sign-off of R14n (hold met in every mode and corner)
+   * - P6
+     - medium
+     - The 3 ps hold margin rests on the largest gap over about 200 endpoints
+       of one trial layout.
+     - The gap was measured again on R14n (``runs/respin.rst``). Sign-off
+       remains the check of hold.
+     - ``scripts/hold_gap.py`` on R14n; sign-off of R14n
+   * - P7
+     - low
+     - Without the consensus term the AND-OR test mux passes a low pulse to
+       every tree when ``test_mode`` changes while both of its clocks are
+       high.
+     - The interface specification and the integration notes let
+       ``test_mode`` change only while the clocks are low or stopped, or
+       while ``rst_por_n`` is asserted, with the power-on sequence after
+       leaving test mode.
+     - Documents only; no simulation changes ``test_mode`` with the clocks
+       running
+   * - P8
+     - high
+     - A reversal of ``clk_sel`` in mid-switch can raise both selector enables
+       at once, which gives clk_q a 75 ps low pulse and two edges 0.70 ns
+       apart in a worked trace.
+     - The interface specification and the plan now let ``clk_sel`` change
+       only once ``clk_sel_ack`` has followed it, as the integration notes
+       already said. The selector RTL is unchanged.
+     - Not covered: the selector bench does not reverse ``clk_sel`` and does
+       not assert the rule; open in the README
+   * - P9
+     - medium
+     - The plan gave the perf figures alone, with 9.5 ps left under the
+       insertion target, and the clock port buffers are not among the held
+       cells.
+     - The plan now gives eff, clk_mesh and scan_clk beside perf. The five
+       port buffers are BUFx12f in LVT on R14n, as placed.
+     - ``make check-clock-tree`` on R14n (eff insertion 368.9 ps)
+   * - P10
+     - low
+     - A spare flop has only QN, is on no chain, has no reset and exists only
+       on clk_q, so a new bit costs two to four island cells and is neither
+       scanned nor reset unless the change adds it. The plan's tie rule also
+       named the flops' clock pins.
+     - The plan now exempts the clock pin from the tie rule, as the floorplan
+       check does. The rest is unchanged, and the record of a metal-only
+       change must list its unscanned flops.
+     - ``make check-floorplan`` on R14n; open in the README
+   * - P11
+     - medium
+     - The spares are RVT and mostly x1 with one of most types an island, so
+       a 10-gate change on the S3 loop may miss timing or need three islands.
+     - Not changed in this release.
+     - Open in the README
+   * - P12
+     - low
+     - One TIELOx1 drives 52 inputs on a dont-touch net, and no island has a
+       tie-high cell.
+     - Neither the Liberty views nor the constraints limit fanout, and the
+       sign-off's electrical check passes. No tie-high was added.
+     - Sign-off electrical check of R14n; open in the README

@@ -342,7 +342,13 @@ Scan
 
 Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, each within one
 clock domain. With ``test_mode`` at 1, scan_clk drives every domain through the
-block's test muxes and the reset synchronizers' clears are held off. The kit's
+block's test muxes and the reset synchronizers' clears are held off. From
+release 1.4 each test mux is an AND-OR cell that reads each clock once, so a
+change of ``test_mode`` while both its clocks are high can pass a low pulse
+of about one gate delay into every tree. ``test_mode`` must therefore change
+only while scan_clk and the functional clocks are low or stopped, or while
+``rst_por_n`` is asserted, and the block must go through the power-on
+sequence under Resets after it leaves test mode. The kit's
 scan flop has only an inverted output, so the value shifted in is inverted at
 every stage of a chain, and patterns must allow for that. The reset
 synchronizers and the clock selector are not on the chains.

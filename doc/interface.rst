@@ -93,7 +93,11 @@ Delays count from the mean clock arrival at the block's port registers. Every
 port is driven by a BUFx4_ASAP7_75t_L and loaded with 10 fF. Every north-edge
 input goes straight into a register, and every north-edge output comes straight
 from one. ``clk_sel`` and the resets are asynchronous, ``clk_sel_ack`` changes
-on clk_pb, and ``test_mode`` is static in each mode.
+on clk_pb, and ``test_mode`` is static in each mode. ``clk_sel`` may change
+only while ``clk_sel_ack`` equals it, that is, once the previous switch has
+completed. A reversal during a switch can enable both sources at once and
+give clk_q a pulse narrower than 0.625 ns. ``test_mode`` changes only while
+the clocks are low or stopped, or while ``rst_por_n`` is asserted.
 
 
 Command port

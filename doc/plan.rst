@@ -389,6 +389,11 @@ synchronizers on the path of the switch back resolve late, that switch takes 20
 ns, exactly the 8 clk_pb cycles allowed. The simulation shows the nominal
 figures. Every clk_q pulse is a whole phase of one source, so none is narrower
 than the 0.625 ns high time of clk_pa. The selector bench measures both figures.
+This holds only while ``clk_sel`` stays put until ``clk_sel_ack`` has followed
+it. Each side's request looks at the other side's enable, not at the request
+still in its flops, so a reversal in mid-switch can raise both enables for a
+few cycles. The interface specification therefore lets ``clk_sel`` change only
+once the previous switch has completed.
 
 Each clock root (clk_mesh, clk_reg and the selector output) has a test mux that
 passes scan_clk when ``test_mode`` is 1. The selector's clock gates take the raw
@@ -1029,7 +1034,7 @@ are release 1.3's, with the patches folded in, and the block is built again
 from synthesis on release 1.2's outline. The outline, pin sides, pin
 positions and order, layers, strap pitches and bump plan stay as R12's, so
 1.4 replaces 1.3 in the SoC floorplan as it is. The macros keep R12's places.
-The layout of this release is R14.
+The layout of this release is R14, built as run R14n.
 
 Clock trees
 ~~~~~~~~~~~
@@ -1038,11 +1043,19 @@ The clock record of R12 (``runs/clock_tree.rst``) shows where its margins
 went. At SS in perf, clk_q's earliest early arrival was 316.4 ps at a
 completion FIFO word in the south-east and its latest late one 389.3 ps at a
 command buffer payload flop, 7 and 8 levels below the root, both behind power
-gates. Three things made up the 72.9 ps of skew:
+gates. Four things made up the 72.9 ps of skew:
 
-* The early and the late reading of one pin differ by 25 ps on average, about
-  7% of the insertion, because coupling slows late edges and speeds early ones
-  at every stage. This part falls only with the insertion.
+* The early and the late reading of one pin differ by 25 ps on average. About
+  6 ps of it comes from the test mux. Synthesis maps each ``qae_clk_mux`` to an
+  OA222 with a consensus term, (tn | s) & (t | c) & (s | c), which reads the
+  functional clock on two pins and scan_clk on two. Timing takes the faster
+  pin's arc for early arrivals and the slower one's for late arrivals, and the
+  two leave with different slews. The rest grows by 1 to 2 ps at each stage,
+  where the early and late delays of one cell and net differ.
+* The cells ahead of the roots were not held. The repairs sized the
+  selector's OR and the muxes for area, and in the trials of this release the
+  tree builder took clk_q's mux to an AO22x1 and the OR to an OR2x4, both in
+  RVT, which put 12 to 36 ps on every clk_q sink.
 * The tree builder balances on estimated wires. After routing the late
   arrivals of clk_q spread over 48 ps (1% to 99%: 36 ps), and the tails are
   gates with a small tree below them, fed from an overloaded leaf (75 ps of
@@ -1053,14 +1066,23 @@ gates. Three things made up the 72.9 ps of skew:
 
 The delay cells added 66 early-leaf delays (26 ps each, on 1,028 paths), 25
 SRAM clock buffers and 38 cells of shift delay chains. The west region, at
-67% of its area against 46% in the east column, also made clock wires detour
-in the congested logic.
+74.0% of its rows against 54.7% in the east column (see Density), also made
+clock wires detour in the congested logic.
 
 The release keeps the tree builder's tree through the power gates, with each
 gate copied above 32 clock pins and sized for its load, the SRAM clock pins
 fed at the middle of the flops' arrival, and the shift delay chains. It adds
-four changes, each against one of the causes:
+six changes, each against one of the causes:
 
+* Each test mux is an AO22, (c & tn) | (s & t), placed in place of the OA222
+  before placement. The select is constant in every mode, so the consensus
+  term guarded against nothing, and each clock now passes one arc. The
+  equivalence proofs of the placed and the final netlist cover the change.
+* The clock path from the ports to the roots (the selector's gates and OR and
+  the five muxes) is taken to LVT at x2 and kept so: the tree builder and
+  every later repair leave these cells as they are. The tree builder makes no
+  copies of the muxes, since a copy would read scan_clk ahead of its tree's
+  shift delay chain.
 * The selector's gates are joined to their port buffers again after the tree
   is built, so that both sources reach the selector through the same two
   cells and eff's insertion equals perf's within a few ps.
@@ -1078,12 +1100,15 @@ four changes, each against one of the causes:
   loses or gains whole delay buffers until the median of its tree's routed
   sinks lies within half a buffer (about 10 ps) of clk_q's.
 
-Two forms that were built to balance by construction did worse on this
-netlist, and were dropped: gates as the leaves of their branch with every last
-stage at most 24 pins within 20 um (clk_q skew 106.6 ps), and every leaf fed
-from the tree net whose arrival suits its own stage delay (the middle of the
-tree rose by 27 ps as the chosen nets took load). ``runs/clock_tree.rst`` has
-their figures.
+On R14 (layout R14n) at SS clk_q's skew is 57.0 ps in perf and 57.4 ps in
+eff, its insertion 368.5 and 368.9 ps, with an early-late gap of 19.8 ps on
+average. clk_mesh reads 41.6 ps of skew and 275.9 ps of insertion, and
+scan_clk 56.2 ps of skew in shift over all five trees. Two forms that
+were built to balance by construction did worse on this netlist, and were
+dropped: gates as the leaves of their branch with every last stage at most 24
+pins within 20 um (clk_q skew 106.6 ps), and every leaf fed from the tree net
+whose arrival suits its own stage delay (the middle of the tree rose by 27 ps
+as the chosen nets took load). ``runs/clock_tree.rst`` has their figures.
 
 The release's clock targets are tighter than the specification's limits, so
 that a later change on this layout does not reach them: at SS, over every flop
@@ -1131,8 +1156,8 @@ not scanned, and the record of that change must say so. The equivalence
 proof pairs the registers of both netlists and leaves the 64 spare flops
 unpaired, since no compare point reaches them. The floorplan check counts the
 cells of every island, their share of the standard cells (0.8% to 1.5%), that
-every input is on its tie, every output open and every spare flop on clk_q's
-tree.
+every input but a spare flop's clock pin is on its tie, every output open and
+every spare flop on clk_q's tree.
 
 Density
 ~~~~~~~
@@ -1148,7 +1173,10 @@ channels and the channel above the banks (50%), and the strip under the banks
 strip 75%, while the banks' own channels keep 50% for their pin escapes. M3,
 which runs along the macros' M4 pin edges, then went one track over at a
 bank's pin edge in three trial layouts, so the router keeps 25% of M3 in
-reserve rather than 30%.
+reserve rather than 30%. The rows under the north pins, west of the column,
+hold the port buffers of 527 pins and their wires. They packed to 75% and
+were one track over in global routing at spots that moved from trial to
+trial, so they take at most 65%.
 
 Hold and setup
 ~~~~~~~~~~~~~~
@@ -1172,15 +1200,20 @@ SRAM data inputs               16         +4.5 at most
 command port registers, shift  among 183  +4.9 at most
 =============================  =========  =================================
 
-So the tree stage and the routed rounds keep 3 ps, every SRAM data input that
-the repair leaves under 6 ps gets a delay buffer of its own, and the shift
+So the tree stage and the routed rounds keep 3 ps, every SRAM input pin but
+the clocks that a routed round leaves under 6 ps gets a delay buffer of its
+own ahead of that round's detailed route, and the shift
 round lowers the input ports' minimum delay by 5.5 ps in its session for a
 second repair. The tree stage's margin is judged on estimated wires, and the
 routed rounds repair what it leaves.
 
 The density spread moves logic away from its fan-in. With the setup margins
 of release 1.2 (10 ps after the tree and 0 at global route) perf closed at
-+46 ps after the routed rounds, so the repairs now aim at 100 and 110 ps.
++46 ps after the routed rounds, so the repair after the tree now aims at 100
+ps. The estimate at global route reads about 70 ps under the routed slack, and
+a repair there at 110 ps resized 13,000 cells and left M2 and M4 a few tracks
+over, so that stage mends only slack under 60 ps. Where the incremental route
+after a repair still leaves overflow, the stage routes the whole design again.
 
 
 Verification

@@ -192,3 +192,57 @@ Not checked
 * No buffer was removed or resized, and no layout without them was timed.
 * A macro's clock is taken from its first clock pin, which matters only for
   the DAT FIFO macros with their two clocks.
+
+Release 1.4 (R14n)
+------------------
+
+R14n carries 3,630 hold buffers with 301.5 um2 of cell area, against 4,716
+(381.7 um2) in R12, classified by ``make hold-buffers`` on R14n's final
+database in the same way as above.
+
+==========================  =============  =============  =============
+class                       R12 buffers    R14n buffers   R14n area um2
+==========================  =============  =============  =============
+(a) SRAM macro inputs       1,707          1,612          135.477
+(b) scan shift (SI pins)    626            29             2.347
+(c) crossings               342            94             7.407
+(d) functional D pins       2,041          1,895          156.283
+total                       4,716          3,630          301.514
+==========================  =============  =============  =============
+
+===========  ====  ===  ===  =====  =====
+step         (a)   (b)  (c)  (d)    total
+===========  ====  ===  ===  =====  =====
+4_cts        1290  2    1    159    1452
+5_route      317   17   0    371    705
+5_clock      0     0    0    0      0
+5_eco        0     0    0    0      0
+5_eco_shift  4     10   93   1365   1472
+later        1     0    0    0      1
+===========  ====  ===  ===  =====  =====
+
+The one buffer of "later" is the delay buffer that the final step gives an
+SRAM input left under 6 ps. The mesh inputs in shift are still the largest
+group: 1,599 of class (d) on clk_mesh have a port in their fanin, nearly all
+from the shift round, as in R8 and R12.
+
+Three changes brought the count down. Each repair runs just under 0 and takes
+its margin as extra hold uncertainty (plan, Hold and setup), so an end that
+meets hold narrowly is not padded. The margins come from this layout's own
+gap between the flow's extracted hold and sign-off's at the endpoints that
+sign-off read under 15 ps on R14l (``scripts/hold_gap.py``: flops +2.7 ps at
+most, scan inputs +1.6, SRAM data inputs +4.5, command port registers in shift
++4.9), so the routed rounds keep 3 ps, SRAM inputs 6 ps and the input ports in
+the shift round 5.5 ps. The AND-OR test muxes of R14n then took 5.7 ps off the
+early-late gap of every clk_q pin (``runs/clock_tree.rst``), which the hold
+checks between flops of one tree carry as pessimism.
+
+====================================  =====  =====  =====  =====
+run                                   R14j   R14l   R14m   R14n
+====================================  =====  =====  =====  =====
+hold buffers                          4,713  4,044  4,014  3,630
+worst hold at sign-off, FF (ps)       +5.65  +3.08  n/a    +1.42
+====================================  =====  =====  =====  =====
+
+R14m was not signed off on its own. The sign-off figures are ``signoff run
+--only slack,electrical`` on each layout, the worst over modes and corners.

@@ -9,27 +9,37 @@ R3 and before detailed routing from R5 on.
 DRC is the router's count after its last pass. Area is the standard-cell area,
 macros aside.
 
-===  ===============================  ===========  =========  ==========  =========  ========  =====  ==========
-run  netlist and change               stage        WNS (ps)   TNS (ps)    hold (ps)  overflow  DRC    area (um2)
-===  ===============================  ===========  =========  ==========  =========  ========  =====  ==========
-R1   early core snapshot              placement    -1,019     -721,660    n/a        0.2%      n/a    n/a
-R2   CMD_DEPTH 16                     placement    +51        0           n/a        662       n/a    n/a
-R3   CMD_DEPTH 8                      placement    +32        0           n/a        957       n/a    n/a
-R4   first route, tags abutted        ECO          0          0           0          n/a       12     n/a
-R5   tags a halo apart                sign-off     +57.0      0           -77.7      923       0      14,243
-R6   port buffers, shift-mode ECO     sign-off     +67.6      0           +2.9       998       0      n/a
-R7   clock port buffers, scan_en      sign-off     +23.7      0           +12.1      n/a       0      14,656
-R8   no overflow, 2 um M8/M9 straps   sign-off     +73.9      0           +5.1       0         0      14,395
-R9   clock gates, trees through them  sign-off     +55.2      0           -6.9       0         0      12,444
-R10  packed arrays, SRAM clock feed   sign-off     +101.5     0           +8.3       0         0      12,659
-R11  outline at 56%, chains in tree   sign-off     +103.3     0           +1.0       0         0      n/a
-     order, routed hold margin -0.1
-R12  hold margins from R11's          sign-off     +102.4     0           +6.2       0         0      12,404
-     sign-off (3.5 ps, SRAM 6 ps)
-R13  functional ECO on R12, at most  sign-off     +60.0      0           +7.3       n/a       0      12,701
-     three new sinks a clock leaf
-     (``runs/eco.rst``)
-===  ===============================  ===========  =========  ==========  =========  ========  =====  ==========
+====  ===============================  ===========  =========  ==========  =========  ========  =====  ==========
+run   netlist and change               stage        WNS (ps)   TNS (ps)    hold (ps)  overflow  DRC    area (um2)
+====  ===============================  ===========  =========  ==========  =========  ========  =====  ==========
+R1    early core snapshot              placement    -1,019     -721,660    n/a        0.2%      n/a    n/a
+R2    CMD_DEPTH 16                     placement    +51        0           n/a        662       n/a    n/a
+R3    CMD_DEPTH 8                      placement    +32        0           n/a        957       n/a    n/a
+R4    first route, tags abutted        ECO          0          0           0          n/a       12     n/a
+R5    tags a halo apart                sign-off     +57.0      0           -77.7      923       0      14,243
+R6    port buffers, shift-mode ECO     sign-off     +67.6      0           +2.9       998       0      n/a
+R7    clock port buffers, scan_en      sign-off     +23.7      0           +12.1      n/a       0      14,656
+R8    no overflow, 2 um M8/M9 straps   sign-off     +73.9      0           +5.1       0         0      14,395
+R9    clock gates, trees through them  sign-off     +55.2      0           -6.9       0         0      12,444
+R10   packed arrays, SRAM clock feed   sign-off     +101.5     0           +8.3       0         0      12,659
+R11   outline at 56%, chains in tree   sign-off     +103.3     0           +1.0       0         0      n/a
+      order, routed hold margin -0.1
+R12   hold margins from R11's          sign-off     +102.4     0           +6.2       0         0      12,404
+      sign-off (3.5 ps, SRAM 6 ps)
+R13   functional ECO on R12, at most  sign-off     +60.0      0           +7.3       n/a       0      12,701
+      three new sinks a clock leaf
+      (``runs/eco.rst``)
+R14j  release 1.3's RTL from          sign-off     +114.3     0           +5.65      0         0      12,505
+      synthesis, spare cells, hold
+      repair under 0, setup margins
+      100 and 110 ps
+R14l  shift delay chains set again    sign-off     +159.6     0           +3.08      0         0      12,480
+      on routed wires
+R14m  hold margins from R14l's gap    ECO          +154.8     0           +2.1       0         0      12,488
+R14n  AND-OR test muxes, clock path   sign-off     +137.1     0           +1.42      0         0      12,350
+      held, route repair under 60
+      ps, port strip at 65%
+====  ===============================  ===========  =========  ==========  =========  ========  =====  ==========
 
 R1 to R3 are recorded in the first placement record, R4 to R8 in the record
 of the first full pass, and the sign-off of R8 in its own record. In R4 the
@@ -50,3 +60,8 @@ after its timing, power, drop, DRC and mutant checks had passed, once its hold
 figures had given the margins of R12. R13 is release 1.3's ECO layout, built
 from R12's final database by the ECO stages, with no global route of its own;
 its earlier attempts are rows of the ECO record.
+R14j to R14n are layouts of release 1.4, built again from synthesis on R12's
+outline (``runs/respin.rst``, and ``runs/clock_tree.rst`` for the clock runs
+between them). Their sign-off rows ran only the slack and electrical checks,
+except R14n, which the release run signed off whole. R14m's figures are the
+flow's, after its shift round.
