@@ -10,6 +10,13 @@ formats and port timing are given in the Notchback-QAE interface specification.
 The die is 177.174 by 177.390 um (31,429 um2), with the core 2.16 um inside
 each edge.
 
+Release 1.4 replaces release 1.3 as it is. Its outline, pin positions and
+order, pin layers, supply straps and bump plan are release 1.3's (and release
+1.2's): the abstracts of both layouts are equal in their outline and in every
+pin's name, direction, layer and shapes. What changed inside is the clock
+structure, the spare cells and the placement, so the timing and power views,
+the SPEF and the GDS are new, and the figures below are release 1.4's.
+
 
 Clocks
 ------
@@ -298,19 +305,19 @@ that lie under the pad, at six points 4 um apart along each strap, which makes
 ``scripts/power_sources.py`` (``make power-sources``) writes these points from
 the M9 straps of the DEF. A different bump plan needs a new IR run of the block.
 
-In the sign-off of R12 the static analysis ran at the workload's power in
-``perf`` at TT, 138.9 mW, with the supply at 0.7 V. The SRAM power in it rests on
+In the sign-off of R14n the static analysis ran at the workload's power in
+``perf`` at TT, 139.1 mW, with the supply at 0.7 V. The SRAM power in it rests on
 the macros' typical-only views, so the figures are estimates.
 
 ======  ============  ========  ==============================================
 rail    worst drop    of 0.7 V  where
 ======  ============  ========  ==============================================
-VDD     14.3 mV       2.04%     tag SRAM ``u_core.u_own.g_tag[1]``
-VSS     13.1 mV       1.87%     tag SRAM ``u_core.u_own.g_tag[3]``
+VDD     14.3 mV       2.05%     tag SRAM ``u_core.u_own.g_tag[1]``
+VSS     13.1 mV       1.88%     tag SRAM ``u_core.u_own.g_tag[3]``
 ======  ============  ========  ==============================================
 
 The sign-off command adds the specification's SRAM power to each macro on top
-of the power of its Liberty view, so the 138.9 mW above count the SRAMs twice
+of the power of its Liberty view, so the 139.1 mW above count the SRAMs twice
 and bound the drop from above. The hand-off reports repeat the analysis for
 each mode with its own activity from a simulation of the final netlist, the
 SRAMs at the specification's power alone, and the same feed points:
@@ -318,11 +325,11 @@ SRAMs at the specification's power alone, and the same feed points:
 =======  =====================  ==========  =================  =================
 mode     activity               power       ``VDD`` drop       ``VSS`` drop
 =======  =====================  ==========  =================  =================
-perf     workload, clk_q        61.3 mW     5.27 mV (0.84%)    4.22 mV (0.67%)
+perf     workload, clk_q        61.5 mW     4.76 mV (0.75%)    4.24 mV (0.67%)
          at 800 MHz
-eff      workload, clk_q        56.7 mW     4.71 mV (0.75%)    4.17 mV (0.66%)
+eff      workload, clk_q        56.7 mW     4.72 mV (0.75%)    4.18 mV (0.66%)
          at 400 MHz
-shift    every chain shifting   57.0 mW     4.71 mV (0.75%)    4.19 mV (0.66%)
+shift    every chain shifting   57.0 mW     4.71 mV (0.75%)    4.18 mV (0.66%)
          at 100 MHz
 =======  =====================  ==========  =================  =================
 
@@ -331,7 +338,7 @@ SRAM ``u_seq_low`` on ``VDD`` and at the tail ticket SRAM on ``VSS``, so the
 three modes differ by less than 1 mV.
 
 The specification allows a static drop of 3% on each rail. The block's own
-drop from the feed points takes 2.04% of it on ``VDD`` and 1.87% on ``VSS`` as
+drop from the feed points takes 2.05% of it on ``VDD`` and 1.88% on ``VSS`` as
 the sign-off counts it, and under 1% on each rail with the specified SRAM
 power. No document gives a budget for the drop in the package and in the
 chip's grid above the bumps. That drop adds to the block's figures.
@@ -411,10 +418,10 @@ while the file is read fails the check, and the worst slack of every clock
 group and port group must lie within 1 ps of the project's constraints on the
 layout.
 
-The SPEF carries the same parasitics as the sign-off run of R12. The timing
+The SPEF carries the same parasitics as the sign-off run of R14n. The timing
 reports give, for each mode at SS, TT and FF, the worst setup and hold slack
 of each clock group, the worst input and output port of each interface, and
-the worst path of each group. Their figures match the sign-off of R12.
+the worst path of each group. Their figures match the sign-off of R14n.
 
 The Liberty views are written one mode and one corner at a time, because with
 both corners loaded the fast view gets the slow corner's clock-to-output,
@@ -433,11 +440,10 @@ views, and the top must apply them from the SDC. The SRAM timing inside the
 Liberty views rests on typical-only macro views with a 10% derate, so those
 figures are estimates.
 
-In the sign-off of R12, the worst hold slack at FF of a path that starts and
-ends inside the block was 12.9 ps in ``perf`` and ``eff``, into a reset
-synchronizer of clk_reg, and 6.2 ps in ``shift``, into the Gray-pointer
-synchronizer of a DAT FIFO, since in ``shift`` scan_clk also times the
-crossings. Flat timing of the chip,
+In the sign-off of R14n, the worst hold slack at FF of a path that starts and
+ends inside the block was 5.7 ps in ``perf`` and ``eff``, into a data input of
+slot bank 3, and 1.4 ps in ``shift``, into the Gray-pointer synchronizer of a
+DAT FIFO, since in ``shift`` scan_clk also times the crossings. Flat timing of the chip,
 with this block's netlist and SPEF, can read such paths a few ps worse than
 the block's own run, so a hold miss found there should be compared with these
 figures before the block's layout is changed.

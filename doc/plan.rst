@@ -762,7 +762,10 @@ register files well inside its edges, since that strap alone joins their own
 M6 straps to the mesh (3.40 um for the outline of release 1.2). The rows under
 the banks take the merge of the four banks' read data, whose 512 inputs come
 from both bank channels at once, so global placement fills them to at most 60%,
-as it fills every channel between macros to at most 50%.
+as it fills every channel between macros to at most 50%. Release 1.4 raises
+the FIFO channels and the channel above the banks to 70% and the rows under
+the banks to 75%, keeps the bank channels at 50%, and holds the rows under the
+north pins west of the column to 65% (see Respin, Density).
 
 The north edge carries 1,054 pins on M5 and M7, in the mesh stop's order. From
 west to east come the command port, the completion port, then REQ out, RSP in,
@@ -812,7 +815,11 @@ tree whose root sits near the middle of the west edge. A tree reaching across
 about 170 um costs about 300 ps. clk_mesh enters on the west edge too and must
 reach the north edge and the FIFO row, about 300 ps of tree behind one test mux,
 against 350 ps. These are estimates from cell delays, and the insertion script
-measures the routed trees. Skew is held to 80 ps in each domain.
+measures the routed trees. Skew is held to 80 ps in each domain. From release
+1.4 each test mux is an AND-OR cell that reads each clock once, and every cell
+from the clock ports to the roots is LVT at x2 and held so by the tree builder
+and the repairs (see Respin). R14n's cells ahead of clk_q's root cost 83 ps at
+SS, up to the mux's output.
 
 From release 1.1 the trees are built from the clock sources through the power
 clock gates, which are nodes of the tree. A gate that drives more than 32
@@ -835,8 +842,8 @@ such as those of the completion FIFO, and an SRAM that no tree net in reach
 feeds late enough. Each leaf whose latest sink lies more than 10 ps ahead of
 the middle of the tree's flops gets delay buffers ahead of its driver, one at
 a time until it is within that, since the skew check counts the earliest early
-arrival against the latest late one, which adds about 25 ps to the tree's own
-spread. In shift, the small trees of clk_reg and of the selector's
+arrival against the latest late one, which added about 25 ps to the tree's
+own spread in R12 and about 20 ps in R14n. In shift, the small trees of clk_reg and of the selector's
 synchronizers aim 25 ps under the estimated middle of clk_q, because the
 placement estimate reads the long clk_q tree about 30 ps later, against
 extraction, than the short trees beside their muxes.

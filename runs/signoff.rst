@@ -572,3 +572,94 @@ scan_clk 79.5 ps). The hand-off SDC check of R13 and its two bad cases are in
 ``runs/handoff.rst`` (section Release 1.3). The bad cases of the SDC check
 were also run afterwards on R12's hand-off views of this run (``make
 handoff-sdc-check-bad`` in the same build), and both were rejected.
+
+Release 1.4
+===========
+
+``make release`` ran from a clean checkout of commit 0918a7f with an empty
+build folder, while CI ran beside it for its first 6 minutes. It built R14n
+from synthesis (the synthesized netlist, the final netlist and the final DEF
+equal those of the working build that was signed off with ``--record``, byte
+for byte), ran the sign-off command with its release bars, ran every project
+check, built the hand-off views and ran the hand-off SDC check's bad cases, in
+61 min 11 s on this machine (sign-off 41 min). The record of figures had been
+renewed from R14n before, in a whole run of its own with ``--record``
+(SIGNOFF PASS, 28 passed, record not compared). The verdict lines::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  size         2 of 2 items passed, 34 s
+  PASS  placement    4 of 4 items passed, 41 s
+  PASS  structure    7 of 7 items passed, 45 s
+  PASS  grid         7 of 7 items passed, 77 s
+  PASS  bench        19 of 19 items passed, 98 s
+  PASS  design       14 of 14 items passed, 103 s
+  PASS  coverage     3 of 3 items passed, 179 s
+  PASS  crossings    14 of 14 items passed, 197 s
+  PASS  equiv        6 of 6 items passed, 257 s
+  PASS  macros       23 of 23 items passed, 259 s
+  PASS  rtl          6 of 6 items passed, 317 s
+  PASS  parasitics   3 of 3 items passed, 344 s
+  PASS  electrical   19 of 19 items passed, 344 s
+  PASS  corners      14 of 14 items passed, 350 s
+  PASS  slack        63 of 63 items passed, 351 s
+  PASS  lvs          7 of 7 items passed, 366 s
+  PASS  gatesim      24 of 24 items passed, 719 s
+  PASS  power        7 of 7 items passed, 752 s
+  PASS  drc          3 of 3 items passed, 761 s
+  PASS  routing      6 of 6 items passed, 793 s
+  PASS  mutants      2 of 2 items passed, 847 s
+  PASS  ir           2 of 2 items passed, 889 s
+  PASS  exceptions   3 of 3 items passed, 2404 s
+  PASS  clocks       21 of 21 items passed, 2405 s
+  PASS  constrained  26 of 26 items passed, 2405 s
+  PASS  sdc          33 of 33 items passed, 2406 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS qae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goals check judged ``bench_resident_ops_per_cycle`` at 1.0005 and
+``die_area_um2`` at 31,429 (at most 31,600), and the 17 recorded figures
+matched. The slack of each mode at each corner, from the hand-off's timing
+summary, which equals the sign-off's::
+
+  mode     setup SS  setup TT  setup FF   hold SS   hold TT   hold FF
+  perf       +137.1    +281.6    +325.9     +36.2     +18.9      +5.7
+  eff        +171.3    +281.6    +325.9     +36.2     +18.9      +5.7
+  shift     +4323.7   +4781.7   +5022.0     +32.3     +14.0      +1.4
+
+IR drop 2.05% on VDD and 1.88% on VSS (of 0.7 V, the SRAMs counted twice).
+Coverage 99.1% of lines and 97.9% of branches, mutants 90.0% of all and
+100.0% of control, by the top-level bench alone.
+
+The project's checks in the same run, each passed:
+
+* scan shift on the final netlist: ``scan-shift: build/qae/6_final.v passed``.
+* four-state run: ``xcheck: rtl passed``, ``xcheck: synth passed``,
+  ``xcheck: final passed``.
+* cell count: 57,088 instances. SLVT share: 4.7% of 69,501 standard cells.
+* selector bench: switch within 5.40 cycles of the slower source, narrowest
+  clk_q pulse 0.625 ns.
+* skew and insertion at SS, against the limits and release 1.4's targets:
+  clk_q 57.0 ps and 368.5 ps in perf, 57.4 ps and 368.9 ps in eff, clk_mesh
+  41.6 ps and 275.9 ps, clk_reg 11.7 ps, clk_pa 7.5 ps, clk_pb 3.6 ps,
+  scan_clk 56.2 ps, every line PASS.
+* floorplan: 153 items, the regions at 69.6% and 61.5% of their rows against
+  the core's 66.2%, 704 spare cells in 32 islands.
+
+The hand-off wrote the 38 files of its manifest. Its SDC check passed in
+every mode at SS and FF with no difference from the project's constraints,
+and its two bad cases were rejected::
+
+  PASS perf SS: setup 137.14 (137.14), hold 36.17 (36.17); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS shift FF: setup 5021.99 (5021.99), hold 1.42 (1.42); 28 figures, largest difference +0.00 ps, limit 1 ps
+  handoff-sdc-check-bad: the misspelt_pin case was rejected, as it must be
+  handoff-sdc-check-bad: the lost_hold_uncertainty case was rejected, as it must be
+
+Power and drop of each mode at TT, SRAMs at the specification's power::
+
+  mode   total   clock  registers  comb.   SRAM  leakage   VDD mV  VDD %   VSS mV  VSS %
+  perf    61.5    5.12       5.50   1.21   49.6    0.064     4.76   0.75     4.24   0.67
+  eff     56.7    3.10       3.29   0.70   49.5    0.065     4.72   0.75     4.18   0.66
+  shift   57.0    1.73       4.07   1.58   49.5    0.052     4.71   0.75     4.18   0.66
+
+Cell power in perf is 11.9 mW (total less SRAM), against the 15 mW target.

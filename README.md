@@ -13,77 +13,82 @@ clk_pb) and `shift` (scan).
 
 ![Floorplan of level qae](runs/layout.png)
 
-The picture is the floorplan of run R12 in `runs/runs.rst`, drawn by
-`flow/floorplan_picture.py` from the final DEF (`make pictures`, part of `make
-gds`): 177.2 x 177.4 um, north edge up, with the SRAM macros by function, the
-placed standard cells, and the port groups of the north and west edges. Routing
-and supply straps are left out. The congestion map of its first global route
-is `runs/congestion.png` (`make congestion-picture`).
+The picture is the floorplan of run R14n in `runs/runs.rst`, the layout of
+release 1.4, drawn by `flow/floorplan_picture.py` from the final DEF (`make
+pictures`, part of `make gds`): 177.2 x 177.4 um, north edge up, with the SRAM
+macros by function, the placed standard cells, and the port groups of the north
+and west edges. Routing and supply straps are left out. The congestion map of
+its first global route is `runs/congestion.png` (`make congestion-picture`),
+and clk_q's tree over the floorplan is `runs/clock_tree.png` (`make
+clock-tree-picture`).
 
 Status
 ------
 
-Release 1.3 is declared on commit f6bc448: a functional ECO of R12 (section
-Release 1.3 below), layout R13. `make release` from a clean checkout of
-f6bc448 with an empty build folder rebuilt R12 byte for byte, gave SIGNOFF PASS
-for `signoff/qae.toml` (29 passed) and `signoff/qae_eco.toml` (30 passed) with
-the release bars, passed every project check on both layouts and built both
-layouts' hand-off views, in 100 min 51 s (`runs/signoff.rst`, section Release
-1.3). CI passed on 36ec981 in 5 min 48 s; the commits after f6bc448 touch
-documents and records only.
+Release 1.4 is release 1.3's function built again from synthesis on release
+1.2's outline, layout R14n (section Release 1.4 below). It replaces release
+1.3 in the SoC floorplan as it is: outline, pins, layers, straps and bumps are
+R12's, shape for shape in the abstracts. `make release` from a clean
+checkout of 0918a7f with an empty build folder rebuilt R14n byte for byte,
+gave SIGNOFF PASS with the release bars (29 passed, the 17 recorded figures
+met), passed every project check and built the 38 hand-off views with the
+hand-off SDC check and its two bad cases, in 61 min 11 s (`runs/signoff.rst`,
+section Release 1.4). CI passed on 0918a7f in 6 min 13 s; the commits after
+it touch documents and records only. Every target of the release is met, so
+`signoff/pending` is empty.
 
-Release 1.2 is release 1.1's RTL and bench in the outline that 56% of its
-clock-gated netlist gives (section Release 1.2 below), layout R12. `make
-signoff` on R12 passed every project check and every check of the sign-off
-command but the record of figures, which release 1.1 had set, and the figures
-were then recorded again (`runs/outline.rst`). Release 1.2, commit ba17a8e,
-then passed `make release` from a clean checkout with SIGNOFF PASS and every
-project check (`runs/signoff.rst`, section Release 1.2).
+Release 1.3 is commit f6bc448, a functional ECO of R12, layout R13. Release 1.2
+is commit ba17a8e (layout R12), release 1.1 commit 4e99402 (R10) and release
+1.0 commit d0f6d9c (R8). Each stays buildable from its commit with `git
+checkout COMMIT; make release` in a clean checkout with an empty build folder
+(sections below).
 
 The outline was computed by the outline step at 56% utilization as the
 specification defines it (standard cells and taps over the core less the
 macros) from the netlist of release 1.1, and frozen there: core 172.854 x
 173.070 um, die 177.174 x 177.390 um (31,429 um2, against the limit of 31,600
-um2). The placed layout reads 57.8%, and the floorplan check holds it within
-3% of 56%.
+um2). R14n reads 58.0% by that definition after placement, and the floorplan
+check holds the outline within 3% of 56%.
 
-Synthesis gives 57,473 instances against the planned 50,000 at the smallest
-accepted command buffer depth (CMD_DEPTH 8), and the routed layout holds 70,155
-standard cells, 4,716 of them hold buffers (`runs/outline.rst`).
+Synthesis gives 57,088 instances of release 1.3's RTL (57,067 cells as the
+sign-off counts them) against the planned 50,000 at the smallest accepted
+command buffer depth (CMD_DEPTH 8), and the routed layout holds 69,501
+standard cells, 3,630 of them hold buffers and 704 spare cells.
 
 Targets and results
 -------------------
 
-Figures are from the sign-off run of R12 unless the run column says otherwise.
-Release 1.3's layout R13 meets every target as well, and its figures stand
-beside R12's in the table of section Release 1.3.
-The worst slack of each mode at each corner is tabled in `runs/outline.rst`.
+Figures are from the sign-off run of R14n (`make signoff`, with `--record`)
+unless the run column says otherwise. The release run of 0918a7f rebuilt
+the same layout and gave the same figures. Release 1.4's own targets (clock
+margins, spare cells, density, hold buffers, setup and area) are in the
+table of section Release 1.4.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_q in perf (800 MHz, SS) | setup and hold met at SS, TT, FF | setup +102.4 ps, hold +12.9 ps | sign-off R12 |
-| clk_q in eff (400 MHz) | setup and hold met at SS, TT, FF | setup +141.8 ps, hold +12.9 ps | sign-off R12 |
-| scan shift and capture (100 MHz) | setup and hold met at SS, TT, FF | setup +4.23 ns, hold +6.2 ps | sign-off R12 |
-| clock gates | setup and hold of every gate met in every mode and corner | met (part of the slack above) | sign-off R12 |
-| minimum pulse width | clean at every clock pin | clean | sign-off R12 |
-| throughput | one operation per core cycle on resident lines | 1.000 per clk_q cycle | bench workload |
-| skew | 80 ps per domain, gated and ungated flops together | clk_q 72.9 (perf) and 74.0 (eff), clk_mesh 60.0, clk_reg 18.0, scan_clk 75.8 ps at SS | `make check-clock-tree` on R12 |
-| insertion delay | clk_mesh 350 ps, clk_q 420 ps | clk_mesh 315.3 ps, clk_q 389.3 ps (perf) and 407.7 ps (eff) at SS | `make check-clock-tree` on R12 |
-| Vt mix | SLVT at most 35% of cells | 2.6% | `make check-slvt` on R12 |
-| static IR drop | 3% per rail | VDD 2.04%, VSS 1.87% of 0.7 V at TT, with the SRAMs counted twice (views and specification) | sign-off R12 |
-| static IR drop per mode | 3% per rail | at most 0.84% VDD, 0.67% VSS of 0.63 V, SRAMs at the specified power | `make handoff` on R12 |
-| cell power in perf | at most 15 mW (release 1.1) | 11.8 mW, from 29.7 mW in release 1.0 | `make handoff` on R12 |
+| clk_q in perf (800 MHz, SS) | setup and hold met at SS, TT, FF | setup +137.1 ps, hold +5.7 ps (FF) | sign-off R14n |
+| clk_q in eff (400 MHz) | setup and hold met at SS, TT, FF | setup +171.3 ps, hold +5.7 ps (FF) | sign-off R14n |
+| scan shift and capture (100 MHz) | setup and hold met at SS, TT, FF | setup +4.32 ns, hold +1.4 ps (FF) | sign-off R14n |
+| clock gates | setup and hold of every gate met in every mode and corner | met (part of the slack above) | sign-off R14n |
+| minimum pulse width | clean at every clock pin | clean | sign-off R14n |
+| throughput | one operation per core cycle on resident lines | 1.0005 per clk_q cycle (bench figure) | bench workload |
+| skew | 80 ps per domain, gated and ungated flops together | clk_q 57.0 (perf) and 57.4 (eff), clk_mesh 41.6, clk_reg 11.7, scan_clk 56.2 ps at SS | `make check-clock-tree` on R14n |
+| insertion delay | clk_mesh 350 ps, clk_q 420 ps | clk_mesh 275.9 ps, clk_q 368.5 ps (perf) and 368.9 ps (eff) at SS | `make check-clock-tree` on R14n |
+| Vt mix | SLVT at most 35% of cells | 4.7% | `make check-slvt` on R14n |
+| static IR drop | 3% per rail | VDD 2.05%, VSS 1.88% of 0.7 V at TT, with the SRAMs counted twice (views and specification) | sign-off R14n |
+| static IR drop per mode | 3% per rail | at most 0.75% VDD, 0.67% VSS of 0.63 V, SRAMs at the specified power | `make handoff` on R14n |
+| cell power in perf | at most 15 mW (release 1.1) | 11.9 mW, from 29.7 mW in release 1.0 | `make handoff` on R14n |
 | selector switch | within 8 cycles of the slower source | 5.40 cycles | `make selector` (`runs/selector.rst`) |
 | narrowest clk_q pulse | 0.625 ns | 0.625 ns | `make selector` (`runs/selector.rst`) |
 | aspect | at most 1.3 | 1.001 | `make check-floorplan` |
-| starting utilization | 56% at the outline's freeze | 56.0% at the outline, 57.8% placed | `make check-floorplan` on R12 |
-| die area | at most 31,600 um2 (goal) | 31,429 um2 | sign-off R12 |
-| instances | about 50,000 | 57,473 synthesized, 70,155 placed and routed | synthesis, sign-off R12 |
-| SRAM macros | 21, placed flat | 21 | sign-off R12 |
-| signal and power layers | signals M1 to M7, power on M8 and M9 | as specified | sign-off R12 |
-| coverage | 90% of lines and branches | 99.1% lines, 97.4% branches (top-level bench) | sign-off R12 |
-| mutants | 85% of all, 70% of control | 86.7% and 80.0% (top-level bench) | sign-off R12 (`runs/mutants.rst`) |
-| router violations, DRC | none | 0 | sign-off R12 |
+| starting utilization | 56% at the outline's freeze | 55.9% at the outline, 58.0% placed | `make check-floorplan` on R14n |
+| die area | at most 31,600 um2 (goal) | 31,429 um2 | sign-off R14n |
+| instances | about 50,000 | 57,088 synthesized, 69,501 placed and routed | synthesis, sign-off R14n |
+| SRAM macros | 21, placed flat | 21 | sign-off R14n |
+| signal and power layers | signals M1 to M7, power on M8 and M9 | as specified | sign-off R14n |
+| coverage | 90% of lines and branches | 99.1% lines, 97.9% branches (top-level bench) | sign-off R14n |
+| mutants | 85% of all, 70% of control | 90.0% and 100.0% (top-level bench alone) | sign-off R14n |
+| router violations, DRC | none | 0 | sign-off R14n |
 
 Timing of paths that touch the SRAM macros, their power and the IR drop rest on
 the macros' typical-only views and are estimates.
@@ -109,6 +114,7 @@ with their planted faults. Other targets:
 | `make hold-buffers` | the hold buffers of the final layout by what they protect (`runs/hold_buffers.rst`) |
 | `make pictures` | the floorplan picture of the final layout |
 | `make congestion-picture` | the congestion map of the first global route |
+| `make clock-tree-picture` | clk_q's tree over the floorplan, sinks shaded by their arrival in perf at SS |
 | `make model` | the two Murphi models of the link protocol and the slot pipeline (outside CI) |
 | `make selector` | the selector bench, with its switch time and narrowest clk_q pulse |
 
@@ -138,19 +144,113 @@ Repository
 | `tests/cases/` | inputs that the checks must reject, and bench data |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | the specification, the interface specification, the design review and the integration notes |
-| `eco/` | the RTL and bench patches of the functional ECO of release 1.3, and its list of cones copied whole |
 | `tools/` | all that is specific to the four tools of the build |
 
 The block is flat, with no hardened partitions, so there is no timing across
 levels to check beyond what the sign-off command times on the one layout.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 0918a7f, built by `git checkout 0918a7f; make
+release`. It carries release 1.3's RTL and bench, which the lock now holds (release
+1.2's with release 1.3's patches folded in), without its ECO: the block is
+synthesized and laid out again on R12's outline, and the macros keep R12's
+places. `scripts/lef_compare.py` finds R14n's abstract equal to R12's in its
+outline and in every pin's name, direction, layer and shapes, the M9 supply
+straps included, so release 1.4 replaces release 1.3 in the SoC as it is
+(`runs/respin.rst`). The functional ECO flow of release 1.3 stays in the tree
+for the next change on this layout (`flow/eco_stages.mk`, with the start
+database in `ECO_START`, by default the level's own build), but it does not
+run in this release: `eco/` holds no patch, and `make eco` says so and stops.
+The patches and the frozen sign-off of release 1.3 stay at its commit.
+
+What changed, each against a cause that the clock record of R12 found
+(`runs/clock_tree.rst`, plan section Respin):
+
+* The test muxes are AND-OR cells that read each clock once. Synthesis had
+  made each an OA222 with a consensus term, which read the clock on two pins,
+  so every sink carried the two arcs' gap between its early and late arrival.
+* The cells from the clock ports to the roots are held at LVT x2 from the tree
+  builder on, which had sized clk_q's mux and the selector's OR down for area,
+  and the muxes are not copied. The selector's gates hang on their port
+  buffers again after the tree, so eff's insertion is perf's.
+* A clock stage after routing evens the routed trees and sets the shift delay
+  chains again on the routed wires.
+* 704 spare cells in 32 islands of 22 cells and a tie, denser over the
+  ownership engine, the command buffer and S2 and S3.
+* The east column takes more logic and the rows under the north pins less, so
+  each region lies within 8 points of the core's placed density.
+* Each hold repair runs just under 0 with its margin as extra uncertainty,
+  and the margins come from this layout's own gap between the flow and
+  sign-off. The chains are ordered by clock group and location together.
+
+Release 1.4's targets, on R14n:
+
+| target | limit of release 1.4 | R14n | run |
+|---|---|---|---|
+| skew, every domain and mode at SS | at most 64 ps | clk_q 57.0 / 57.4 ps (perf / eff), clk_mesh 41.6, clk_reg 11.7, clk_pa 7.5, clk_pb 3.6, scan_clk 56.2 ps | `make check-clock-tree` |
+| clk_q insertion, perf and eff at SS | at most 378 ps | 368.5 / 368.9 ps | `make check-clock-tree` |
+| clk_mesh insertion at SS | at most 315 ps | 275.9 ps | `make check-clock-tree` |
+| spare cells | about 1% of the routed cells | 704 of 69,501 (1.01%) | `make check-floorplan` |
+| region density | within 8 points of the core's placed mean | west 69.6%, east column 61.5%, core 66.2% | `make check-floorplan` |
+| hold buffers | below R12's 4,716 | 3,630 | `make hold-buffers` |
+| routed wire | at most R12's 694.1 mm | 656.9 mm | sign-off |
+| perf setup at SS | at least +100 ps | +137.1 ps | sign-off |
+| routed standard-cell area | at most 12,404 um2 plus release 1.3's synthesized growth over 1.2 | 12,349.5 um2, against 12,379 um2 | sign-off |
+
+The area limit is R12's routed 12,403.6 um2 plus the synthesized area that
+release 1.3's RTL adds over release 1.2's: 18,855.9 against 18,880.8 um2 in
+synthesis, -24.9 um2, so the limit is 12,378.7 um2. It counts the 81.6 um2
+of spare cells and their ties.
+
+Before and after, R12 and R13 from the release run of f6bc448 and R14n from
+its sign-off and hand-off (setup and hold from the sign-off, skew and insertion
+by `make check-clock-tree`):
+
+| item | release 1.2 (R12) | release 1.3 (R13) | release 1.4 (R14n) |
+|---|---|---|---|
+| setup, perf / eff / shift at SS | +102.4 / +141.8 ps / +4.23 ns | +60.0 / +140.8 ps / +4.21 ns | +137.1 / +171.3 ps / +4.32 ns |
+| setup at TT / FF, perf | +246.7 / +298.8 ps | +245.3 / +297.0 ps | +281.6 / +325.9 ps |
+| hold at SS / TT / FF, perf and eff | n/a / n/a / +12.9 ps | n/a / n/a / +12.9 ps | +36.2 / +18.9 / +5.7 ps |
+| hold at SS / TT / FF, shift | n/a / n/a / +6.2 ps | n/a / n/a / +7.3 ps | +32.3 / +14.0 / +1.4 ps |
+| clk_q skew, perf / eff at SS | 72.9 / 74.0 ps | 76.9 / 78.0 ps | 57.0 / 57.4 ps |
+| clk_q insertion, perf / eff at SS | 389.3 / 407.7 ps | 393.6 / 411.9 ps | 368.5 / 368.9 ps |
+| clk_mesh skew and insertion at SS | 60.0 and 315.3 ps | 60.0 and 317.1 ps | 41.6 and 275.9 ps |
+| scan_clk skew at SS | 75.8 ps | 79.5 ps | 56.2 ps |
+| hold buffers | 4,716 | not counted | 3,630 |
+| standard cells, routed, and their area | 70,155, 12,404 um2 | 73,216, 12,701 um2 | 69,501, 12,350 um2 |
+| wire length, routed | 694.1 mm | 747.3 mm | 656.9 mm |
+| sign-off power (SRAMs counted twice) | 138.9 mW | 139.3 mW | 139.1 mW |
+| cell power in perf: clock, registers, combinational, leakage | 11.8 mW: 5.06, 5.35, 1.30, 0.05 | 12.2 mW: 5.14, 5.44, 1.50, 0.08 | 11.9 mW: 5.12, 5.50, 1.21, 0.06 |
+| cell power in eff / shift | 7.14 / 7.48 mW | 7.36 / 7.74 mW | 7.16 / 7.43 mW |
+| static drop per mode, worst VDD / VSS | 0.84% / 0.67% | 0.84% / 0.67% | 0.75% / 0.67% |
+| sign-off IR drop, VDD / VSS | 2.04% / 1.87% | 2.05% / 1.88% | 2.05% / 1.88% |
+| SLVT share | 2.6% | 4.6% | 4.7% |
+| mutants caught by the bench alone, all / control | 86.7% / 80.0% | 90.0% / 100.0% | 90.0% / 100.0% |
+| coverage, lines / branches | 99.1% / 97.4% | 99.1% / 97.7% | 99.1% / 97.9% |
+| DRC, router violations | 0 | 0 | 0 |
+
+R12's and R13's hold at SS and TT were not in their release records. The
+worst hold in R14n, +1.4 ps in shift at FF, is a DAT FIFO's Gray pointer into
+its synchronizer, where scan_clk times the crossing. The perf and eff figure
+at FF, +5.7 ps, is an SRAM data input, which keeps its 6 ps margin less the gap.
+
+Closed for this release: the fold of release 1.3's RTL and bench, every clock
+target with the structure designed from its cause and the tree picture, the
+spare cells with their count and mix derived in the plan, the density
+balance, the hold buffers with margins from this layout's own gap, the chains
+by clock group and location, the setup and area targets, the fresh review P1 to
+P12 (`doc/design_review.rst`), with a fix or an open point for each. The
+open points below say what is not closed.
 
 Release 1.3
 -----------
 
 Release 1.3 is commit f6bc448, built by `git checkout f6bc448; make release`.
 It changes function by an ECO on R12's routed database, which stays
-frozen: R12's RTL, bench and scripts are unchanged, so `make gds` still
-rebuilds R12 byte for byte (`make eco-start-check` compares its synthesized
+frozen: at that commit R12's RTL, bench and scripts are unchanged, so `make
+gds` there rebuilds R12 byte for byte (`make eco-start-check` compares its synthesized
 netlist, final netlist and final DEF with `eco/start.sha256`, and `make
 release` runs it before the ECO), and release 1.2 stays buildable from its
 commit ba17a8e with `git checkout ba17a8e; make release`. The changes are patches in `eco/` (`rtl.patch`,
@@ -358,50 +458,54 @@ left column of the release 1.1 table above.
 Open points
 -----------
 
-* Release 1.2 counts its locked top-level bench alone, which catches 26 of 30
-  mutants in all modules and 16 of 20 in control logic; its six survivors are
-  caught by probe benches (`runs/mutants.rst`). The patched bench of release
-  1.3 catches five of them at the ports. Three mutants of its draw survive the
-  patched bench alone and change nothing at a port: an inverted clock at the
-  gate of command buffer entry 4 (its entry loads half a cycle early while it
-  is free), the selector's interlock, and an extra read of the head ticket
-  SRAM. Probes catch all three.
-* Release 1.2 keeps the behaviour that release 1.3 settles (section Release
-  1.3). In release 1.3 the squashed waiter of design review E10 is shown
+* The locked bench alone catches 27 of 30 mutants in all modules and 20 of
+  20 in control logic (sign-off of R14n). Three mutants of its draw survive
+  the bench alone and change nothing at a port: an inverted clock at the gate
+  of command buffer entry 4 (its entry loads half a cycle early while it is
+  free), the selector's interlock, and an extra read of the head ticket SRAM.
+  Probes catch all three (`runs/mutants.rst`).
+* In release 1.3's function the squashed waiter of design review E10 is shown
   squashed only by a planted fault, not at a port, and a waiting command that
   misses on its own tags right behind its fill was not produced (by the RTL's
   order of events it cannot occur). The message model has no squash. The
   bench's bound on that held snoop counts from the waiter's completion at the
-  port, not from its pass at S3, and skips no cycle without credit. cmd_ready
-  stays low about 320 ns after the first credits that follow a mesh reset
-  while the engine scans its lines, which the interface specification does
-  not state.
-* The ECO's copied cones cost setup: perf at SS has 60.0 ps left, against
-  102.4 ps in R12, and the perf repair round added 1,238 buffers. The cones
-  are found by function under random patterns, which missed 16 registers that
-  only rare states tell apart; the sign-off's proof found them, and
-  `eco/exact_cones.txt` lists them by hand so that their cones are copied
-  whole. A change of the patch needs that list checked again by the proof.
-* R13's clock skew keeps 3.1 ps of its 80 ps in clk_q (perf), 2.0 ps in eff
-  and 0.5 ps in scan_clk at SS, and eff's clk_q insertion 8.1 ps of its 420
-  ps, because new registers hang on leaves with room rather than on the
-  nearest.
-* In R12, skew keeps 7.1 ps of its 80 ps in clk_q (perf), 6.0 ps in eff and 4.2 ps
-  in scan_clk at SS, and eff's clk_q insertion 12.3 ps of its 420 ps, less than
-  release 1.1 (16.7, 16.0, 11.5 and 23.9 ps). The tree builder reached its
-  latest sinks later on the smaller core, and the early leaves are brought up
-  to them by delay cells (`runs/outline.rst`).
-* The chains in clock-tree order carry 47.8 mm more wire than chains by
-  location, all of the layout's growth in wire length.
-* The flow's extracted hold reads up to 5.2 ps above sign-off's, so the routed
-  rounds keep 3.5 ps and SRAM data inputs 6 ps. This costs 1,990 hold buffers
-  against R11, whose margin of -0.1 ps also passed sign-off with +1.0 ps.
-* The west region runs at 71% of its rows after placement against 51% in the
-  east column. It routes without overflow, but the column widths were not
-  balanced again.
+  port, not from its pass at S3, and skips no cycle without credit.
+* cmd_ready stays 0 for about 320 ns after the first credits that follow a
+  mesh reset, while the engine scans its 256 lines. The interface specification
+  now gives the bound that an integrator can rely on (262 clk_q plus 4
+  clk_mesh cycles from `rst_mesh_n`, 331.5 ns in perf and 659 ns in eff); the
+  RTL is unchanged, so the wait itself remains.
+* After a core reset alone, `STATUS.flush_done` stays 1 during the automatic
+  flush if it was 1 before, where the interface specification says 0: the
+  engine's flush logic (`rtl/qae_own.sv`) restarts the flush on `rst_q_n`
+  without clearing the flag. This was found by reading the RTL; no bench run
+  checks `STATUS` during that flush, and the RTL is locked for this release.
+* A reversal of `clk_sel` in mid-switch can raise both selector enables
+  (design review P8). The interface specification now forbids it, but the
+  selector bench neither reverses `clk_sel` nor asserts the rule.
+  `test_mode` must change only with the clocks stopped or `rst_por_n`
+  asserted (P7), which no simulation exercises.
+* Skew keeps 7.0 ps of its 64 ps target in clk_q (perf), 6.6 ps in eff and 7.8
+  ps in scan_clk at SS, and clk_q's insertion 9.5 ps of its 378 ps target.
+  Gates are still copied by pin count alone, so a copy can span two regions
+  (P1). The early and late readings of a pin still differ by 19.8 ps on
+  average.
+* SRAM clocks are fed at the middle of the flops' arrival, so 1,612 hold
+  buffers sit on SRAM inputs (P3). The flow's hold at flops read up to 3.8 ps
+  above sign-off's on R14n against the 3 ps margin, at endpoints with at least
+  6.8 ps of sign-off slack (`runs/respin.rst`).
+* The spare cells are RVT and mostly x1, with one of most types an island and
+  no tie-high, so a 10-gate change on the S3 loop may need several islands or
+  miss timing (P11, P12). A spare flop has only QN, no reset and no scan,
+  and exists only on clk_q, so a flop that a metal-only change uses is not
+  scanned (P10). One tie cell drives 52 inputs; no limit in the Liberty views
+  or the constraints bounds that fanout.
+* The functional ECO flow was not run on R14n. Its start database is a
+  variable (`ECO_START`), and its cones by function, repair rounds and frozen
+  sign-off are as release 1.3 ran them on R12.
 * Groups whose enable follows the S3 outcome stay on multiplexers (the miss
   entries' allocation fields, the line dirty bits, the command buffer entries'
-  state and wait fields), so 4,287 AO32 cells remain.
+  state and wait fields), so 4,719 AO32 cells remain in synthesis.
 * The planted faults of the floorplan check (`make check-floorplan-bad`, 3
   minutes) and the Murphi models (`make model`) run outside CI.
-* The design is 57,473 synthesized instances against the planned 50,000.
+* The design is 57,088 synthesized instances against the planned 50,000.
