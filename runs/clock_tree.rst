@@ -48,6 +48,27 @@ clk_mesh skew, insertion          60.0 ps, 315.3 ps
 scan_clk skew                     75.8 ps
 ================================  ==============================================
 
+The other domains of R12, read the same way:
+
+=====================  ==========================================  ==========================================
+item (SS)              clk_mesh, perf                              scan_clk, shift (all five trees)
+=====================  ==========================================  ==========================================
+skew, insertion        60.0 ps, 315.3 ps                           75.8 ps, 368.4 ps
+earliest early         255.3 ps, DAT out FIFO 1 ``read_gray[2]``   292.5 ps, completion FIFO word at
+                       at (169.6, 171.0) um, 6 levels, no gate     (162.6, 16.1) um, 7 levels, gated
+latest late            315.3 ps, DAT in header ``storage[175]``    368.4 ps, the same DAT in header flop,
+                       at (107.5, 170.2) um, 7 levels, gated       through clk_mesh's tree and chain
+late less early, mean  21.6 ps                                     27.3 ps
+delay cells            8 SRAM clock buffers (34.3 ps)              66 early-leaf delays, 33 SRAM clock
+                                                                   buffers, 38 chain cells (19.1 ps each)
+=====================  ==========================================  ==========================================
+
+clk_reg read 18.0 ps of skew and 145.6 ps of insertion over its 92 flops, 3
+levels below its mux. In shift the chains on the smaller trees' scan_clk inputs
+held 2 cells (42.6 ps) for clk_mesh, 10 (185.4 ps) for clk_reg and 13 (about
+250 ps) for each of the selector's synchronizer trees, and brought each tree's
+late median within 6 ps of clk_q's 341.4 ps.
+
 The largest part of the skew is the gap between a pin's early and late
 reading. The test mux of each domain is an OA222 with a consensus term, (tn |
 s) & (t | c) & (s | c), so the clock enters on two pins. The early arrival
@@ -163,6 +184,11 @@ Targets on R14n (``make check-clock-tree``, SS):
    PASS clk_q insertion 368.9 ps (target 378)
    PASS clk_q skew 57.4 ps (target 64)
    PASS scan_clk skew 56.2 ps (target 64)
+
+In shift on R14n the chains hold 3 cells (58.4 ps) for clk_mesh, 8 (149.7 ps)
+for clk_reg and 13 (about 242 ps) for each synchronizer tree, against a clk_q
+late median of 322.4 ps: clk_mesh's median is 330.1 ps, clk_reg's 313.4 ps and
+the synchronizers' 322.3 and 324.8 ps.
 
 The shift delay chains are not in the perf figures. The clock stage set them
 again on the routed trees of R14n, where the medians of clk_mesh, clk_pa and
