@@ -1,12 +1,11 @@
-# Sign-off configuration of a functional ECO of level qae on a released layout; make eco-frozen writes
-# its [frozen] list, and each ECO sets its own goals
-include = ["signoff/qae.limits.toml", "signoff/qae.power.toml", "signoff/qae_eco.frozen.toml"]
+# Sign-off configuration of the metal-only ECO of level qae on release 1.4's layout R14n
+include = ["signoff/qae.limits.toml", "signoff/qae.power.toml"]
 design = "$eco_src/design.json"
 
-# -D layout=build/qae/4_place judges a placed database where no routed one exists yet
 # -D eco_src=... and -D synth=... judge another copy or build
 [vars]
 layout = "build/qae_eco/6_final"
+start = "build/qae/6_final"
 eco_src = "build/qae_eco/src"
 synth = "build/qae_eco/1_synth.v"
 
@@ -14,6 +13,14 @@ synth = "build/qae_eco/1_synth.v"
 synth = "$synth"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# Only wires and vias of the layers below M8 may change: the spares are placed, tied and in the
+# start's fill, and the clock tree already feeds the spare flops.
+[frozen]
+start = "$start.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8", "V9"]
+reason = "release 1.5 changes only metal and via masks below M8 on R14n, with spare cells that R14n placed"
 
 # modes, all on one layout
 [[mode]]
@@ -156,9 +163,24 @@ scheme = "reset"
 from = ["rst_por_n", "rst_q_n", "rst_mesh_n", "rst_reg_n"]
 reason = "asynchronous resets, each released through a synchronizer of the clock it resets"
 
-# The ECO's own bound on what it adds, derived for each ECO from the cells of the patch's synthesized
-# cones and its new registers (build/qae_eco/eco_cones.json), with at most one repair cell for each.
-# The figure below is release 1.3's (runs/eco.rst).
+# The ECO's own bounds: a metal-only change adds, removes, moves and resizes no cell, and the
+# router touches only the nets that the edit joins or cuts (doc/plan.rst, Metal-only ECO)
 [[goal]]
 figure = "cells_added"
-max = 4908
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4
