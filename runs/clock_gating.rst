@@ -148,5 +148,5 @@ Power
 
 By the hand-off method of release 1.0 unchanged (the workload bench at TT, the
 hand-off SPEF, SRAMs at the specified power), cell power in ``perf`` fell from
-29.7 to 12.0 mW, against the target of 15 mW. See the table in the README
-(section Release 1.1) for every mode and component.
+29.7 to 12.0 mW, against the target of 15 mW. The release history, section
+Release 1.1, gives every mode and component in its table.
