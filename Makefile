@@ -24,7 +24,7 @@ ss_liberty := $(foreach vt,LVT RVT SLVT,\
   power-sources equiv-synth equiv-place early-synth ci-steps \
   xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-bad xcheck-case \
   signoff-steps signoff-run release ci-bench-eco signoff-eco signoff-eco-steps signoff-eco-run \
-  checks-eco handoff-eco
+  checks-eco handoff-eco check-floorplan-eco check-floorplan-eco-bad
 .DELETE_ON_ERROR:
 
 all: synth place
@@ -173,11 +173,11 @@ SIGNOFF_FLAGS ?=
 signoff-run: gds
 	signoff run signoff/qae.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/qae
 
-# A functional ECO on the start layout (ECO_START): its layout, sign-off, the
-# project's checks and the hand-off views. The checks and views run in a sub-make
-# that takes the ECO's build for the level's, with the ECO's netlists held as
-# made, so that none of the start's stages runs there, and with the patched RTL.
-# Release 1.4 carries no ECO, and none of these targets is part of its release.
+# The ECO on the start layout (ECO_START): its layout, sign-off, the project's
+# checks and the hand-off views. The checks and views run in a sub-make that
+# takes the ECO's build for the level's, with the ECO's netlists held as made,
+# so that none of the start's stages runs there, and with the patched RTL and
+# bench. Release 1.5 is a metal-only ECO on R14n.
 eco_make = $(MAKE) --no-print-directory QAE_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.gds \
   -o $(ECO_BUILD)/1_synth.v rtl_files="$(addprefix $(ECO_SRC)/,$(rtl_files))"
 
@@ -187,14 +187,29 @@ ci-bench-eco: eco-src
 signoff-eco:
 	$(MAKE) -k -j2 signoff-eco-steps
 
-signoff-eco-steps: signoff-eco-run checks-eco
+signoff-eco-steps: signoff-eco-run checks-eco check-floorplan-eco check-floorplan-eco-bad
 
 signoff-eco-run: eco-layout
 	signoff run signoff/qae_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/qae_eco
 
 checks-eco: eco-layout
-	$(eco_make) -k checks selector scan-shift check-clock-tree \
-	  SCAN_NETLIST=$(ECO_BUILD)/6_final.v SLVT_DEF=$(ECO_BUILD)/6_final.def
+	$(eco_make) -k checks selector selector-reversal-bad scan-shift check-clock-tree xcheck-final \
+	  SCAN_NETLIST=$(ECO_BUILD)/6_final.v SLVT_DEF=$(ECO_BUILD)/6_final.def \
+	  selector_tb=$(ECO_SRC)/tb/qae_clk_sel_tb.sv
+
+# The floorplan check on the ECO's final DEF, with its spares in use off their ties. A metal-only
+# ECO places no cell, so utilization after placement is the start's. The start's own final DEF with
+# the ECO's record must fail, since its spare is still tied.
+eco_floorplan_check = python3 flow/check_floorplan.py --placed-def $(ECO_START)/4_place.def \
+  --outline $(ECO_START)/outline.json --settings flow/config.tcl --used-spares $(ECO_BUILD)/eco_metal_edit.txt
+
+check-floorplan-eco: eco-layout
+	$(eco_floorplan_check) --def $(ECO_BUILD)/6_final.def
+
+check-floorplan-eco-bad: eco-layout
+	@if $(eco_floorplan_check) --def $(ECO_START)/6_final.def > $(ECO_BUILD)/floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-eco-bad: the start with its spare still tied passed"; exit 1; \
+	else grep FAIL $(ECO_BUILD)/floorplan_bad.log; echo "check-floorplan-eco-bad: rejected, as it must be"; fi
 
 # The views target runs in the sub-make itself: make passes no -o to a further sub-make, where the
 # ECO's final GDS would take R12's stages as its prerequisites too. The power runs use the patched
@@ -208,10 +223,13 @@ handoff-eco: eco-layout
 	  $(ECO_BUILD)/handoff/reports/power_summary.rpt
 	$(eco_make) $(eco_handoff_vars) handoff-sdc-check-bad
 
-# A release is the whole sign-off with the release bars, where nothing may be
-# open and extra benches do not count, followed by the hand-off views and the
-# hand-off SDC check's bad cases.
+# A release is the whole sign-off of R14n with the release bars, where nothing
+# may be open and extra benches do not count, then the ECO of release 1.5 on it:
+# the rebuilt start compared with its sums, the ECO's whole sign-off with the
+# release bars and its checks, and its hand-off views with the hand-off SDC
+# check's bad cases.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff
-	$(MAKE) handoff-sdc-check-bad
+	$(MAKE) eco-start-check eco-start-check-bad
+	$(MAKE) signoff-eco SIGNOFF_FLAGS=--release
+	$(MAKE) handoff-eco

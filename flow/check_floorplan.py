@@ -140,6 +140,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--outline", required=True, help="outline.json of the floorplan stage")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--placed-def", help="placed DEF of the start, whose cells a metal-only ECO keeps, for the "
+                        "utilization after placement")
+    parser.add_argument("--used-spares", help="record of a metal-only ECO: its 'spare NAME ...' lines name the spares in use")
     parser.add_argument("--place-script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "place.tcl"))
     args = parser.parse_args()
 
@@ -177,6 +180,11 @@ def main():
              and not c["master"].startswith(("FILLER", "DECAP"))}
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())
+    if args.placed_def:
+        placed_components = read_def(args.placed_def)[2]
+        cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed_components.values()
+                        if c["master"] in sizes and c["master"] not in macro_masters
+                        and not c["master"].startswith(("FILLER", "DECAP")))
     utilization = cell_area / (width * height - macro_area)
     target = float(settings["utilization"])
     tolerance = float(settings["utilization_tolerance"])
@@ -371,7 +379,14 @@ def main():
         root = clock_root(net)
         flop_roots[root] = flop_roots.get(root, 0) + count
     main_root = max(flop_roots, key=flop_roots.get) if flop_roots else None
-    loose, driven, unclocked, spread = [], [], [], []
+    loose, driven, unclocked, spread, idle = [], [], [], [], []
+    # A spare that a metal-only ECO took into use has every input off the tie and its output driving.
+    used = set()
+    if args.used_spares:
+        with open(args.used_spares) as record:
+            used = {line.split()[1] for line in record if line.startswith("spare ")}
+        unknown = sorted(used - set(spares))
+        check.expect(used and not unknown, f"the {len(used)} spares in use are spare cells ({unknown[:3]} are not)")
     span = float(settings["spare_island_span"])
     for island, members in sorted(islands.items()):
         tie = f"spare_{island}_tie"
@@ -382,6 +397,13 @@ def main():
         outlines = []
         for name in members.values():
             cell = components[name]
+            if name in used:
+                pins = lef_pins.get(cell["master"], {}).items()
+                if any(way == "INPUT" and pin != "CLK" and net_of.get((name, pin)) in (None, tie_net)
+                       for pin, way in pins) or any(way == "OUTPUT" and net_of.get((name, pin)) is None
+                                                    for pin, way in pins):
+                    idle.append(name)
+                continue
             for pin, way in lef_pins.get(cell["master"], {}).items():
                 net = net_of.get((name, pin))
                 if way == "OUTPUT" and net is not None:
@@ -402,6 +424,8 @@ def main():
     check.expect(not driven, f"every spare output is open ({len(driven)} drive a net, first {driven[:3]})")
     check.expect(not unclocked, f"every spare flop is clocked from the tree of most scan flops, {main_root} "
                                 f"({len(unclocked)} are not, first {unclocked[:3]})")
+    if used:
+        check.expect(not idle, f"every spare in use is off its tie and drives a net ({len(idle)} are not, first {idle[:3]})")
     check.expect(not spread, f"every island lies within {span:.0f} x {span:.0f} um ({len(spread)} do not, first {spread[:3]})")
 
     # Density of each floorplan region: cells and taps over its rows, less macros and halos. The east

@@ -1,14 +1,18 @@
-# Functional ECO of level qae on a released layout
+# ECOs of level qae on a released layout
 #
-# The patches in eco/ go onto a copy of the RTL and bench, the copy is synthesized with the frozen
-# script, and the cones that changed are brought into the start layout's final database, which stays
-# as make builds it. ECO_START is the build folder of that layout, by default the level's own. Each
-# stage reruns when the content of one of its inputs changes. Release 1.4 carries no ECO, so eco/
-# holds no patch and these targets stop at their first step.
+# The patches in eco/ go onto a copy of the RTL and bench, and the copy is synthesized with the frozen
+# script. ECO_START is the build folder of the start layout, by default the level's own, which stays as
+# make builds it. Each stage reruns when the content of one of its inputs changes.
+#
+# ECO_FLOW selects how the change reaches the layout. metal (release 1.5) connects spare cells that
+# the start placed and routes only the nets that it cuts or joins, so that only wires and vias change.
+# functional (release 1.3) brings the patch's synthesized cones into the start's database as new cells.
 
 ECO_BUILD ?= build/qae_eco
 ECO_SRC ?= $(ECO_BUILD)/src
 ECO_START ?= $(QAE_BUILD)
+ECO_FLOW ?= metal
+eco_last := $(if $(filter functional,$(ECO_FLOW)),7_4_repair_shift,7_2_metal_route)
 eco_patches := $(wildcard eco/*.patch)
 eco_exact := $(wildcard eco/exact_cones.txt)
 eco_sources := $(shell find rtl tb tests/cases constraints models -type f | sort) design.json
@@ -24,7 +28,7 @@ eco_env = BUILD_DIR=$(ECO_BUILD) THREADS=$(ROUTE_THREADS)
 .PHONY: eco-src eco-synth eco-layout eco-frozen eco-frozen-check eco-picture
 
 eco: $(ECO_BUILD)/6_final.gds
-eco-layout: $(ECO_BUILD)/6_final.gds eco-frozen-check
+eco-layout: $(ECO_BUILD)/6_final.gds $(if $(filter functional,$(ECO_FLOW)),eco-frozen-check)
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO_BUILD)/1_synth.v
 
@@ -46,7 +50,9 @@ $(ECO_BUILD)/repair.inputs: $(ECO_BUILD)/7_2_route.odb $(layout_common) constrai
   constraints/common.tcl flow/eco_repair.tcl
 $(ECO_BUILD)/repair_shift.inputs: $(ECO_BUILD)/7_3_repair.odb $(layout_common) constraints/shift.sdc \
   flow/eco_repair.tcl
-$(ECO_BUILD)/final.inputs: $(ECO_BUILD)/7_4_repair_shift.odb $(layout_common) flow/eco_finish.tcl \
+$(ECO_BUILD)/metal_edit.inputs: $(ECO_START)/6_final.odb $(layout_common) flow/eco_metal_edit.tcl
+$(ECO_BUILD)/metal_route.inputs: $(ECO_BUILD)/7_1_metal_edit.odb $(layout_common) flow/eco_metal_route.tcl
+$(ECO_BUILD)/final.inputs: $(ECO_BUILD)/$(eco_last).odb $(layout_common) flow/eco_finish.tcl \
   flow/gds.py flow/picture.py
 
 $(ECO_SRC)/design.json: $(ECO_BUILD)/src.inputs
@@ -58,6 +64,18 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.inputs $(ECO_SRC)/design.json
 
 $(ECO_BUILD)/eco_points.json: $(ECO_BUILD)/points.inputs
 	$(call run_eco_points,$(ECO_START)/1_synth.v,$(ECO_BUILD)/1_synth.v,$(ECO_BUILD)/points,$@)
+
+# Metal-only ECO: the edit on spares with the global route of the nets that it touches, then their
+# detailed route. eco_metal_edit.txt records the spares used and the nets cut and joined.
+$(ECO_BUILD)/7_1_metal_edit.odb: $(ECO_BUILD)/metal_edit.inputs
+	$(eco_env) ECO_START=$(ECO_START)/6_final.odb $(PNR) -threads $(ROUTE_THREADS) -exit flow/eco_metal_edit.tcl \
+	  > $(ECO_BUILD)/7_1_metal_edit.log 2>&1 || { tail -20 $(ECO_BUILD)/7_1_metal_edit.log; rm -f $@; exit 1; }
+	@grep '^eco:' $(ECO_BUILD)/7_1_metal_edit.log
+
+$(ECO_BUILD)/7_2_metal_route.odb: $(ECO_BUILD)/metal_route.inputs
+	$(eco_env) $(PNR) -threads $(ROUTE_THREADS) -exit flow/eco_metal_route.tcl \
+	  > $(ECO_BUILD)/7_2_metal_route.log 2>&1 || { tail -20 $(ECO_BUILD)/7_2_metal_route.log; rm -f $@; exit 1; }
+	@grep '^eco:' $(ECO_BUILD)/7_2_metal_route.log
 
 # Registers listed in eco/exact_cones.txt take their cones whole, with no net of the frozen netlist
 # inside: the random patterns took a frozen net for one of their cone's nets, and the equivalence
@@ -104,7 +122,7 @@ $(ECO_BUILD)/7_4_repair_shift.odb: $(ECO_BUILD)/repair_shift.inputs
 	@grep '^eco:' $(ECO_BUILD)/7_4_repair_shift.log
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/final.inputs
-	$(eco_env) ECO_IN=7_4_repair_shift $(PNR) -threads $(LAYOUT_THREADS) -exit flow/eco_finish.tcl \
+	$(eco_env) ECO_IN=$(eco_last) $(PNR) -threads $(LAYOUT_THREADS) -exit flow/eco_finish.tcl \
 	  > $(ECO_BUILD)/6_final.log 2>&1 || { tail -20 $(ECO_BUILD)/6_final.log; rm -f $@; exit 1; }
 	$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/6_final.def --out $@ \
 	  > $(ECO_BUILD)/6_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/6_gds.log; rm -f $@; exit 1; }
@@ -112,14 +130,20 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/final.inputs
 	  --out $(ECO_BUILD)/6_final.png --resolution 0.6 > $(ECO_BUILD)/6_final_picture.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/6_final_picture.log; exit 1; }
 
-# The ECO layout's placement with the cells that it added (red) and where the removed ones sat (blue)
-eco-picture: $(ECO_BUILD)/eco.png
+# The functional ECO's placement with the cells that it added (red) and where the removed ones sat
+# (blue), or the metal-only ECO's spares and wires over the floorplan
+eco-picture: $(if $(filter functional,$(ECO_FLOW)),$(ECO_BUILD)/eco.png,$(ECO_BUILD)/eco_metal.png)
 
 $(ECO_BUILD)/eco.png: $(ECO_BUILD)/6_final.gds scripts/eco_picture.py
 	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO_BUILD)/6_final.def --start-def $(ECO_START)/6_final.def \
 	  --start-cells $(ECO_BUILD)/start_cells.txt --removed $(ECO_BUILD)/eco_removed.txt \
 	  --removed $(ECO_BUILD)/eco_removed_registers.txt --out $@ > $(ECO_BUILD)/eco_picture.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/eco_picture.log; exit 1; }
+
+$(ECO_BUILD)/eco_metal.png: $(ECO_BUILD)/6_final.gds scripts/eco_metal_picture.py
+	$(PYTHON_EXE) scripts/eco_metal_picture.py --def $(ECO_BUILD)/6_final.def --start-def $(ECO_START)/6_final.def \
+	  --record $(ECO_BUILD)/eco_metal_edit.txt --out $@ --zoom-out $(ECO_BUILD)/eco_metal_zoom.png \
+	  > $(ECO_BUILD)/eco_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_picture.log; rm -f $@; exit 1; }
 
 # The ECO's start: checksums of its synthesized netlist, final netlist and final DEF, written by make
 # eco-start-sums from a build of the start layout. make eco-start-check compares a build with them, so
