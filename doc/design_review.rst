@@ -17,7 +17,13 @@ specification, and P1 to P12 from a review of the respin of release 1.4, in
 which a gated group split across two regions, SRAM clock pins against their
 flops, scan_clk across the five trees in shift, a clock switch on the new
 clock path, a spare flop and a 10-gate metal-only change in S3 were worked
-through the plan. Each row gives
+through the plan, and M1 to M7 from a review of the metal-only ECO of release
+1.5, in which the spare in reach of the flag's register and its timing, the
+load on the core reset net, the tie cut, the frozen check, equivalence with
+used and unused spares, a ``STATUS`` read in the first clk_reg cycle after a
+core reset and a ``clk_sel`` switch back on the first cycle that the rule
+allows were worked through the plan and the interface specification. Each row
+gives
 the failing case, the fix now in the specification, and the run or model that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -490,3 +496,69 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Neither the Liberty views nor the constraints limit fanout, and the
        sign-off's electrical check passes. No tie-high was added.
      - Sign-off electrical check of R14n; open in the README
+   * - M1
+     - medium
+     - The plan argued the new reset path's hold at FF from another endpoint
+       of the reset net (+63.7 ps), although the flag's clock arrives
+       elsewhere. With a skipped stage of 25 ps and the flag's clock 57 ps
+       later the worked figure is -8.3 ps, and no fallback was stated.
+     - The plan now gives the flag's own figures on R15, timed with the
+       sign-off's parasitics, and the fallback (the island's spare BUFx2 or a
+       longer route, at the cost of a fifth rerouted net).
+     - Sign-off slack of R15 (every mode and corner); flag hold at FF +65.0 ps
+       in ``runs/eco_metal.rst``
+   * - M2
+     - medium
+     - The patch clears ``flush_done`` from the assertion of a core reset, but
+       the interface specification said 0 only from the start of a flush
+       until it ends, so a read during a long core reset returns a 0 that the
+       text did not allow.
+     - The interface specification now says that ``flush_done`` is 0 from the
+       assertion of a core or link reset until the automatic flush that
+       follows ends.
+     - ``+test=reset_q`` of the patched bench
+   * - M3
+     - medium
+     - The interface specification did not say when the automatic flush
+       starts after a core reset. A core reset of 4 clk_q in perf lasts 7.5 ns
+       on the clk_q side, shorter than a clk_reg cycle, so ``core_ready`` may
+       never read 0 and a read right after the release may return stale bits.
+     - The interface specification now gives the flush's start and end after
+       a core reset, that a reset shorter than one clk_reg cycle may not show
+       in ``core_ready``, and how long software waits before it polls. No RTL
+       change.
+     - ``+test=reset_q`` of the patched bench reads from the first clk_reg
+       cycle after a long reset; the short reset is not simulated, open in the
+       README
+   * - M4
+     - medium
+     - The plan assumed routing on M2 and M3 and the mask list without
+       enforcing them, and set no limit on the spare's reach.
+     - Both routing stages limit signal routing to M2 and M3, the edit stops
+       if a new connection would exceed 25 um, and the sign-off's frozen check
+       holds M4 to M9 and V3 to V9 and fails if any other net's wires change.
+     - Frozen check and ``nets_rerouted`` goal of the ECO's sign-off on R15
+   * - M5
+     - medium
+     - The spares and their tie nets are dont-touch, so the database refuses
+       the edit's connections.
+     - The edit lifts the mark from the used gate and its tie net and sets it
+       again afterwards, as the plan now says.
+     - Edit stage of R15 (``make eco``)
+   * - M6
+     - low
+     - The plan did not define the polarity of the reset nets that the walk
+       keeps, and the wrong one would clear the flag whenever the core runs.
+     - The plan now defines it (1 while the core is out of reset, the
+       synchronizer's flop storing the RTL's value), and the equivalence
+       proof confirms it.
+     - Equivalence checks (equiv, rtl) of the ECO's sign-off on R15
+   * - M7
+     - low
+     - The floorplan check's spare rule (every input tied, every output open)
+       fails on the ECO layout, where the used AND2 drives the flag.
+     - The check takes the ECO's record of the spares in use, holds them to
+       the opposite rule and the rest of their islands to the old one, and
+       reads utilization after placement from the start, since no cell moved.
+     - ``make check-floorplan-eco`` on R15, and ``make
+       check-floorplan-eco-bad`` (R14n with the record fails)

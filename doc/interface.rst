@@ -239,11 +239,23 @@ accepted until the buffer is full, and fills, writebacks and snoops go on.
 Writing 1 to ``CTRL.flush`` starts a flush, and the bit reads 0.
 
 ``STATUS`` holds synchronized copies of levels from other clocks, so each bit
-follows its source within three clk_reg cycles. ``flush_done`` is 0 from the
-start of a flush, the automatic one after a core reset included, until it ends,
-and 1 otherwise. ``core_ready`` is 1 when the clk_q side is out of core reset,
-and ``link_ready`` when the engine is out of link reset. ``clk_sel_ack`` copies
-the port of that name.
+follows its source within three clk_reg cycles. ``flush_done`` is 0 during a
+flush, from a ``CTRL.flush`` write until the flush ends. It is also 0 from
+the assertion of a core reset or a link reset until the automatic flush that
+follows the reset ends, and it is 1 otherwise. ``core_ready`` is 1 when the
+clk_q side is out of core reset, and ``link_ready`` when the engine is out of
+link reset. ``clk_sel_ack`` copies the port of that name.
+
+A reset reaches the clk_q side on the second clk_q edge after its assertion,
+through the reset synchronizer, ``flush_done`` falls on the next edge, and
+``STATUS`` shows both up to three clk_reg cycles later. The automatic flush
+starts while the reset is still asserted. It ends with the first scan of the
+256 line entries that begins after the clk_q side has left reset and finds no
+owned line left to write back, so ``flush_done`` stays 0 for at least 256
+clk_q cycles after the release. A core reset shorter than one clk_reg cycle may therefore
+never show as ``core_ready`` at 0. Software that reads ``STATUS`` after a
+core reset either holds the reset for at least three clk_reg cycles or waits
+three clk_reg cycles after the release, and then polls ``flush_done``.
 
 ``QBASE`` and ``QCFG`` read back as written, ``log2n`` included. Writing
 ``QCFG`` of a queue also sets its head and tail to 0, by an operation through

@@ -1223,6 +1223,112 @@ over, so that stage mends only slack under 60 ps. Where the incremental route
 after a repair still leaves overflow, the stage routes the whole design again.
 
 
+
+Metal-only ECO (release 1.5)
+----------------------------
+
+Release 1.4 (layout R14n) is frozen, and release 1.5 changes one register's
+function by connecting a spare cell that R14n already carries. The base layers
+stay, and only wires and vias change. The RTL and bench changes are patches in
+``eco/``, applied by make to a copy, and R14n's RTL, bench and scripts stay as
+they are. ``eco/start.sha256`` holds the sums of R14n's synthesized netlist,
+final netlist and final DEF, and the release compares the rebuilt start with
+them before the ECO.
+
+What changes
+~~~~~~~~~~~~
+
+After a core reset alone, ``STATUS.flush_done`` kept its old value through the
+automatic flush, although the interface specification says that it reads 0
+from the start of that flush until it ends. The engine restarted the flush on
+its synchronized core reset without clearing the flag. The patch clears the
+flag while that reset is asserted, so its next state becomes the old next
+state AND the engine's ``rst_q_n``. The automatic flush that follows sets it
+again at its end, as before. In gates this is one two-input AND in front of
+the flag's D pin.
+
+Mapping
+~~~~~~~
+
+The ECO script finds every object by query on R14n's final database:
+
+* the flag's register by its name (``u_core.u_own.flush_done``), a scan flop
+  whose D pin is driven by the AO32 that computes its next state, on a net
+  with no other load;
+* the nets that carry the engine's core reset at its own polarity, 1 while
+  the core is out of reset, by a walk from the QN pin of the reset
+  synchronizer's last flop through buffers and inverters (34 nets on R14n).
+  Synthesis maps each register to a flop that stores the RTL's value, so that
+  QN carries the inverse, and the sign-off's equivalence proof confirms the
+  polarity on the ECO layout;
+* every AND2 spare whose inputs are still on its island's tie net and whose
+  output is open.
+
+Each pair of AND2 spare and reset net is scored by the new wire (spare to the
+flag's D pin, and to the AO32 output) plus the reach to the nearest pin of the
+reset net plus that net's own spread, since the router lays the whole reset
+net again once it gains a load. The nearest island, over the ownership engine
+about 9 um from the flag, only reaches a 60-pin reset net with a 61 um spread,
+a score of 84 um. The chosen pair is the AND2 of the grid island 19 um
+south-west of the flag and a two-pin reset net 7.5 um from it, with a score of
+47 um. A new connection longer than 25 um would not stay on M2 and M3, so the
+script stops there rather than take a farther spare.
+
+The spares and their tie nets are dont-touch, which forbids any new
+connection, so the script lifts that mark from the used gate and its tie net
+for the edit and sets it again afterwards. The edit cuts both inputs of that
+AND2 from the tie net, moves the flag's D
+pin to the gate's output on a new net, joins input A to the old next-state net
+and input B to the reset net. The other 21 spares of the island stay on the
+tie, so only the two pins of the used gate leave it. The flop keeps its scan
+input and enable, so its chain is unchanged.
+
+Nets, layers and masks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The edit touches exactly four nets: the old next-state net (its load moves),
+the new net, the reset net (one more load) and the island's tie net (two
+loads leave). These lose their wires and get new global and detailed routes.
+Every other net keeps its wires, and the router leaves them as they are, so
+the ECO's goal on nets rerouted is 4. All four nets are local, with at most
+20 um between pins, so both routing stages of the ECO limit signal routing
+to M2 and M3. The masks that
+change are therefore M1 (the landing pads of VIA12), V1, M2, V2 and M3. V3
+and every layer above it, the cells, fill and taps, the pins and the outline
+stay as R14n drew them, and the ECO's sign-off configuration holds M4 to M9
+and V3 to V9 in its ``[frozen]`` table beside base layers, placement, pins,
+pin order, outline and clock tree. Its goals allow no cell added, removed,
+moved or resized, and the frozen check fails if any other net's wires or any
+held layer changed, so a router that ripped up a neighbour would be caught.
+
+Timing
+~~~~~~
+
+The flag's D path closed at +221.8 ps at SS in perf on R14n. On the ECO
+layout R15 it gains the AND2 and 41 um of M2 and M3 wire over two nets,
+and closes at +138.0 ps, still above the release's +100 ps bar. The new hold
+path runs from the reset synchronizer through the reset net and the AND2 to
+the flag. R14n's +63.7 ps at FF belongs to another endpoint of that net, so
+it says little about the flag, whose clock arrives elsewhere. On R15 the
+flag's hold at FF is +65.0 ps through the reset and +85.6 ps through the old
+next state. These figures come from the flow's timer with the sign-off's
+extracted parasitics of each layout. The reset net drives one more input pin
+and 8 um more wire, and its other paths keep 622 ps of setup at SS. No
+clock net and no cell of a clock tree is touched, so skew and insertion stay
+R14n's. Had hold failed, only the island's spare BUFx2 or a longer route could
+have mended it, since no cell may be added, at the cost of a fifth rerouted
+net.
+
+Equivalence and test
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's equivalence check compares the ECO's final netlist with the
+patched RTL's synthesis and with the patched RTL. The used AND2 sits inside
+the flag's next-state cone. The unused spares have open outputs, so no compare
+point reaches them, and the unused spare flops stay unpaired as in release
+1.4. Scan shift through every chain and the four-state run on the final
+netlist run on the ECO layout as on R14n.
+
 Verification
 ------------
 

@@ -165,6 +165,15 @@ foreach spare $candidates {
   }
 }
 lassign $best cost spare reset_net reset_reach
+
+# The new connections must stay short enough for M2 and M3 alone, or the ECO stops here.
+set reach_limit [expr {25 * $dbu}]
+set spare_point [eco_point [eco_pin $spare Y]]
+foreach point [list $flag_point $driver_point] {
+  if {[eco_distance $spare_point $point] > $reach_limit} {
+    error "eco: the best spare [$spare getName] lies [eco_um [eco_distance $spare_point $point]] um from a pin it must reach"
+  }
+}
 set island [regsub {_[0-9]+$} [$spare getName] {}]
 set tie_net [[eco_pin $spare A] getNet]
 puts "eco: spare [$spare getName] ([[$spare getMaster] getName]) of island $island, new and rerouted wire estimate [eco_um $cost] um"
@@ -191,6 +200,7 @@ lappend edits "join [$spare getName]/Y [$new_net getName]"
 $flag_d connect $new_net
 lappend edits "join [$flag getName]/D [$new_net getName]"
 $spare setDoNotTouch 1
+$tie_net setDoNotTouch 1
 
 # Every net whose pins changed loses its wires, and only those nets are routed again.
 set touched [list $next_net $new_net $reset_net $tie_net]

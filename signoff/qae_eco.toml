@@ -14,13 +14,13 @@ synth = "$synth"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Only wires and vias of the layers below M8 may change: the spares are placed, tied and in the
-# start's fill, and the clock tree already feeds the spare flops.
+# Only wires and vias of M1 to M3 may change: the spares are placed and tied among the start's
+# fill, the clock tree already feeds the spare flops, and the ECO routes on M2 and M3 alone.
 [frozen]
 start = "$start.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8", "V9"]
-reason = "release 1.5 changes only metal and via masks below M8 on R14n, with spare cells that R14n placed"
+layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "release 1.5 changes only the M1, V1, M2, V2 and M3 masks of R14n, with spare cells that R14n placed"
 
 # modes, all on one layout
 [[mode]]
