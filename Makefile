@@ -19,7 +19,7 @@ ss_liberty := $(foreach vt,LVT RVT SLVT,\
   $(kit_lib)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(foreach macro,$(macros),$(kit_lib)/$(macro).lib)
 
-.PHONY: all synth floorplan place model selector test ci signoff early equiv checks \
+.PHONY: all synth floorplan place model selector selector-reversal-bad test ci signoff early equiv checks \
   ci-bench ci-mutants check-slvt check-slvt-bad check-cells check-cells-bad hash-force \
   power-sources equiv-synth equiv-place early-synth ci-steps \
   xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-bad xcheck-case \
@@ -74,9 +74,12 @@ equiv-synth: $(QAE_BUILD)/1_synth.v
 equiv-place: $(QAE_BUILD)/4_place.v $(QAE_BUILD)/1_synth.v
 	$(call run_equiv_netlists,$(QAE_BUILD)/1_synth.v,$(QAE_BUILD)/4_place.v,$(equiv_dir)/place)
 
-# selector bench
+# selector bench, and its planted reversal of clk_sel in mid-switch
 selector:
 	$(run_selector)
+
+selector-reversal-bad:
+	$(run_selector_bad)
 
 # own checks
 checks: check-slvt check-cells xcheck

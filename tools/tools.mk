@@ -24,19 +24,42 @@ endef
 
 # selector bench
 # The kit's Verilog models exist only for RVT, so a run-time copy renamed to
-# LVT stands in for the two kit cells that the selector instantiates.
-selector_files := rtl/qae_sync.sv rtl/qae_clock_gate.sv rtl/qae_clk_sel.sv tb/qae_clk_sel_tb.sv
+# LVT stands in for the two kit cells that the selector instantiates. The ECO
+# passes the patched copy's files in selector_tb and selector_rtl.
+selector_rtl ?= rtl/qae_sync.sv rtl/qae_clock_gate.sv rtl/qae_clk_sel.sv
+selector_tb ?= tb/qae_clk_sel_tb.sv
 kit_models := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-define run_selector
-	@mkdir -p $(QAE_BUILD)/selector
+# $(1): run folder, $(2): plusargs
+define selector_sim
+	@mkdir -p $(1)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(kit_models)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(kit_models)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v > $(QAE_BUILD)/selector/kit_cells_lvt.v
-	$(POPPY) sim $(selector_files) -v $(QAE_BUILD)/selector/kit_cells_lvt.v --top qae_clk_sel_tb --seed 1 \
-	  > $(QAE_BUILD)/selector/run.log 2>&1 || { tail -30 $(QAE_BUILD)/selector/run.log; exit 1; }
+	  $(kit_models)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v > $(1)/kit_cells_lvt.v
+	$(POPPY) sim $(selector_rtl) $(selector_tb) -v $(1)/kit_cells_lvt.v --top qae_clk_sel_tb --seed 1 $(2) \
+	  > $(1)/run.log 2>&1
+endef
+
+define run_selector
+	$(call selector_sim,$(QAE_BUILD)/selector) || { tail -30 $(QAE_BUILD)/selector/run.log; exit 1; }
 	@grep -E 'FIGURE|BENCH' $(QAE_BUILD)/selector/run.log
 	@! grep -q 'BENCH FAIL' $(QAE_BUILD)/selector/run.log
 	@grep -E '^BENCH (PASS|FAIL)' $(QAE_BUILD)/selector/run.log | tail -1 | grep -qx 'BENCH PASS'
+endef
+
+# The planted early reversal must raise both enables, so the run has to end BENCH FAIL with the
+# enable assertion's message. A pass, or a run that never reaches its verdict, fails the target.
+selector_bad_log = $(QAE_BUILD)/selector_bad/run.log
+
+define run_selector_bad
+	$(call selector_sim,$(QAE_BUILD)/selector_bad,+plant_early_reversal) || true
+	@grep -E 'FIGURE|BENCH' $(selector_bad_log) || { tail -30 $(selector_bad_log); \
+	  echo "selector-reversal-bad: the bench did not run to its verdict"; exit 1; }
+	@grep -E '^BENCH (PASS|FAIL)' $(selector_bad_log) | tail -1 | grep -qx 'BENCH FAIL' \
+	  || { echo "selector-reversal-bad: the bench passed with clk_sel reversed early"; exit 1; }
+	@grep -q 'qae_clk_sel: both enables high' $(selector_bad_log) \
+	  || { echo "selector-reversal-bad: the bench failed without the enable assertion"; exit 1; }
+	@grep -m1 'qae_clk_sel: both enables high' $(selector_bad_log)
+	@echo "selector-reversal-bad: failed on the enable assertion, as it must"
 endef
 
 # Equivalence. The synthesized netlist is proved against the RTL, guided by
