@@ -198,7 +198,7 @@ signoff-eco-run: eco-layout
 checks-eco: eco-layout
 	$(eco_make) -k checks selector selector-reversal-bad scan-shift check-clock-tree xcheck-final \
 	  SCAN_NETLIST=$(ECO_BUILD)/6_final.v SLVT_DEF=$(ECO_BUILD)/6_final.def \
-	  selector_tb=$(ECO_SRC)/tb/qae_clk_sel_tb.sv
+	  selector_rtl="$(addprefix $(ECO_SRC)/,$(selector_rtl))" selector_tb=$(ECO_SRC)/$(selector_tb)
 
 # The floorplan check on the ECO's final DEF, with its spares in use off their ties. A metal-only
 # ECO places no cell, so utilization after placement is the start's. The start's own final DEF with

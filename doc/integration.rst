@@ -10,12 +10,19 @@ formats and port timing are given in the Notchback-QAE interface specification.
 The die is 177.174 by 177.390 um (31,429 um2), with the core 2.16 um inside
 each edge.
 
-Release 1.4 replaces release 1.3 as it is. Its outline, pin positions and
+Release 1.5 replaces release 1.4 as it is, with the same base layers. It is
+a metal-only change of layout R14n: one spare AND2 now clears
+``STATUS.flush_done`` during a core reset, and only the masks of M1, V1, M2,
+V2 and M3 change. Cells, fill, taps, V3 and every layer above it, the pins,
+the outline and the supply straps are R14n's, so the LEF abstract is release
+1.4's. The netlist, the SPEF, the timing and power views and the GDS are new.
+
+Release 1.4 replaced release 1.3 as it was. Its outline, pin positions and
 order, pin layers, supply straps and bump plan are release 1.3's (and release
 1.2's): the abstracts of both layouts are equal in their outline and in every
-pin's name, direction, layer and shapes. What changed inside is the clock
-structure, the spare cells and the placement, so the timing and power views,
-the SPEF and the GDS are new, and the figures below are release 1.4's.
+pin's name, direction, layer and shapes. What changed inside was the clock
+structure, the spare cells and the placement. The figures below are release
+1.4's (R14n) unless they name R15, the layout of release 1.5.
 
 
 Clocks
