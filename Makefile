@@ -161,7 +161,7 @@ test: ci
 ci:
 	$(MAKE) -k -j2 ci-steps
 
-ci-steps: ci-bench ci-mutants synth place equiv early check-floorplan \
+ci-steps: ci-bench ci-bench-eco ci-mutants synth place equiv early check-floorplan \
   checks check-slvt-bad check-cells-bad xcheck-bad assertion-cases
 
 # The whole sign-off, outside CI: every stage, the command, and the project's
