@@ -102,8 +102,9 @@ R14b   gates as leaves, last stages of at most 24 pins     106.6 / 107.7   395.8
 R14c   every leaf fed from the net that suits its delay    not routed      middle +27 ps    n/a          n/a
 trial  gates as leaves at 16 pins, no BUFx4, BUFx16f root  119.5           406.2            n/a          n/a
 R14f   tree builder's tree, selector gates joined to       59.3 / 60.3     388.5 / 390.9    47.8, 295.0  62.8
-       their port buffers, clock stage, east column fuller
-R14h   as R14f, on the flow before the spare cells          58.7 / 59.4     387.5 / 388.2    46.2, 290.5  62.9
+       their port buffers, clock stage, east column
+       fuller
+R14h   as R14f, on the flow before the spare cells         58.7 / 59.4     387.5 / 388.2    46.2, 290.5  62.9
 R14j   spare cells, hold repair just under 0, setup        68.3 / 69.3     385.8 / 385.5    44.1, 294.5  74.9
        margins 100 and 110 ps
 R14k   chains by clock group and location                  67.8 / 68.8     384.7 / 384.6    43.3, 299.5  78.9

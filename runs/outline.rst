@@ -1,5 +1,5 @@
 Release 1.2: outline at 56% of the clock-gated netlist
-=====================================================
+======================================================
 
 Release 1.1 left its clock-gated netlist in release 1.0's outline, filled to
 49.3% after placement. This record covers the runs that took the same netlist,
@@ -82,16 +82,17 @@ sink read 415.8 ps at the tree stage against 398.7 ps, and the skew left under
 80 ps shrank to a few picoseconds. Each row was judged on
 the routed layout with ``make check-clock-tree`` at SS:
 
-=================================================  ===========  ===========  ==========  ========
-run and change                                      clk_q perf   clk_q eff    scan_clk    clk_q
-                                                    skew (ps)    skew (ps)    skew (ps)   insertion
-=================================================  ===========  ===========  ==========  ========
-R11a, release 1.1's tree settings                   77.1         78.2         82.3 FAIL   393.4
-R11c, tree builder bounded to 30 ps instead of 50   (middle 55 ps later at the tree stage, stopped)
-R11d, early leaves from 15 ps, SRAM feeds left out  89.6 FAIL    90.8 FAIL    91.6 FAIL   394.1
-R11h, delays ahead of the driver, from 15 ps        76.9         78.1         79.1        389.9
-R11, the same from 10 ps                            72.1         73.2         74.5        388.5
-=================================================  ===========  ===========  ==========  ========
+====================================================  ==========  ==========  ==========  ==========
+run and change                                        clk_q perf  clk_q eff   scan_clk    clk_q
+                                                      skew (ps)   skew (ps)   skew (ps)   insertion
+====================================================  ==========  ==========  ==========  ==========
+R11a, release 1.1's tree settings                     77.1        78.2        82.3 FAIL   393.4
+R11c, tree builder bounded to 30 ps instead of 50,    n/a         n/a         n/a         n/a
+  stopped at the tree stage, its middle 55 ps later
+R11d, early leaves from 15 ps, SRAM feeds left out    89.6 FAIL   90.8 FAIL   91.6 FAIL   394.1
+R11h, delays ahead of the driver, from 15 ps          76.9        78.1        79.1        389.9
+R11, the same from 10 ps                              72.1        73.2        74.5        388.5
+====================================================  ==========  ==========  ==========  ==========
 
 In R11a a tag RAM's clock had taken a BUFx2 behind its own clock buffer, where
 it drives the macro's large clock pin, and came out 30 ps late. In R11d a
@@ -129,14 +130,14 @@ at a data input of the DAT-out FIFO ``g_dat_out[3]``. Its narrowest endpoints
 were timed again in the flow's own way (both corners in one session, the flow's
 extracted wires of the final round), to compare:
 
-==============  ==================  =========  =======================
-mode            endpoints           mean (ps)  flow above sign-off by
-==============  ==================  =========  =======================
-perf            97 SRAM data inputs  +2.2      -1.5 to +5.2 ps
-perf            20 others           +0.8      0.0 to +2.2 ps
-shift           97 SRAM data inputs  +2.2      -1.5 to +5.2 ps
-shift           303 others          -0.3      -10.1 to +3.4 ps
-==============  ==================  =========  =======================
+=====  ===================  =========  ======================
+mode   endpoints            mean (ps)  flow above sign-off by
+=====  ===================  =========  ======================
+perf   97 SRAM data inputs  +2.2       -1.5 to +5.2 ps
+perf   20 others            +0.8       0.0 to +2.2 ps
+shift  97 SRAM data inputs  +2.2       -1.5 to +5.2 ps
+shift  303 others           -0.3       -10.1 to +3.4 ps
+=====  ===================  =========  ======================
 
 The endpoints are those that sign-off read under 15 ps at FF. The flow reads
 hold above sign-off at nearly all of them, where release 1.0's flow read 2.7 ps

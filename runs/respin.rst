@@ -104,13 +104,13 @@ R14n the gap was measured again at the 258 endpoints that sign-off read under
 15 ps at FF (``scripts/hold_gap.py`` against the FF run of ``signoff run
 --only slack,electrical`` on R14n):
 
-=========================  =====  ================================
-endpoints (perf, shift)    count  flow above sign-off, ps
-=========================  =====  ================================
-flops                      4, 160  +0.9 mean, +3.8 at most (shift)
-scan inputs                16, 16  +0.8 mean, +2.1 at most
-SRAM inputs                31, 31  +2.0 mean, +3.6 at most
-=========================  =====  ================================
+=======================  ======  ===============================
+endpoints (perf, shift)  count   flow above sign-off, ps
+=======================  ======  ===============================
+flops                    4, 160  +0.9 mean, +3.8 at most (shift)
+scan inputs              16, 16  +0.8 mean, +2.1 at most
+SRAM inputs              31, 31  +2.0 mean, +3.6 at most
+=======================  ======  ===============================
 
 Three flops in shift read more than 3 ps above sign-off, and each of them has
 at least 6.8 ps at sign-off (``cpl_data_q[88]`` at +3.8 ps with 9.0 ps), so

@@ -26,19 +26,22 @@ R11   outline at 56%, chains in tree   sign-off     +103.3     0           +1.0 
       order, routed hold margin -0.1
 R12   hold margins from R11's          sign-off     +102.4     0           +6.2       0         0      12,404
       sign-off (3.5 ps, SRAM 6 ps)
-R13   functional ECO on R12, at most  sign-off     +60.0      0           +7.3       n/a       0      12,701
-      three new sinks a clock leaf
+R13   functional ECO on R12, at        sign-off     +60.0      0           +7.3       n/a       0      12,701
+      most three new sinks a clock
+      leaf
       (``runs/eco.rst``)
-R14j  release 1.3's RTL from          sign-off     +114.3     0           +5.65      0         0      12,505
+R14j  release 1.3's RTL from           sign-off     +114.3     0           +5.65      0         0      12,505
       synthesis, spare cells, hold
       repair under 0, setup margins
       100 and 110 ps
-R14l  shift delay chains set again    sign-off     +159.6     0           +3.08      0         0      12,480
+R14l  shift delay chains set again     sign-off     +159.6     0           +3.08      0         0      12,480
       on routed wires
-R14m  hold margins from R14l's gap    ECO          +154.8     0           +2.1       0         0      12,488
-R14n  AND-OR test muxes, clock path   sign-off     +137.1     0           +1.42      0         0      12,350
+R14m  hold margins from R14l's gap     ECO          +154.8     0           +2.1       0         0      12,488
+R14n  AND-OR test muxes, clock path    sign-off     +137.1     0           +1.42      0         0      12,350
       held, route repair under 60
       ps, port strip at 65%
+R15   metal-only ECO on R14n, one      sign-off     +137.1     0           +1.42      n/a       0      12,350
+      spare AND2, four nets on M2-M3
 ====  ===============================  ===========  =========  ==========  =========  ========  =====  ==========
 
 R1 to R3 are recorded in the first placement record, R4 to R8 in the record
@@ -64,4 +67,6 @@ R14j to R14n are layouts of release 1.4, built again from synthesis on R12's
 outline (``runs/respin.rst``, and ``runs/clock_tree.rst`` for the clock runs
 between them). Their sign-off rows ran only the slack and electrical checks,
 except R14n, which the release run signed off whole. R14m's figures are the
-flow's, after its shift round.
+flow's, after its shift round. R15 is release 1.5's layout, R14n with one
+spare AND2 connected and four nets routed again, and has no global route of
+its own (``runs/eco_metal.rst``).

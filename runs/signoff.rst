@@ -546,16 +546,16 @@ and of R13::
 
 Worst slack of each mode and corner, from the sign-off runs (ps):
 
-=========  =========  =========  =========  =========  =========  =========
-mode       setup SS   setup TT   setup FF   hold SS    hold TT    hold FF
-=========  =========  =========  =========  =========  =========  =========
-perf, R12  +102.4     +246.7     +298.8     +41.2      +24.7      +12.9
-perf, R13  +60.0      +245.3     +297.0     +41.2      +24.7      +12.9
-eff, R12   +141.8     +246.7     +298.8     +41.2      +24.7      +12.9
-eff, R13   +140.8     +245.3     +297.0     +41.2      +24.7      +12.9
-shift, R12 +4226.4    +4698.7    +4967.4    +34.8      +17.3      +6.2
-shift, R13 +4211.7    +4688.6    +4959.1    +35.6      +17.2      +7.3
-=========  =========  =========  =========  =========  =========  =========
+==========  ========  ========  ========  =======  =======  =======
+mode        setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
+==========  ========  ========  ========  =======  =======  =======
+perf, R12   +102.4    +246.7    +298.8    +41.2    +24.7    +12.9
+perf, R13   +60.0     +245.3    +297.0    +41.2    +24.7    +12.9
+eff, R12    +141.8    +246.7    +298.8    +41.2    +24.7    +12.9
+eff, R13    +140.8    +245.3    +297.0    +41.2    +24.7    +12.9
+shift, R12  +4226.4   +4698.7   +4967.4   +34.8    +17.3    +6.2
+shift, R13  +4211.7   +4688.6   +4959.1   +35.6    +17.2    +7.3
+==========  ========  ========  ========  =======  =======  =======
 
 R13's frozen check counted 3,756 cells added, 695 removed, 0 moved and 0
 resized, its goal ``cells_added`` 3,756 of at most 4,908. The patched bench
