@@ -95,3 +95,64 @@ comparison of every net of the final DEF with R14n's:
 
 In every run the router left every other net as it was, so the plan's way of
 holding the other nets as special wires, from a DEF, was not needed.
+
+Timing of the change
+--------------------
+
+The flag's paths, timed with the flow's timer on each layout's sign-off
+parasitics in perf:
+
+==========================================  ==========  ==========
+path to ``flush_done/D``                    R14n (ps)   R15 (ps)
+==========================================  ==========  ==========
+setup at SS, through the old next state     +221.8      +138.0
+hold at SS, worst                           +119.0      +137.7
+hold at FF, through the old next state      +48.8       +85.6
+hold at FF, from the core reset (new)       (none)      +65.0
+setup at SS, other paths on ``net3933``     +650.9      +622.4
+==========================================  ==========  ==========
+
+No hold or setup path got worse than the design's worst, so no spare buffer
+or longer route was needed.
+
+R14n against R15
+----------------
+
+Sign-off runs of R14n (the run that runs/signoff.csv recorded for release 1.4) and of
+R15 (``signoff run signoff/qae_eco.toml`` in the working build), with
+``make check-clock-tree`` and the hand-off reports of each:
+
+==================================  ========================  ========================
+figure                              R14n                      R15
+==================================  ========================  ========================
+setup perf SS / TT / FF (ps)        +137.1 / +281.6 / +325.9  +137.1 / +281.6 / +325.9
+setup eff SS / TT / FF (ps)         +171.3 / +281.6 / +325.9  +171.3 / +281.6 / +325.9
+setup shift SS / TT / FF (ns)       +4.32 / +4.78 / +5.02     +4.32 / +4.78 / +5.02
+hold perf, eff SS / TT / FF (ps)    +36.2 / +18.9 / +5.7      +36.2 / +18.9 / +5.7
+hold shift SS / TT / FF (ps)        +32.3 / +14.0 / +1.4      +32.3 / +14.0 / +1.4
+clk_q skew perf / eff (ps)          57.0 / 57.4               57.0 / 57.4
+clk_q insertion perf / eff (ps)     368.5 / 368.9             368.5 / 368.9
+clk_mesh skew, insertion (ps)       41.6, 275.9               41.6, 275.9
+clk_reg, clk_pa, clk_pb skew (ps)   11.7, 7.5, 3.6            11.7, 7.5, 3.6
+scan_clk skew (ps)                  56.2                      56.2
+standard cells, area (um2)          69,501, 12,349.5          69,501, 12,349.5
+spare cells in use                  0 of 704                  1 of 704
+wire (um), vias                     656,902.1, 837,463        656,950.2, 837,512
+cell power perf / eff / shift (mW)  11.9 / 7.16 / 7.43        11.9 / 7.16 / 7.43
+drop per mode, VDD / VSS            0.75% / 0.67%             0.75% / 0.67%
+sign-off IR drop, VDD / VSS         2.05% / 1.88%             2.05% / 1.88%
+DRC, router violations              0, 0                      0, 0
+==================================  ========================  ========================
+
+The worst paths of every mode and corner lie elsewhere, so they read the same
+to the tenth of a picosecond, and no clock net changed. The change adds 48 um
+of wire and 49 vias. The hand-off abstract of R15 (``qae.lef``) is byte for
+byte the one of R14n.
+
+What was not checked
+--------------------
+
+The flag's own figures above come from the flow's timer, not from the
+sign-off command, which reports the worst path of each group only. The
+routing trials were compared with R14n by a throwaway script over the DEF's
+nets; the sign-off's frozen check made the judgement that counts.

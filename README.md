@@ -159,16 +159,17 @@ Open points
   now gives the bound that an integrator can rely on (262 clk_q plus 4
   clk_mesh cycles from `rst_mesh_n`, 331.5 ns in perf and 659 ns in eff); the
   RTL is unchanged, so the wait itself remains.
-* After a core reset alone, `STATUS.flush_done` stays 1 during the automatic
-  flush if it was 1 before, where the interface specification says 0: the
-  engine's flush logic (`rtl/qae_own.sv`) restarts the flush on `rst_q_n`
-  without clearing the flag. This was found by reading the RTL; no bench run
-  checks `STATUS` during that flush, and the RTL is locked for this release.
-* A reversal of `clk_sel` in mid-switch can raise both selector enables
-  (design review P8). The interface specification now forbids it, but the
-  selector bench neither reverses `clk_sel` nor asserts the rule.
-  `test_mode` must change only with the clocks stopped or `rst_por_n`
-  asserted (P7), which no simulation exercises.
+* `test_mode` must change only with the clocks stopped or `rst_por_n`
+  asserted (design review P7), which no simulation exercises. The selector
+  bench now reverses `clk_sel` on the first clk_pb edge at which
+  `clk_sel_ack` follows and asserts that the two enables are never high
+  together (P8), but with the kit's zero-delay cell models, so its narrowest
+  pulse is not a figure of the layout.
+* A core reset shorter than one clk_reg cycle may never show in
+  `STATUS.core_ready`, and a read just after such a reset may return the bits
+  from before it. The interface specification now says so (design review M3);
+  the bench's `+test=reset_q` holds the reset for six clk_reg cycles, and no
+  run simulates a short one.
 * Skew keeps 7.0 ps of its 64 ps target in clk_q (perf), 6.6 ps in eff and 7.8
   ps in scan_clk at SS, and clk_q's insertion 9.5 ps of its 378 ps target.
   Gates are still copied by pin count alone, so a copy can span two regions
@@ -184,9 +185,11 @@ Open points
   and exists only on clk_q, so a flop that a metal-only change uses is not
   scanned (P10). One tie cell drives 52 inputs; no limit in the Liberty views
   or the constraints bounds that fanout.
-* The functional ECO flow was not run on R14n. Its start database is a
-  variable (`ECO_START`), and its cones by function, repair rounds and frozen
-  sign-off are as release 1.3 ran them on R12.
+* Release 1.5 took one AND2 of island `grid8`, so 703 spares remain. The
+  functional ECO flow (`ECO_FLOW=functional`) was not run on R14n; its cones
+  by function and repair rounds are as release 1.3 ran them on R12, and its
+  frozen sign-off configuration would have to be written again for a change
+  that adds cells.
 * Groups whose enable follows the S3 outcome stay on multiplexers (the miss
   entries' allocation fields, the line dirty bits, the command buffer entries'
   state and wait fields), so 4,719 AO32 cells remain in synthesis.
