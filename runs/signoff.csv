@@ -16,16 +16,16 @@ qae,timed_endpoints,145562
 qae,wire_length_um,656902
 qae_eco,bench_full_empty_ops_per_cycle,1
 qae_eco,bench_resident_ops_per_cycle,1.0005
-qae_eco,cell_area_um2,12702.2
+qae_eco,cell_area_um2,12349.5
 qae_eco,core_area_um2,29915.8
 qae_eco,die_area_um2,31428.9
 qae_eco,excepted_endpoints,6048
 qae_eco,exceptions,34
-qae_eco,hold_slack_ns,0.006261
+qae_eco,hold_slack_ns,0.001418
 qae_eco,max_delays_ns,18.75
 qae_eco,period_ns,1.25
-qae_eco,power_mw,139.275
-qae_eco,setup_slack_ns,0.03711
-qae_eco,synth_cells,57067
+qae_eco,power_mw,139.089
+qae_eco,setup_slack_ns,0.137143
+qae_eco,synth_cells,57293
 qae_eco,timed_endpoints,145562
-qae_eco,wire_length_um,742458
+qae_eco,wire_length_um,656950
