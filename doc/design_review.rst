@@ -463,8 +463,11 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The interface specification and the plan now let ``clk_sel`` change
        only once ``clk_sel_ack`` has followed it, as the integration notes
        already said. The selector RTL is unchanged.
-     - Not covered: the selector bench does not reverse ``clk_sel`` and does
-       not assert the rule; open in the README
+     - Release 1.5's selector bench: an assertion that the two enables are
+       never high together, and 200 switches back on the first clk_pb edge
+       that the rule allows (5.49 cycles, 0.625 ns). ``make
+       selector-reversal-bad`` reverses ``clk_sel`` before ``clk_sel_ack``
+       follows and must fire the assertion. The selector RTL stays as it was.
    * - P9
      - medium
      - The plan gave the perf figures alone, with 9.5 ps left under the
