@@ -40,7 +40,10 @@ are untouched, so 703 of the 704 spares remain. The flop keeps its scan input
 and enable, and no spare flop is taken, so the scan chains are unchanged.
 
 The four touched nets were routed on M2 and M3 alone, with no router
-violation and no antenna violation, in 3 s of detailed routing. Their wire
+violation, in 3 s of detailed routing. The route stage's own antenna check
+found no violation, which matters because a diode would be a new cell; the
+sign-off's antenna check has nothing to judge, since the kit has no antenna
+rules. Their wire
 went from 12.4 um to 60.5 um:
 
 ==========================  ==========  ==========
@@ -52,7 +55,8 @@ net                         R14n (um)   R15 (um)
 ``spare_grid8_low``         10.9        10.5
 ==========================  ==========  ==========
 
-The picture shows the change over the floorplan (``make eco-picture``):
+The pictures show the change over the floorplan and around the flag (``make
+eco-picture``, drawn by ``scripts/eco_metal_picture.py`` from both DEFs):
 the islands in orange, the used AND2 in magenta, the flag and its AO32 in
 green, and the four nets' wires on R15 in red over R14n's in blue.
 
