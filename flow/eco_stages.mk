@@ -28,7 +28,10 @@ eco_env = BUILD_DIR=$(ECO_BUILD) THREADS=$(ROUTE_THREADS)
 .PHONY: eco-src eco-synth eco-layout eco-frozen eco-frozen-check eco-picture
 
 eco: $(ECO_BUILD)/6_final.gds
-eco-layout: $(ECO_BUILD)/6_final.gds $(if $(filter functional,$(ECO_FLOW)),eco-frozen-check)
+# The ECO's sign-off and checks also read the patched copy and its synthesis, which a metal-only
+# layout does not need on its own.
+eco-layout: $(ECO_BUILD)/6_final.gds $(ECO_SRC)/design.json $(ECO_BUILD)/1_synth.v \
+  $(if $(filter functional,$(ECO_FLOW)),eco-frozen-check)
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO_BUILD)/1_synth.v
 
