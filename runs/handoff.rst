@@ -237,3 +237,36 @@ to which make passes no ``-o``. There the ECO's final GDS, whose build folder
 stands in for the level's, took R12's stages as prerequisites too, and the
 run reached R12's floorplan stage. The views now run in the ECO's sub-make
 itself.
+
+
+Release 1.5
+===========
+
+``make handoff-eco`` built R15's views in ``build/qae_eco/handoff/`` in the
+working build, from the ECO's sign-off report and the patched bench's
+activity. The abstract ``qae.lef`` is byte for byte the one of R14n, and
+``scripts/lef_compare.py`` finds its outline and every pin's name, direction,
+use, layer and shapes equal to R12's. The hand-off SDC check, and both of its
+bad cases (``handoff-sdc-check-bad``)::
+
+  PASS perf SS: setup 137.14 (137.14), hold 36.17 (36.17); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS perf FF: setup 325.89 (325.89), hold 5.72 (5.72); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS eff SS: setup 171.31 (171.31), hold 36.17 (36.17); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS eff FF: setup 325.89 (325.89), hold 5.72 (5.72); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS shift SS: setup 4323.75 (4323.75), hold 32.27 (32.27); 28 figures, largest difference +0.00 ps, limit 1 ps
+  PASS shift FF: setup 5021.99 (5021.99), hold 1.42 (1.42); 28 figures, largest difference +0.00 ps, limit 1 ps
+  handoff-sdc-check-bad: the misspelt_pin case was rejected, as it must be
+  handoff-sdc-check-bad: the lost_hold_uncertainty case was rejected, as it must be
+
+Power and drop (``reports/power_summary.rpt``)::
+
+  mode   total   clock  registers  comb.   SRAM  leakage   VDD mV  VDD %   VSS mV  VSS %   (mW; % of 0.63 V)
+  perf    61.5    5.12       5.50   1.21   49.6    0.064     4.76   0.75     4.24   0.67
+  eff     56.7    3.10       3.29   0.70   49.5    0.065     4.72   0.75     4.18   0.66
+  shift   57.0    1.73       4.07   1.58   49.5    0.052     4.71   0.75     4.18   0.66
+  Limit 3% of 0.63 V on each rail: PASS in every mode
+
+Cell power in ``perf`` is 11.9 mW (clock 5.12, registers 5.50, combinational
+1.21, leakage 0.06), R14n's to the hundredth of a milliwatt, and so is the
+drop of each mode. One AND2 and 48 um of wire change nothing at this
+resolution.
