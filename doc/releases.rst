@@ -1,14 +1,68 @@
 Notchback-QAE release history
 =============================
 
-Notchback-QAE has had five releases of its one block at level ``qae``. Release
+Notchback-QAE has had six releases of its one block at level ``qae``. Release
 1.0 is the block without clock gates, and each later release builds on the one
 before it. Release 1.1 adds clock gates for power, 1.2 moves the block into a
-smaller outline, 1.3 changes its function by an ECO, and 1.4 builds it again
-with a new clock structure. Each release is a commit, and ``make release`` in a
+smaller outline, 1.3 changes its function by an ECO, 1.4 builds it again
+with a new clock structure, and 1.5 mends one status flag by a metal-only
+ECO. Each release is a commit, and ``make release`` in a
 clean checkout of that commit with an empty build folder rebuilds it. Every
 figure below names the run that made it, and the records of those runs are in
 ``runs/``.
+
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 609eba4, layout R15, built by ``git checkout 609eba4;
+make release``. It is a metal-only ECO of release 1.4's layout R14n that
+clears ``STATUS.flush_done`` during a core reset, so that the flag reads 0
+from the core reset until the automatic flush after it ends, as the interface
+specification says. Release 1.4 kept the flag at 1 through that flush if it
+was 1 before. The change is one spare AND2 of island ``grid8`` between the
+flag's next-state logic and its D pin, with the synchronized core reset on its
+second input. No cell was added, removed, moved or resized, and only the M1,
+V1, M2, V2 and M3 masks changed (``runs/eco_metal.rst``, and the plan, section
+Metal-only ECO).
+
+Release 1.4's RTL, bench and scripts stay as they are, so make rebuilds R14n
+byte for byte. The RTL and bench changes are patches in ``eco/``, applied to a
+copy: ``eco/rtl.patch`` (one line) and ``eco/bench.patch``, which reads
+``STATUS`` through the automatic flush after a core reset in ``+test=reset_q``
+(it fails on release 1.4's RTL and passes on the patched copy) and adds design
+review P8's switch back and enable assertion to the selector bench.
+``make release`` from a clean checkout of 609eba4 with an empty build folder
+rebuilt R14n (its synthesized netlist, final netlist and final DEF equal to
+``eco/start.sha256``), gave SIGNOFF PASS with the release bars on R14n
+(29 passed) and on R15 with its own configuration (30 passed, the
+frozen check and the goals met), passed every project check on both and built
+R15's hand-off views with the hand-off SDC check and its bad cases, in 80 min 21 s
+(``runs/signoff.rst``, section Release 1.5).
+
+R14n against R15, from their sign-off runs, ``make check-clock-tree`` and
+the hand-off reports (``runs/eco_metal.rst`` has every mode and corner):
+
+================================  =============================  =============================
+figure                            R14n                           R15
+================================  =============================  =============================
+setup perf / eff / shift at SS    +137.1 / +171.3 ps / +4.32 ns  +137.1 / +171.3 ps / +4.32 ns
+hold at FF, perf and eff / shift  +5.7 / +1.4 ps                 +5.7 / +1.4 ps
+clk_q skew perf / eff             57.0 / 57.4 ps                 57.0 / 57.4 ps
+clk_q insertion perf / eff        368.5 / 368.9 ps               368.5 / 368.9 ps
+clk_mesh skew, insertion          41.6, 275.9 ps                 41.6, 275.9 ps
+scan_clk skew                     56.2 ps                        56.2 ps
+standard cells, area              69,501, 12,349.5 um2           69,501, 12,349.5 um2
+spare cells in use                0 of 704                       1 of 704
+wire, vias                        656,902 um, 837,463            656,950 um, 837,512
+cell power perf / eff / shift     11.9 / 7.16 / 7.43 mW          11.9 / 7.16 / 7.43 mW
+drop per mode, VDD / VSS          0.75% / 0.67%                  0.75% / 0.67%
+DRC                               0                              0
+================================  =============================  =============================
+
+The flag's own D path lost 84 ps of setup at SS (+221.8 to +138.0 ps) to the
+gate and 41 um of wire, and its new hold path from the core reset has +65.0
+ps at FF. The hand-off abstract is release 1.4's byte for byte.
 
 
 Release 1.4

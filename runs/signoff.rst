@@ -663,3 +663,131 @@ Power and drop of each mode at TT, SRAMs at the specification's power::
   shift   57.0    1.73       4.07   1.58   49.5    0.052     4.71   0.75     4.18   0.66
 
 Cell power in perf is 11.9 mW (total less SRAM), against the 15 mW target.
+
+
+Release 1.5
+===========
+
+The first ``make release`` from a clean checkout of commit 37a96a2, with an
+empty build folder, built R14n, gave SIGNOFF PASS on it with the release bars
+(29 passed), passed every project check on it and found its synthesized
+netlist, final netlist and final DEF equal to ``eco/start.sha256``. It then
+failed the ECO: its sign-off and checks read the patched copy and its
+synthesis, which the metal-only layout does not need, so in a new build
+folder neither existed (``cell_count: FAIL: [Errno 2] No such file or
+directory: 'build/qae_eco/1_synth.v'``, and every check of the ECO's sign-off
+but the lock). The ECO's layout target now builds both, in 609eba4.
+
+``make release`` from a clean checkout of 609eba4 with an empty build folder
+then passed whole, in 80 min 21 s on this machine. It built R14n from
+synthesis and R15 from it, and the synthesized netlists, final netlists and
+final DEFs of both equal those of the working build, byte for byte (the GDS
+differs only in its header's date). ``make eco-start-check`` passed on all
+three sums, and its bad case (one changed line in a copy of the DEF) was
+rejected. The verdict lines of R14n with ``signoff/qae.toml``::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 46 s
+  PASS  placement    4 of 4 items passed, 46 s
+  PASS  structure    7 of 7 items passed, 51 s
+  PASS  grid         7 of 7 items passed, 75 s
+  PASS  bench        19 of 19 items passed, 97 s
+  PASS  design       14 of 14 items passed, 104 s
+  PASS  equiv        6 of 6 items passed, 157 s
+  PASS  macros       23 of 23 items passed, 180 s
+  PASS  coverage     3 of 3 items passed, 181 s
+  PASS  crossings    14 of 14 items passed, 181 s
+  PASS  electrical   19 of 19 items passed, 290 s
+  PASS  parasitics   3 of 3 items passed, 292 s
+  PASS  corners      14 of 14 items passed, 297 s
+  PASS  slack        63 of 63 items passed, 298 s
+  PASS  lvs          7 of 7 items passed, 312 s
+  PASS  rtl          6 of 6 items passed, 411 s
+  PASS  power        7 of 7 items passed, 535 s
+  PASS  gatesim      24 of 24 items passed, 583 s
+  PASS  drc          3 of 3 items passed, 618 s
+  PASS  routing      6 of 6 items passed, 636 s
+  PASS  mutants      2 of 2 items passed, 657 s
+  PASS  ir           2 of 2 items passed, 682 s
+  PASS  clocks       21 of 21 items passed, 1795 s
+  PASS  constrained  26 of 26 items passed, 1795 s
+  PASS  exceptions   3 of 3 items passed, 1795 s
+  PASS  sdc          33 of 33 items passed, 1799 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS qae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and of R15 with ``signoff/qae_eco.toml``::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 38 s
+  PASS  placement    4 of 4 items passed, 48 s
+  PASS  structure    7 of 7 items passed, 49 s
+  PASS  grid         7 of 7 items passed, 91 s
+  PASS  bench        19 of 19 items passed, 97 s
+  PASS  design       14 of 14 items passed, 212 s
+  PASS  equiv        6 of 6 items passed, 243 s
+  PASS  macros       23 of 23 items passed, 246 s
+  PASS  crossings    14 of 14 items passed, 250 s
+  PASS  coverage     3 of 3 items passed, 315 s
+  PASS  frozen       20 of 20 items passed, 341 s
+  PASS  parasitics   3 of 3 items passed, 349 s
+  PASS  electrical   19 of 19 items passed, 350 s
+  PASS  rtl          6 of 6 items passed, 356 s
+  PASS  corners      14 of 14 items passed, 356 s
+  PASS  slack        63 of 63 items passed, 359 s
+  PASS  lvs          7 of 7 items passed, 431 s
+  PASS  gatesim      24 of 24 items passed, 592 s
+  PASS  power        7 of 7 items passed, 686 s
+  PASS  routing      6 of 6 items passed, 693 s
+  PASS  drc          3 of 3 items passed, 697 s
+  PASS  mutants      2 of 2 items passed, 706 s
+  PASS  ir           2 of 2 items passed, 781 s
+  PASS  exceptions   3 of 3 items passed, 1960 s
+  PASS  constrained  26 of 26 items passed, 1960 s
+  PASS  clocks       21 of 21 items passed, 1960 s
+  PASS  sdc          33 of 33 items passed, 1961 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        7 of 7 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS qae_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO's frozen check passed 20 of 20 items (ports, placement, base layers,
+pins, pin order, outline, clock tree, and layers M4 to M9 and V3 to V9), and
+its goals judged ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` at 0 and ``nets_rerouted`` at 4 of at most 4. The patched
+bench alone caught 90.0% of mutants in all modules and 100.0% in control
+logic, with 99.1% of lines and 97.7% of branches. The worst slack of every
+mode and corner is R14n's (``runs/eco_metal.rst``).
+
+The project's checks in the same run, each passed, on R14n and on R15:
+
+* scan shift on each final netlist, 19,413 scan flops on the eight chains over
+  3,421 scan_clk cycles (``scan-shift: build/qae_eco/6_final.v passed``);
+* the four-state runs on RTL, synthesis and final netlist of each (the
+  patched RTL for R15);
+* SLVT 4.7% of 69,501 cells on both; 57,088 instances for R14n and 57,314 for
+  the patched synthesis;
+* the selector bench, 5.40 cycles and 0.625 ns with release 1.4's bench, and
+  5.49 cycles and 0.625 ns with the patched bench and its 200 switches back,
+  whose planted early reversal ended BENCH FAIL on the enable assertion
+  (``make selector-reversal-bad``);
+* ``make check-clock-tree`` on both, with release 1.4's targets (clk_q skew
+  57.0 / 57.4 ps, insertion 368.5 / 368.9 ps, clk_mesh 41.6 and 275.9 ps,
+  scan_clk 56.2 ps at SS);
+* the floorplan check on R14n's placed DEF (153 items) and on R15 with its
+  spare in use (155 items), whose bad case (R14n with the ECO's record) was
+  rejected.
+
+R15's hand-off views (39 files with the reports) were built, the hand-off
+SDC check passed in every mode at SS and FF with its two bad cases rejected,
+cell power in ``perf`` was 11.9 mW and the drop at most 0.75% on VDD and 0.67%
+on VSS in every mode. The abstract equals R14n's byte for byte.

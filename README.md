@@ -14,57 +14,66 @@ clk_pb) and `shift` (scan).
 ![Floorplan of level qae](runs/layout.png)
 
 The picture is the floorplan of run R14n in `runs/runs.rst`, the layout of
-release 1.4, drawn by `flow/floorplan_picture.py` from the final DEF (`make
-pictures`, part of `make gds`): 177.2 x 177.4 um, north edge up, with the SRAM
-macros by function, the placed standard cells, and the port groups of the north
-and west edges. Routing and supply straps are left out. The congestion map of
-its first global route is `runs/congestion.png` (`make congestion-picture`),
-and clk_q's tree over the floorplan is `runs/clock_tree.png` (`make
+release 1.4, whose cells and placement release 1.5's layout R15 keeps, drawn
+by `flow/floorplan_picture.py` from the final DEF (`make pictures`, part of
+`make gds`): 177.2 x 177.4 um, north edge up, with the SRAM macros by
+function, the placed standard cells, and the port groups of the north and west
+edges. Routing and supply straps are left out. Release 1.5's change is drawn
+in `runs/eco_metal.png` (`make eco-picture`). The congestion map of R14n's
+first global route is `runs/congestion.png` (`make congestion-picture`), and
+clk_q's tree over the floorplan is `runs/clock_tree.png` (`make
 clock-tree-picture`).
 
 Status
 ------
 
-Release 1.4 (layout R14n, commit 0918a7f) is the current release and replaces
-release 1.3 in the SoC floorplan as it is. Its clean-checkout `make release`
-gave SIGNOFF PASS with the release bars (29 passed) and passed every project
-check. Every target of the release is met, so `signoff/pending` is empty. Its
-records are `runs/signoff.rst` (section Release 1.4) and `runs/respin.rst`,
-and the release history (`doc/releases.rst`) covers every release.
+Release 1.5 (layout R15, commit 609eba4) is the current release and replaces
+release 1.4 in the SoC as it is, with the same base layers. It is a metal-only
+ECO of R14n that clears `STATUS.flush_done` during a core reset with one spare
+AND2, changing only the M1, V1, M2, V2 and M3 masks. Its clean-checkout `make
+release` gave SIGNOFF PASS with the release bars on R14n and on R15, with the
+ECO's frozen check and goals, passed every project check on both and built
+R15's hand-off views, in 80 min 21 s. Every target of the release is met, so `signoff/pending` is empty. Its records are
+`runs/eco_metal.rst` and `runs/signoff.rst` (section Release 1.5), and the
+release history (`doc/releases.rst`) covers every release.
 
 Targets and results
 -------------------
 
-Figures are from the sign-off run of R14n (`make signoff`, with `--record`)
-unless the run column says otherwise, and the release run of 0918a7f gave the
-same figures. Release 1.4's own targets (clock margins, spare cells, density,
-hold buffers, setup and area) are in the release history, section Release 1.4.
+Figures are from the sign-off run of R15 with `--record`
+(`signoff/qae_eco.toml`) unless the run column says otherwise, and the release
+run of 609eba4 gave the same figures. R15 keeps R14n's cells, clock trees and worst
+paths, so most figures equal R14n's. Release 1.4's own targets (clock
+margins, spare cells, density, hold buffers, setup and area) are in the
+release history, section Release 1.4, and hold on R15.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_q in perf (800 MHz, SS) | setup and hold met at SS, TT, FF | setup +137.1 ps, hold +5.7 ps (FF) | sign-off R14n |
-| clk_q in eff (400 MHz) | setup and hold met at SS, TT, FF | setup +171.3 ps, hold +5.7 ps (FF) | sign-off R14n |
-| scan shift and capture (100 MHz) | setup and hold met at SS, TT, FF | setup +4.32 ns, hold +1.4 ps (FF) | sign-off R14n |
-| clock gates | setup and hold of every gate met in every mode and corner | met (part of the slack above) | sign-off R14n |
-| minimum pulse width | clean at every clock pin | clean | sign-off R14n |
+| clk_q in perf (800 MHz, SS) | setup and hold met at SS, TT, FF | setup +137.1 ps, hold +5.7 ps (FF) | sign-off R15 |
+| clk_q in eff (400 MHz) | setup and hold met at SS, TT, FF | setup +171.3 ps, hold +5.7 ps (FF) | sign-off R15 |
+| scan shift and capture (100 MHz) | setup and hold met at SS, TT, FF | setup +4.32 ns, hold +1.4 ps (FF) | sign-off R15 |
+| clock gates | setup and hold of every gate met in every mode and corner | met (part of the slack above) | sign-off R15 |
+| minimum pulse width | clean at every clock pin | clean | sign-off R15 |
 | throughput | one operation per core cycle on resident lines | 1.0005 per clk_q cycle (bench figure) | bench workload |
-| skew | 80 ps per domain, gated and ungated flops together | clk_q 57.0 (perf) and 57.4 (eff), clk_mesh 41.6, clk_reg 11.7, scan_clk 56.2 ps at SS | `make check-clock-tree` on R14n |
-| insertion delay | clk_mesh 350 ps, clk_q 420 ps | clk_mesh 275.9 ps, clk_q 368.5 ps (perf) and 368.9 ps (eff) at SS | `make check-clock-tree` on R14n |
-| Vt mix | SLVT at most 35% of cells | 4.7% | `make check-slvt` on R14n |
-| static IR drop | 3% per rail | VDD 2.05%, VSS 1.88% of 0.7 V at TT, with the SRAMs counted twice (views and specification) | sign-off R14n |
-| static IR drop per mode | 3% per rail | at most 0.75% VDD, 0.67% VSS of 0.63 V, SRAMs at the specified power | `make handoff` on R14n |
-| cell power in perf | at most 15 mW (release 1.1) | 11.9 mW, from 29.7 mW in release 1.0 | `make handoff` on R14n |
-| selector switch | within 8 cycles of the slower source | 5.40 cycles | `make selector` (`runs/selector.rst`) |
-| narrowest clk_q pulse | 0.625 ns | 0.625 ns | `make selector` (`runs/selector.rst`) |
+| skew | 80 ps per domain, gated and ungated flops together | clk_q 57.0 (perf) and 57.4 (eff), clk_mesh 41.6, clk_reg 11.7, scan_clk 56.2 ps at SS | `make check-clock-tree` on R15 |
+| insertion delay | clk_mesh 350 ps, clk_q 420 ps | clk_mesh 275.9 ps, clk_q 368.5 ps (perf) and 368.9 ps (eff) at SS | `make check-clock-tree` on R15 |
+| Vt mix | SLVT at most 35% of cells | 4.7% | `make check-slvt` on R15 |
+| static IR drop | 3% per rail | VDD 2.05%, VSS 1.88% of 0.7 V at TT, with the SRAMs counted twice (views and specification) | sign-off R15 |
+| static IR drop per mode | 3% per rail | at most 0.75% VDD, 0.67% VSS of 0.63 V, SRAMs at the specified power | `make handoff-eco` on R15 |
+| cell power in perf | at most 15 mW (release 1.1) | 11.9 mW, from 29.7 mW in release 1.0 | `make handoff-eco` on R15 |
+| selector switch | within 8 cycles of the slower source | 5.49 cycles, with 200 switches back | `make selector` on the patched bench (`runs/selector.rst`) |
+| narrowest clk_q pulse | 0.625 ns | 0.625 ns | `make selector` on the patched bench (`runs/selector.rst`) |
 | aspect | at most 1.3 | 1.001 | `make check-floorplan` |
-| starting utilization | 56% at the outline's freeze | 55.9% at the outline, 58.0% placed | `make check-floorplan` on R14n |
-| die area | at most 31,600 um2 (goal) | 31,429 um2 | sign-off R14n |
-| instances | about 50,000 | 57,088 synthesized, 69,501 placed and routed | synthesis, sign-off R14n |
-| SRAM macros | 21, placed flat | 21 | sign-off R14n |
-| signal and power layers | signals M1 to M7, power on M8 and M9 | as specified | sign-off R14n |
-| coverage | 90% of lines and branches | 99.1% lines, 97.9% branches (top-level bench) | sign-off R14n |
-| mutants | 85% of all, 70% of control | 90.0% and 100.0% (top-level bench alone) | sign-off R14n |
-| router violations, DRC | none | 0 | sign-off R14n |
+| starting utilization | 56% at the outline's freeze | 55.9% at the outline, 58.0% placed | `make check-floorplan-eco` on R15 |
+| die area | at most 31,600 um2 (goal) | 31,429 um2 | sign-off R15 |
+| instances | about 50,000 | 57,088 synthesized, 69,501 placed and routed | synthesis of release 1.4's RTL, sign-off R15 |
+| SRAM macros | 21, placed flat | 21 | sign-off R15 |
+| signal and power layers | signals M1 to M7, power on M8 and M9 | as specified | sign-off R15 |
+| coverage | 90% of lines and branches | 99.1% lines, 97.7% branches (patched top-level bench alone) | release run of R15 |
+| mutants | 85% of all, 70% of control | 90.0% and 100.0% (patched top-level bench alone) | release run of R15 |
+| router violations, DRC | none | 0 | sign-off R15 |
+| `STATUS.flush_done` after a core reset (release 1.5) | 0 from the core reset until the automatic flush ends, as the interface specification says | read 0 through the flush and 1 after it; release 1.4's RTL fails the same run | `+test=reset_q` of the patched bench |
+| metal-only change (release 1.5 goals) | no cell added, removed, moved or resized; at most 4 nets rerouted; M4 to M9 and V3 to V9 held | 0, 0, 0, 0 cells; 4 nets; only M1, V1, M2, V2 and M3 changed | sign-off R15 (frozen and goals) |
 
 Timing of paths that touch the SRAM macros, their power and the IR drop rest on
 the macros' typical-only views and are estimates.
@@ -74,6 +83,7 @@ Releases
 
 | release | commit | layout | what changed | build |
 |---|---|---|---|---|
+| 1.5 | 609eba4 | R15 | metal-only ECO of R14n: one spare AND2 clears `STATUS.flush_done` during a core reset | `git checkout 609eba4 && make release` |
 | 1.4 | 0918a7f | R14n | release 1.3's function rebuilt on R12's outline with a new clock structure and spare cells | `git checkout 0918a7f && make release` |
 | 1.3 | f6bc448 | R12, ECO layout R13 | functional ECO on R12 (snoop hold, mesh reset, snoop bound) | `git checkout f6bc448 && make release` |
 | 1.2 | ba17a8e | R12 | release 1.1's netlist in the 56% outline | `git checkout ba17a8e && make release` |
@@ -99,7 +109,11 @@ with their planted faults. Other targets:
 | `make gds` | synthesis, floorplan, power grid, placement with scan, clock trees, routing, two ECO rounds, final views and GDS in `build/qae/` |
 | `make signoff` | everything above, then the sign-off command on the routed layout and the project's own checks (four-state run, SLVT share, cell count, selector bench, scan shift on the final netlist, skew and insertion, floorplan) |
 | `make handoff` | GDS, netlist, DEF, LEF, SPEF, stand-alone SDC and Liberty per mode and corner, and timing, power and drop reports per mode in `build/qae/handoff/` |
-| `make release` | `make signoff` with the sign-off command's release bars, then `make handoff` |
+| `make release` | `make signoff` with the sign-off command's release bars, then the ECO: the rebuilt start against `eco/start.sha256`, `make signoff-eco` with the release bars and `make handoff-eco` |
+| `make eco` | release 1.5's metal-only ECO on R14n: the patched copy under `build/qae_eco/src` and the layout R15 in `build/qae_eco/` |
+| `make signoff-eco` | the sign-off command on R15 with `signoff/qae_eco.toml`, and the project's checks on it |
+| `make handoff-eco` | the hand-off views of R15 in `build/qae_eco/handoff/` |
+| `make eco-picture` | the spares and wires of the ECO over the floorplan |
 | `make hold-buffers` | the hold buffers of the final layout by what they protect (`runs/hold_buffers.rst`) |
 | `make pictures` | the floorplan picture of the final layout |
 | `make congestion-picture` | the congestion map of the first global route |
