@@ -33,8 +33,8 @@ ECO of R14n that clears `STATUS.flush_done` during a core reset with one spare
 AND2, changing only the M1, V1, M2, V2 and M3 masks. Its clean-checkout `make
 release` gave SIGNOFF PASS with the release bars on R14n and on R15, with the
 ECO's frozen check and goals, passed every project check on both and built
-R15's hand-off views, in 80 min 21 s. Every target of the release is met, so `signoff/pending` is empty. Its records are
-`runs/eco_metal.rst` and `runs/signoff.rst` (section Release 1.5), and the
+R15's hand-off views, in 80 min 21 s. Every target of the release is met,
+so `signoff/pending` is empty. Its records are `runs/eco_metal.rst` and `runs/signoff.rst` (section Release 1.5), and the
 release history (`doc/releases.rst`) covers every release.
 
 Targets and results
