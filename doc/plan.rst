@@ -1230,8 +1230,8 @@ Metal-only ECO (release 1.5)
 Release 1.4 (layout R14n) is frozen, and release 1.5 changes one register's
 function by connecting a spare cell that R14n already carries. The base layers
 stay, and only wires and vias change. The RTL and bench changes are patches in
-``eco/``, applied by make to a copy, and R14n's RTL, bench and scripts stay as
-they are. ``eco/start.sha256`` holds the sums of R14n's synthesized netlist,
+``eco/``, applied by make to a copy, and R14n's RTL, bench and layout scripts
+stay as they are. ``eco/start.sha256`` holds the sums of R14n's synthesized netlist,
 final netlist and final DEF, and the release compares the rebuilt start with
 them before the ECO.
 

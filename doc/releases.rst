@@ -26,8 +26,9 @@ second input. No cell was added, removed, moved or resized, and only the M1,
 V1, M2, V2 and M3 masks changed (``runs/eco_metal.rst``, and the plan, section
 Metal-only ECO).
 
-Release 1.4's RTL, bench and scripts stay as they are, so make rebuilds R14n
-byte for byte. The RTL and bench changes are patches in ``eco/``, applied to a
+Release 1.4's RTL, bench and layout scripts stay as they are, so make
+rebuilds R14n byte for byte. The selector bench's make rule and the floorplan
+check gained options for the ECO, with their defaults as before. The RTL and bench changes are patches in ``eco/``, applied to a
 copy: ``eco/rtl.patch`` (one line) and ``eco/bench.patch``, which reads
 ``STATUS`` through the automatic flush after a core reset in ``+test=reset_q``
 (it fails on release 1.4's RTL and passes on the patched copy) and adds design
