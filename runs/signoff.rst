@@ -791,3 +791,8 @@ R15's hand-off views (39 files with the reports) were built, the hand-off
 SDC check passed in every mode at SS and FF with its two bad cases rejected,
 cell power in ``perf`` was 11.9 mW and the drop at most 0.75% on VDD and 0.67%
 on VSS in every mode. The abstract equals R14n's byte for byte.
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed on 37a96a2 in
+4 min 52 s and on 90769f6 in 5 min 20 s, with the ECO's patched bench
+(``ci-bench-eco``). The commits after 609eba4 touch documents and records
+only.
