@@ -157,6 +157,7 @@ eco_start_files := 1_synth.v 6_final.v 6_final.def
 .PHONY: eco-start-sums eco-start-check eco-start-check-bad
 
 eco-start-sums: $(ECO_START)/6_final.gds
+	@mkdir -p eco
 	{ echo "# The ECO's start: checksums written by make eco-start-sums from $(ECO_START); do not edit"; \
 	  cd $(ECO_START) && sha256sum $(eco_start_files); } > eco/start.sha256
 

@@ -1,4 +1,5 @@
-# Sign-off configuration of the metal-only ECO of level qae on release 1.4's layout R14n
+# Sign-off configuration of a metal-only ECO of level qae on a released layout. It holds release
+# 1.5's change on R14n; the next change keeps the frozen table and sets its own reason and goals.
 include = ["signoff/qae.limits.toml", "signoff/qae.power.toml"]
 design = "$eco_src/design.json"
 
