@@ -24,7 +24,7 @@ ss_liberty := $(foreach vt,LVT RVT SLVT,\
   power-sources equiv-synth equiv-place early-synth ci-steps \
   xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-bad xcheck-case \
   signoff-steps signoff-run release ci-bench-eco signoff-eco signoff-eco-steps signoff-eco-run \
-  checks-eco handoff-eco check-floorplan-eco check-floorplan-eco-bad
+  checks-eco handoff-eco check-floorplan-eco check-floorplan-eco-bad bench-800
 .DELETE_ON_ERROR:
 
 all: synth place
@@ -161,7 +161,7 @@ test: ci
 ci:
 	$(MAKE) -k -j2 ci-steps
 
-ci-steps: ci-bench ci-bench-eco ci-mutants synth place equiv early check-floorplan \
+ci-steps: ci-bench ci-mutants synth place equiv early check-floorplan \
   checks check-slvt-bad check-cells-bad xcheck-bad assertion-cases
 
 # The whole sign-off, outside CI: every stage, the command, and the project's
@@ -176,11 +176,11 @@ SIGNOFF_FLAGS ?=
 signoff-run: gds
 	signoff run signoff/qae.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/qae
 
-# The ECO on the start layout (ECO_START): its layout, sign-off, the project's
-# checks and the hand-off views. The checks and views run in a sub-make that
-# takes the ECO's build for the level's, with the ECO's netlists held as made,
-# so that none of the start's stages runs there, and with the patched RTL and
-# bench. Release 1.5 is a metal-only ECO on R14n.
+# A metal-only ECO on the start layout (ECO_START, by default this build): its layout, sign-off, the
+# project's checks and the hand-off views. The checks and views run in a sub-make that takes the
+# ECO's build for the level's, with the ECO's netlists held as made, so that none of the start's
+# stages runs there, and with the patched RTL and bench. Release 1.6 carries no ECO, and none of
+# these targets is part of its release or of CI.
 eco_make = $(MAKE) --no-print-directory QAE_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.gds \
   -o $(ECO_BUILD)/1_synth.v rtl_files="$(addprefix $(ECO_SRC)/,$(rtl_files))"
 
@@ -226,13 +226,20 @@ handoff-eco: eco-layout
 	  $(ECO_BUILD)/handoff/reports/power_summary.rpt
 	$(eco_make) $(eco_handoff_vars) handoff-sdc-check-bad
 
-# A release is the whole sign-off of R14n with the release bars, where nothing
-# may be open and extra benches do not count, then the ECO of release 1.5 on it:
-# the rebuilt start compared with its sums, the ECO's whole sign-off with the
-# release bars and its checks, and its hand-off views with the hand-off SDC
+# The top-level bench at the 800 MHz part's clk_pa period, with the sign-off's own bench check,
+# from a copy of design.json that differs only in +period_ns
+bench_800_design := $(SIGNOFF_BUILD)/bench-800/design.json
+
+bench-800:
+	python3 scripts/bench_period.py --period-ns 1.25 --out $(bench_800_design) design.json
+	signoff run signoff/qae.toml -D design=$(bench_800_design) --only bench --out $(SIGNOFF_BUILD)/bench-800/run
+
+# A release is the whole sign-off with the release bars, where nothing may be
+# open and extra benches do not count, then the bench at 1.25 ns, the selector's
+# planted reversal at both periods, the hand-off views and the hand-off SDC
 # check's bad cases.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) eco-start-check eco-start-check-bad
-	$(MAKE) signoff-eco SIGNOFF_FLAGS=--release
-	$(MAKE) handoff-eco
+	$(MAKE) bench-800 selector-reversal-bad
+	$(MAKE) handoff
+	$(MAKE) handoff-sdc-check-bad

@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk_pa",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.111,
+      "target_ns": 1.111
     },
     {
       "port": "clk_pb",
@@ -87,18 +87,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=forwarding",
-      "+test=full_empty",
-      "+test=snoop",
-      "+test=peer_lap",
-      "+test=interleave",
-      "+test=reset_q",
-      "+test=reset_mesh",
-      "+test=reset_reg",
-      "+test=clock_switch",
-      "+test=registers",
-      "+test=random +seed=1"
+      "+test=workload +period_ns=1.111",
+      "+test=forwarding +period_ns=1.111",
+      "+test=full_empty +period_ns=1.111",
+      "+test=snoop +period_ns=1.111",
+      "+test=peer_lap +period_ns=1.111",
+      "+test=interleave +period_ns=1.111",
+      "+test=reset_q +period_ns=1.111",
+      "+test=reset_mesh +period_ns=1.111",
+      "+test=reset_reg +period_ns=1.111",
+      "+test=clock_switch +period_ns=1.111",
+      "+test=registers +period_ns=1.111",
+      "+test=random +seed=1 +period_ns=1.111"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,7 +1,9 @@
 # Functional clocks and interfaces of qae, read by perf.sdc and eff.sdc (ps, fF)
 
 # source clocks
-create_clock -name clk_pa -period 1250 [get_ports clk_pa]
+# clk_pa at 900 MHz, the speed grade of release 1.6. The 800 MHz part runs the same layout slower.
+set clk_pa_period 1111
+create_clock -name clk_pa -period $clk_pa_period [get_ports clk_pa]
 create_clock -name clk_pb -period 2500 [get_ports clk_pb]
 create_clock -name clk_mesh -period 1000 [get_ports clk_mesh]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
@@ -82,10 +84,10 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_q]
 set_max_delay $clk_q_period -ignore_clock_latency -from [get_clocks clk_q] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_q] -to [get_clocks clk_reg]
 # Selector interlock, the clk_pa enable into the clk_pb synchronizer
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_pa] -to [get_clocks clk_pb]
+set_max_delay $clk_pa_period -ignore_clock_latency -from [get_clocks clk_pa] -to [get_clocks clk_pb]
 set_false_path -hold -from [get_clocks clk_pa] -to [get_clocks clk_pb]
 # Selector interlock, the clk_pb enable into the clk_pa synchronizer
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_pb] -to [get_clocks clk_pa]
+set_max_delay $clk_pa_period -ignore_clock_latency -from [get_clocks clk_pb] -to [get_clocks clk_pa]
 set_false_path -hold -from [get_clocks clk_pb] -to [get_clocks clk_pa]
 # The selector's clk_pb enable, synchronized into clk_reg for STATUS
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk_pb] -to [get_clocks clk_reg]
@@ -94,7 +96,7 @@ set_false_path -hold -from [get_clocks clk_pb] -to [get_clocks clk_reg]
 # Asynchronous inputs. The clock select and the resets enter two-flop
 # synchronizers, so each path is bounded by the period of the capturing clock.
 # clk_sel and the selector's power-on reset, into the clk_pa side
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {clk_sel rst_por_n}] -to [get_clocks clk_pa]
+set_max_delay $clk_pa_period -ignore_clock_latency -from [get_ports {clk_sel rst_por_n}] -to [get_clocks clk_pa]
 # clk_sel and the selector's power-on reset, into the clk_pb side
 set_max_delay 2500 -ignore_clock_latency -from [get_ports {clk_sel rst_por_n}] -to [get_clocks clk_pb]
 # Core and link resets into their clk_q synchronizers

@@ -1,10 +1,12 @@
 # Sign-off configuration of level qae
 include = ["signoff/qae.limits.toml", "signoff/qae.power.toml"]
-design = "design.json"
+design = "$design"
 
 # -D layout=build/qae/4_place judges a placed database where no routed one exists yet
+# -D design=... runs the bench from another copy of design.json (make bench-800)
 [vars]
 layout = "build/qae/6_final"
+design = "design.json"
 
 [files]
 synth = "build/qae/1_synth.v"
