@@ -39,27 +39,46 @@ define selector_sim
 	  > $(1)/run.log 2>&1
 endef
 
+# The bench runs at each clk_pa period, 1.111 ns for the faster speed grade and 1.25 ns. Each run
+# must state the period that it simulated, because a bench that ignores +period_a_ns runs at 1.25 ns.
+# $(1): clk_pa period in ns, $(2): run folder
+selector_period_check = awk -v period=$(1) '$$1 == "FIGURE" && $$2 == "selector_period_a_ns" \
+  {lines++; if ($$3 + 0 != period + 0) wrong++} END {exit !(lines == 1 && !wrong)}' $(2)/run.log \
+  || { echo "selector: the run in $(2) did not simulate clk_pa at $(1) ns"; exit 1; }
+
+# $(1): clk_pa period in ns, $(2): run folder
+define selector_at
+	$(call selector_sim,$(2),+period_a_ns=$(1)) || { tail -30 $(2)/run.log; exit 1; }
+	@grep -E 'FIGURE|BENCH' $(2)/run.log
+	@! grep -q 'BENCH FAIL' $(2)/run.log
+	@grep -E '^BENCH (PASS|FAIL)' $(2)/run.log | tail -1 | grep -qx 'BENCH PASS'
+	@$(call selector_period_check,$(1),$(2))
+endef
+
 define run_selector
-	$(call selector_sim,$(QAE_BUILD)/selector) || { tail -30 $(QAE_BUILD)/selector/run.log; exit 1; }
-	@grep -E 'FIGURE|BENCH' $(QAE_BUILD)/selector/run.log
-	@! grep -q 'BENCH FAIL' $(QAE_BUILD)/selector/run.log
-	@grep -E '^BENCH (PASS|FAIL)' $(QAE_BUILD)/selector/run.log | tail -1 | grep -qx 'BENCH PASS'
+	$(call selector_at,1.111,$(QAE_BUILD)/selector_1111)
+	$(call selector_at,1.25,$(QAE_BUILD)/selector_1250)
 endef
 
 # The planted early reversal must raise both enables, so the run has to end BENCH FAIL with the
 # enable assertion's message. A pass, or a run that never reaches its verdict, fails the target.
-selector_bad_log = $(QAE_BUILD)/selector_bad/run.log
+# $(1): clk_pa period in ns, $(2): run folder
+define selector_bad_at
+	$(call selector_sim,$(2),+period_a_ns=$(1) +plant_early_reversal) || true
+	@grep -E 'FIGURE|BENCH' $(2)/run.log || { tail -30 $(2)/run.log; \
+	  echo "selector-reversal-bad: the bench did not run to its verdict at $(1) ns"; exit 1; }
+	@grep -E '^BENCH (PASS|FAIL)' $(2)/run.log | tail -1 | grep -qx 'BENCH FAIL' \
+	  || { echo "selector-reversal-bad: the bench passed with clk_sel reversed early at $(1) ns"; exit 1; }
+	@grep -q 'qae_clk_sel: both enables high' $(2)/run.log \
+	  || { echo "selector-reversal-bad: the bench failed without the enable assertion at $(1) ns"; exit 1; }
+	@$(call selector_period_check,$(1),$(2))
+	@grep -m1 'qae_clk_sel: both enables high' $(2)/run.log
+	@echo "selector-reversal-bad: failed on the enable assertion at $(1) ns, as it must"
+endef
 
 define run_selector_bad
-	$(call selector_sim,$(QAE_BUILD)/selector_bad,+plant_early_reversal) || true
-	@grep -E 'FIGURE|BENCH' $(selector_bad_log) || { tail -30 $(selector_bad_log); \
-	  echo "selector-reversal-bad: the bench did not run to its verdict"; exit 1; }
-	@grep -E '^BENCH (PASS|FAIL)' $(selector_bad_log) | tail -1 | grep -qx 'BENCH FAIL' \
-	  || { echo "selector-reversal-bad: the bench passed with clk_sel reversed early"; exit 1; }
-	@grep -q 'qae_clk_sel: both enables high' $(selector_bad_log) \
-	  || { echo "selector-reversal-bad: the bench failed without the enable assertion"; exit 1; }
-	@grep -m1 'qae_clk_sel: both enables high' $(selector_bad_log)
-	@echo "selector-reversal-bad: failed on the enable assertion, as it must"
+	$(call selector_bad_at,1.111,$(QAE_BUILD)/selector_bad_1111)
+	$(call selector_bad_at,1.25,$(QAE_BUILD)/selector_bad_1250)
 endef
 
 # Equivalence. The synthesized netlist is proved against the RTL, guided by
