@@ -3,6 +3,7 @@
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] kit.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/vt_swap.tcl
 
 read_db $build_dir/4_place.odb
 read_sdc $sdc_file
@@ -534,8 +535,9 @@ foreach inst $clock_path_cells {
   $inst setDoNotTouch 1
 }
 
-# timing repair at both corners
+# timing repair at both corners, after the critical cones of clk_q are moved to SLVT
 repair_design
+swap_to_slvt clk_q $vt_swap_target $vt_swap_share $vt_swap_rounds
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
