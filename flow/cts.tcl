@@ -535,10 +535,10 @@ foreach inst $clock_path_cells {
   $inst setDoNotTouch 1
 }
 
-# timing repair at both corners, after the critical cones of clk_q are moved to SLVT
+# timing repair at both corners, then the cones of clk_q that it left under its margin go to SLVT
 repair_design
-swap_to_slvt clk_q $vt_swap_target $vt_swap_share $vt_swap_rounds
 repair_timing -setup -setup_margin $setup_margin
+swap_to_slvt clk_q $vt_swap_target $vt_swap_share $vt_swap_rounds
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
