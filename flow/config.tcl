@@ -125,11 +125,6 @@ set small_tree_offset 25
 # under 60 ps.
 set setup_margin 100
 set route_setup_margin 60
-# After that repair, the cells of every clk_q path under vt_swap_target (ps) go to SLVT, in rounds,
-# up to vt_swap_share of the cells (flow/vt_swap.tcl).
-set vt_swap_target 130
-set vt_swap_share 0.20
-set vt_swap_rounds 4
 # Hold margins at the fast corner, each on top of the 10 ps hold uncertainty (and the fakeram
 # inputs' own 50 ps requirement), from the gap between the flow's extracted hold and sign-off's at
 # the endpoints that sign-off read under 15 ps on R14l (scripts/hold_gap.py): the flow read up to

@@ -3,7 +3,6 @@
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] kit.tcl]
 source $flow_dir/scan.tcl
-source $flow_dir/vt_swap.tcl
 
 read_db $build_dir/4_place.odb
 read_sdc $sdc_file
@@ -535,10 +534,9 @@ foreach inst $clock_path_cells {
   $inst setDoNotTouch 1
 }
 
-# timing repair at both corners, then the cones of clk_q that it left under its margin go to SLVT
+# timing repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-swap_to_slvt clk_q $vt_swap_target $vt_swap_share $vt_swap_rounds
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose

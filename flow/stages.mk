@@ -23,7 +23,7 @@ floorplan_inputs := $(QAE_BUILD)/1_synth.v $(layout_sdc) $(layout_common) \
   flow/outline.py flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
 pdn_inputs := $(QAE_BUILD)/2_floorplan.odb $(layout_common) flow/pdn.tcl
 place_inputs := $(QAE_BUILD)/3_pdn.odb $(layout_sdc) $(layout_common) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/clock_muxes.tcl
-cts_inputs := $(QAE_BUILD)/4_place.odb $(layout_sdc) $(layout_common) flow/cts.tcl flow/scan.tcl flow/vt_swap.tcl
+cts_inputs := $(QAE_BUILD)/4_place.odb $(layout_sdc) $(layout_common) flow/cts.tcl flow/scan.tcl
 route_inputs := $(QAE_BUILD)/4_cts.odb $(layout_sdc) $(layout_common) flow/route.tcl
 clock_inputs := $(QAE_BUILD)/5_route.odb $(layout_sdc) $(layout_common) flow/clock_eco.tcl $(clock_repair_hook)
 eco_inputs := $(QAE_BUILD)/5_clock.odb $(layout_sdc) $(layout_common) flow/eco.tcl
