@@ -18,7 +18,7 @@ West edge, from top to bottom:
 ===============  ===  =====  ========  =======================================
 port             dir  width  clock     use
 ===============  ===  =====  ========  =======================================
-``clk_pa``       in   1                800 MHz, selector input 0
+``clk_pa``       in   1                900 MHz, selector input 0
 ``clk_pb``       in   1                400 MHz, selector input 1
 ``clk_sel``      in   1      async     0 selects clk_pa, 1 selects clk_pb
 ``clk_sel_ack``  out  1      async     1 while clk_pb drives clk_q
@@ -96,7 +96,7 @@ from one. ``clk_sel`` and the resets are asynchronous, ``clk_sel_ack`` changes
 on clk_pb, and ``test_mode`` is static in each mode. ``clk_sel`` may change
 only while ``clk_sel_ack`` equals it, that is, once the previous switch has
 completed. A reversal during a switch can enable both sources at once and
-give clk_q a pulse narrower than 0.625 ns. ``test_mode`` changes only while
+give clk_q a pulse narrower than half the clk_pa period (0.5555 ns at 900 MHz). ``test_mode`` changes only while
 the clocks are low or stopped, or while ``rst_por_n`` is asserted.
 
 
@@ -434,12 +434,12 @@ seven flits
 total                                                125 clk_q + 18 clk_mesh
 ===================================================  =======================
 
-For example, in ``perf`` (clk_q 1.25 ns, clk_mesh 1 ns) a SnpUnique that the
+For example, in ``perf`` (clk_q 1.111 ns, clk_mesh 1 ns) a SnpUnique that the
 block takes from ``chi_rxsnp`` at 0 ns, long after the previous answer left and
 outside any hold window, must see its SnpResp, or the second beat of its
-SnpRespData, leave by 125 x 1.25 + 18 x 1 = 174.25 ns. If the home holds back
-the RSP and DAT credits for 20 clk_mesh cycles in that time, the limit moves to
-194.25 ns. In ``eff`` (clk_q 2.5 ns) the same limit is 330.5 ns.
+SnpRespData, leave by 125 x 1.111 + 18 x 1 = 156.9 ns (174.25 ns in the 800 MHz
+part, clk_q 1.25 ns). If the home holds back the RSP and DAT credits for 20
+clk_mesh cycles in that time, the limit moves to 176.9 ns. In ``eff`` (clk_q 2.5 ns) the same limit is 330.5 ns.
 
 
 Resets
@@ -541,8 +541,9 @@ total                                    262 clk_q + 4 clk_mesh
 
 Each synchronizer counts one cycle more than it has flops, because the edge
 that it takes is asynchronous to its clock. For example, in ``perf`` (clk_q
-1.25 ns, clk_mesh 1 ns) ``cmd_ready`` is 1 by 262 x 1.25 + 4 x 1 = 331.5 ns
-after ``rst_mesh_n`` rises, and in ``eff`` (clk_q 2.5 ns) by 659 ns.
+1.111 ns, clk_mesh 1 ns) ``cmd_ready`` is 1 by 262 x 1.111 + 4 x 1 = 295.1 ns
+after ``rst_mesh_n`` rises (331.5 ns in the 800 MHz part, clk_q 1.25 ns), and
+in ``eff`` (clk_q 2.5 ns) by 659 ns.
 
 A register reset drops an access in progress. If the access had already reached
 clk_q, it is made there and only its acknowledge is lost.

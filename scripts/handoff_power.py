@@ -18,7 +18,7 @@ SOURCE_LAYER = "M9"
 SLOW_SUPPLY_V = 0.63
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
 MODES = {
-    "perf": "clk_q from clk_pa at 800 MHz, the bench's workload (test=workload, seed 1)",
+    "perf": "clk_q from clk_pa at 900 MHz, the bench's workload (test=workload, seed 1)",
     "eff": "clk_q from clk_pb at 400 MHz, the same workload with clk_sel held at 1 from power-on",
     "shift": "scan shift of all eight chains at 100 MHz with random data, functional clocks held low",
 }
