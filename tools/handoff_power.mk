@@ -14,8 +14,8 @@ power_session_inputs := $(QAE_BUILD)/6_final.odb $(QAE_BUILD)/handoff/qae.spef f
 power_env = BUILD_DIR=$(QAE_BUILD) POWER_SCOPE=qae_power_tb/bench/dut THREADS=$(POWER_THREADS)
 
 # the plusargs of each mode's run
-power_run_perf := +test=workload +seed=1 +period_ns=1.25 +power_mode=perf
-power_run_eff := +test=workload +seed=1 +period_ns=1.25 +power_mode=eff
+power_run_perf := +test=workload +seed=1 +period_ns=1.111 +power_mode=perf
+power_run_eff := +test=workload +seed=1 +period_ns=1.111 +power_mode=eff
 power_run_shift := +test=workload +seed=1 +power_mode=shift +shift_cycles=2000
 # what each run must print at its end
 power_done_perf := ^BENCH PASS$$
