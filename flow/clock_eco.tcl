@@ -210,6 +210,118 @@ delete_clock [get_clocks shift_balance]
 unset_case_analysis [get_ports {test_mode clk_pa clk_pb clk_mesh clk_reg}]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# The tree stage aimed each SRAM clock pin at the middle of its domain's flops on estimated wires,
+# and after routing a few of them came out later than every flop (the clk_q read clock of a DAT FIFO
+# and the waiter list's clock, 7 to 9 ps over the latest flop on R16a), which set the skew and the
+# insertion alone. Each such pin's buffer is fed again from the clk_q tree net in reach that brings
+# it nearest the flops' median by the extracted arrivals.
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  regsub -all {([][])} "[[$driver getInst] getName]/[[$driver getMTerm] getName]" {\\\1} driver_pin
+  return [get_property [get_pins $driver_pin] arrival_max_rise]
+}
+
+# The wires are those extracted for the shift step above, before any edit; the delay chains that it
+# changed lie outside clk_q's tree.
+unset_timing_derate
+set flop_arrivals {}
+foreach pin [all_registers -edge_triggered -clock [get_clocks clk_q] -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend flop_arrivals $arrival
+  }
+}
+set flop_arrivals [lsort -real $flop_arrivals]
+set q_median [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
+set q_latest [lindex $flop_arrivals end]
+
+# An SRAM buffer may only take an ungated net of its own tree: up through the buffers to the tree's
+# root, then down through buffers alone, so that no power clock gate comes between.
+proc ungated_nets {net} {
+  while {[$net getFirstOutput] ne "NULL" && [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  set nets {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+            && ![string match sram_clock_* [[[$inst findITerm Y] getNet] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+
+proc distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set sram_moves 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    regsub -all {([][])} "[$inst getName]/[[$iterm getMTerm] getName]" {\\\1} pin_name
+    set pin [get_pins $pin_name]
+    set late [get_property $pin arrival_max_rise]
+    if {"clk_q" ni [lmap clock [get_property $pin clocks] {get_name $clock}] || $late <= $q_latest} {
+      continue
+    }
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set feed_pin [$buffer findITerm A]
+    set own_delay [expr {$late - [driver_arrival [$feed_pin getNet]]}]
+    set chosen NULL
+    set best [expr {abs($late - $q_median)}]
+    foreach candidate [ungated_nets [$feed_pin getNet]] {
+      if {[$candidate getFirstOutput] eq "NULL" || double([distance $feed_pin [$candidate getFirstOutput]]) / $dbu > $sram_reach} {
+        continue
+      }
+      set cost [expr {abs([driver_arrival $candidate] + $own_delay - $q_median)}]
+      if {$cost < $best} {
+        set best $cost
+        set chosen $candidate
+      }
+    }
+    if {$chosen eq "NULL"} {
+      puts [format "clock eco: %s at %.1f ps, %.1f ps over the latest flop, has no earlier feed in reach" \
+        $pin_name $late [expr {$late - $q_latest}]]
+      continue
+    }
+    puts [format "clock eco: %s at %.1f ps, %.1f ps over the latest flop, fed from %s, %.1f ps from the median" \
+      $pin_name $late [expr {$late - $q_latest}] [$chosen getName] $best]
+    # Both nets are routed again, so their old wires go.
+    set old_net [$feed_pin getNet]
+    $feed_pin disconnect
+    $feed_pin connect $chosen
+    foreach net [list $old_net $chosen] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr sram_moves
+  }
+}
+puts [format "clock eco: %d SRAM clock pins fed again, flops' median %.1f ps, latest %.1f ps" $sram_moves \
+  $q_median $q_latest]
+
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/5_clock_drc.rpt -droute_time_limit $route_time_limit -verbose 1
