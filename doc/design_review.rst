@@ -22,7 +22,12 @@ through the plan, and M1 to M7 from a review of the metal-only ECO of release
 load on the core reset net, the tie cut, the frozen check, equivalence with
 used and unused spares, a ``STATUS`` read in the first clk_reg cycle after a
 core reset and a ``clk_sel`` switch back on the first cycle that the rule
-allows were worked through the plan and the interface specification. Each row
+allows were worked through the plan and the interface specification, and F1
+to F5 and V1 to V8 from a review of the speed grade of release 1.6, in which
+the worst perf paths of R15 at 1.111 ns, the SLVT share and its cost, an SRAM
+clock schedule within the skew target, the selector's pulse at both periods,
+the clk_q to clk_mesh crossings at the new ratio and retiming were worked
+through the plan. Each row
 gives
 the failing case, the fix now in the specification, and the run or model that
 covers it. Bench runs are named by their ``+test`` argument.
@@ -565,3 +570,123 @@ covers it. Bench runs are named by their ``+test`` argument.
        reads utilization after placement from the start, since no cell moved.
      - ``make check-floorplan-eco`` on R15, and ``make
        check-floorplan-eco-bad`` (R14n with the record fails)
+   * - F1
+     - high
+     - A change to the selector's interlock (``request_a`` without
+       ``~enable_b``) passes the top-level bench, and the selector bench that
+       catches it could change with the same edit. The probe bench, which
+       alone catches the command buffer gate and ticket SRAM survivors, was
+       not held either.
+     - The lock holds the selector's RTL and wrappers, the top-level, probe
+       and power benches and their data. The selector bench may change only
+       by its period option, precision and pulse limit.
+     - ``signoff lock`` in CI and at the release; ``make selector`` and
+       ``make selector-reversal-bad`` at both periods
+   * - F2
+     - medium
+     - The +50 ps bar was argued from room for a later metal-only change,
+       which release 1.5's change alone spent (84 ps on its path), and it
+       dropped release 1.4's +100 ps without saying so.
+     - The bar now stands for the gap between the flow's timer and the
+       sign-off's and the spread between runs, and replaces +100 ps at
+       1.25 ns. A later metal-only change is judged on its own path's slack.
+     - Sign-off of the release layout at SS in perf
+   * - F3
+     - medium
+     - With a time precision of 1 ps the bench rounds half of 1.111 ns to
+       0.556 ns, and a fixed limit of 0.556 ns fails a correct selector, while
+       0.60 ns would pass at 900 MHz and break 0.625 ns at 800 MHz.
+     - The bench runs at 1 fs, checks the clk_pa period it simulated, and
+       takes half that period as its limit. It runs at 1.111 and 1.25 ns.
+     - ``make selector`` at both periods (``runs/selector.rst``)
+   * - F4
+     - medium
+     - The 64 ps skew target bounds how far an SRAM clock can move, so an
+       SRAM clock schedule cannot be counted on for the hold buffers.
+     - Each SRAM's advance is taken from its own early arrival against the
+       latest late one, the latest sinks are pulled in first, and the hold
+       buffers are counted on the layout.
+     - ``make check-clock-tree`` and ``make hold-buffers`` on R16d
+   * - F5
+     - medium
+     - Moving the counter and sequence write from S3 to S4 would widen the
+       forwarding window to distance 4, which neither the forwarding case nor
+       the pipeline model covers, and the benches alone would not show it.
+     - A retiming that moves an SRAM access, a forwarding source or the S3
+       outcome goes first into the pipeline table and model, with a case file
+       for new distances. None was needed, and the pipeline is unchanged.
+     - R16a and R16d closed without retiming; the pipeline model is
+       unchanged
+   * - V1
+     - high
+     - R16a met setup but failed release 1.4's clock targets: clk_q skew 67.8
+       and 68.1 ps, scan_clk 67.1 ps against 64, clk_q insertion 378.4 ps
+       against 378. Two SRAM clock pins (a DAT FIFO read clock and the waiter
+       list's clock) arrived 30 ps after the flops' median of 346.9 ps.
+     - The clock evening on the routed design feeds each clk_q SRAM clock
+       pin that lies later than every flop again, from the ungated tree net
+       in reach nearest the median.
+     - ``make check-clock-tree`` on R16d: skew 60.6, 60.9 and 61.0 ps,
+       insertion 371.2 ps
+   * - V2
+     - medium
+     - The plan kept the scripted SLVT swap although its trial lost: R16b
+       routed at +102.0 ps with 2.0 ps of hold against R16a's +112.7 and
+       6.8 ps, and the repair undid most of the swap.
+     - The swap left the flow. The repair after the tree keeps moving cells
+       between the Vt views. SLVT leakage (6.4 times LVT per cell at SS) is
+       0.41 of R16a's 0.73 mW at SS, small against the power target.
+     - R16b and R16c (``runs/speed_grade.rst``)
+   * - V3
+     - medium
+     - The plan said that no loop limits the period, while 64 of R15's worst
+       100 paths are the ticket forwarding from S1 into S2, the one-cycle loop
+       of consecutive operations, and 8 more the miss entries' next state.
+     - The plan names both loops. No retiming is needed because the repair
+       closes them on R16d. Should a later layout fall under the bar, the
+       forwarded ticket plus one can be formed beside the compare without
+       moving a stage.
+     - Worst paths of R16d by unit (``runs/speed_grade.rst``)
+   * - V4
+     - medium
+     - The plan gave R15's gap as about 2 ps while its own table reads
+       -26.1 ps, and R16a's +112.7 ps came from the extraction before the
+       shift round (a fresh one reads +90.0 ps).
+     - The plan gives both timers' figures. The bar is judged by the
+       sign-off, which extracts the final layout.
+     - Sign-off of R16d
+   * - V5
+     - medium
+     - The allowed SRAM advance of 32 ps, or 12 ps with the early-late gap,
+       counts that gap twice. On R16a each SRAM may advance 13.2 to 53.8 ps,
+       and an advance buys no setup, since no SRAM path is among the worst.
+     - The plan derives the advance from each pin's early arrival against
+       the latest late one, and treats it as a means for skew and hold at the
+       SRAM inputs, not setup. It was not applied.
+     - ``make check-clock-tree`` on R16d; SRAM-input hold buffers in
+       ``runs/speed_grade.rst``
+   * - V6
+     - low
+     - The bench meets the pulse limits with zero-delay cells and no margin,
+       while in the layout the selector's OR falls 7 ps later than it rises
+       and the narrowest sink pulse is 477 ps low at SS.
+     - The plan says that the bench measures the logical pulse and gives the
+       layout's figures beside it; the minimum pulse width check keeps more
+       than 340 ps in hand.
+     - ``make selector``; the pulse width check of the sign-off in perf
+   * - V7
+     - low
+     - The late-resolution figure of the switch back counted three
+       synchronizers, but the clk_pb side's enable synchronizer samples a
+       request already in clk_pb, and 20 ns at 1.25 ns is exactly 8 cycles.
+     - The plan now counts two: 16.9 ns (6.8 cycles) at 1.111 ns and
+       17.5 ns (7.0 cycles) at 1.25 ns.
+     - Arithmetic in the plan
+   * - V8
+     - low
+     - The budget tables kept 80 ps of skew and the clock gate enable budget
+       kept 1,250 ps (909 and 866 ps), and the SRAM path is not the one that
+       limits the layout.
+     - Both tables are at 1.111 ns (708 and 674 ps for the SRAM path, 770
+       and 733 ps for an enable), with the limiting flop-to-flop paths named.
+     - Arithmetic in the plan; enable paths in the sign-off of R16d

@@ -15,7 +15,8 @@ in the unique state, which it obtains through a CHI-style request-node port.
 Holding the line unique makes the sequence compare and the slot write one atomic
 step, and that is what keeps the ring lock-free for the other agents. The slot
 sequence decides what an operation may do, never our own counter alone. On
-resident lines the block completes one operation per core cycle at 800 MHz.
+resident lines the block completes one operation per core cycle at 900 MHz, and
+the same layout serves the 800 MHz part.
 
 The block is flat. Its one level is named ``qae``, with top module ``qae``, and
 all 21 SRAM macros are placed in it. There are no hardened partitions. The
@@ -354,16 +355,21 @@ the kit's pin names.
 Clocks
 ------
 
-========  =================  =============================================
-clock     period             source
-========  =================  =============================================
-clk_pa    1.25 ns            performance PLL, selector input 0
-clk_pb    2.5 ns             always-on fabric PLL, selector input 1
-clk_q     1.25 ns or 2.5 ns  selector output, then a test mux and one tree
-clk_mesh  1.0 ns             mesh stop
-clk_reg   10 ns              system control
-scan_clk  10 ns              tester, through a test mux into every domain
-========  =================  =============================================
+========  ==================  =============================================
+clock     period              source
+========  ==================  =============================================
+clk_pa    1.111 ns            performance PLL, selector input 0
+clk_pb    2.5 ns              always-on fabric PLL, selector input 1
+clk_q     1.111 ns or 2.5 ns  selector output, then a test mux and one tree
+clk_mesh  1.0 ns              mesh stop
+clk_reg   10 ns               system control
+scan_clk  10 ns               tester, through a test mux into every domain
+========  ==================  =============================================
+
+clk_pa runs at 900 MHz in the faster speed grade of release 1.6 and at 800 MHz
+(1.25 ns) in the part that releases 1.0 to 1.5 were closed for. Static timing
+closed at 1.111 ns also holds at 1.25 ns, because only setup depends on
+clk_pa's period, so one layout serves both parts.
 
 clk_q runs all the core logic and every SRAM except the clk_mesh side of the DAT
 FIFOs. clk_pa and clk_pb are asynchronous to each other, and clk_mesh and
@@ -381,14 +387,25 @@ clear asynchronously on ``rst_por_n``. ``clk_sel_ack`` is ``en_b``.
 
 A switch from A to B takes at most two clk_pa cycles to synchronize ``clk_sel``,
 two more to drop ``en_a``, two clk_pb cycles to raise ``en_b`` and one to the
-first gated edge. That is 4 x 1.25 + 3 x 2.5 = 12.5 ns, or 5 clk_pb cycles. The
-switch back takes 4 clk_pb cycles to drop ``en_b`` and 3 clk_pa cycles for the
-new side, 13.75 ns or 5.5 clk_pb cycles, against the 8 allowed. A synchronizer
-whose first flop resolves late adds one cycle of its clock. If all three
-synchronizers on the path of the switch back resolve late, that switch takes 20
-ns, exactly the 8 clk_pb cycles allowed. The simulation shows the nominal
+first gated edge. At 1.111 ns that is 4 x 1.111 + 3 x 2.5 = 11.9 ns, or 4.8
+clk_pb cycles. The switch back takes 4 clk_pb cycles to drop ``en_b`` and 3
+clk_pa cycles for the new side, 13.3 ns or 5.3 clk_pb cycles, against the 8
+allowed (5 and 5.5 cycles at 1.25 ns). A synchronizer whose first flop resolves
+late adds one cycle of its clock. On the switch back only two synchronizers can
+do so, the one of ``clk_sel`` on the clk_pb side and the one of ``en_b`` on the
+clk_pa side, because the clk_pb side's own enable synchronizer samples a
+request that is already in clk_pb. That switch then takes 16.9 ns (6.8 clk_pb
+cycles) at 1.111 ns and 17.5 ns (7.0 cycles) at 1.25 ns, within the 8
+allowed. The simulation shows the nominal
 figures. Every clk_q pulse is a whole phase of one source, so none is narrower
-than the 0.625 ns high time of clk_pa. The selector bench measures both figures.
+than the high time of clk_pa, 0.5555 ns at 900 MHz and 0.625 ns at 800 MHz,
+which is the limit of half the faster period at each. The bench measures this
+logical pulse with zero-delay cells. In the layout the selector's OR rises
+about 57 ps and falls about 65 ps after clk_pa at SS, so its low phase is some
+7 ps shorter than half the period, and the tree takes more off at the sinks
+(477 ps low at the narrowest sink on R16a, without credit for the common
+path). The kit's widest minimum pulse width in the clock path is about 136 ps
+(ICGx8DC), so the pulse-width check keeps more than 340 ps in hand. The selector bench measures both figures.
 This holds only while ``clk_sel`` stays put until ``clk_sel_ack`` has followed
 it. Each side's request looks at the other side's enable, not at the request
 still in its flops, so a reversal in mid-switch can raise both enables for a
@@ -463,10 +480,10 @@ A gate's clock pin sees the clock earlier than its flops do, by its own delay
 and the small tree below it, about 60 ps at SS. Its enable has that much less
 time than a flop's data input, and the gate's own setup time comes off as well,
 52 ps for the ICGx1 to ICGx4 cells and 92 ps for ICGx8DC at SS. An enable
-launched by a flop at SS in ``perf`` then has 1,250 - 38 (uncertainty) - 80
+launched by a flop at SS in ``perf`` then has 1,111 - 38 (uncertainty) - 80
 (skew) - 60 (early gate clock) - 26 (OCV) - 52 (gate setup) - 85 (clock to
-output) = 909 ps, or 866 ps after the data derate, against about 950 ps for a
-path that ends at a flop. Enables therefore come from flops through a few
+output) = 770 ps, or 733 ps after the data derate, against about 810 ps for a
+path that ends at a flop (909 and 950 ps at 1.25 ns). Enables therefore come from flops through a few
 levels of logic, such as a decoded write index or a stage valid bit. An enable
 that would come from an SRAM read, a wide compare or the S2 and S3 outcome logic
 stays on its multiplexer. The timer checks setup and hold at every gate in
@@ -874,25 +891,28 @@ SLVT share         at most 35% of cells
 static IR drop     3% per rail
 =================  ========================================================
 
-The port budgets are given in the interface specification. At 1.25 ns, a path
-from an SRAM is the worst case. Its share of the period goes as follows.
+The port budgets are given in the interface specification. At 1.111 ns a path
+from an SRAM is the case with the least room for logic. Its share of the period
+goes as follows.
 
 =========================================  =====
 item                                       ps
 =========================================  =====
-period                                     1,250
+period                                     1,111
 SRAM clock to output, with the 10% derate  -240
 setup uncertainty                          -38
 scan flop setup                            -31
 on-chip variation on the clock paths       -30
-skew                                       -80
-left for logic and wire                    831
-after the 5% data derate (831 / 1.05)      791
+skew, release 1.4's target                 -64
+left for logic and wire                    708
+after the 5% data derate (708 / 1.05)      674
 =========================================  =====
 
-This leaves 0.79 ns for logic and wire, or some 14 LVT gate levels at SS. The
-SRAM figure comes from the typical view, so the whole budget is an estimate. The
-eff mode doubles the period and adds 37 ps of uncertainty, so perf binds.
+This leaves 0.67 ns for logic and wire, or some 12 LVT gate levels at SS. The
+SRAM figure comes from the typical view, so the whole budget is an estimate.
+The paths that limit the layout are flop to flop, with 18 to 31 cells mostly
+in SLVT, where a flop's 80 to 100 ps clock to output takes the SRAM's place. The
+eff mode has 2.5 ns and 37 ps more uncertainty, so perf binds.
 
 The port budgets count from the mean clock arrival at the port registers. An
 input then has 1,000 - 450 - 30 = 520 ps, less the register's setup, from its
@@ -1106,6 +1126,11 @@ six changes, each against one of the causes:
   (R14k: scan_clk skew 78.9 ps, and hold buffers at the mesh ports). Each chain
   loses or gains whole delay buffers until the median of its tree's routed
   sinks lies within half a buffer (about 10 ps) of clk_q's.
+* Since release 1.6 the same stage also feeds again every clk_q SRAM clock
+  pin that routing left later than every flop. Its buffer moves to the
+  ungated net of the same tree, within 30 um, whose routed arrival plus the
+  buffer's own delay comes nearest the flops' median, and both nets are routed
+  again.
 
 On R14 (layout R14n) at SS clk_q's skew is 57.0 ps in perf and 57.4 ps in
 eff, its insertion 368.5 and 368.9 ps, with an early-late gap of 19.8 ps on
@@ -1328,6 +1353,116 @@ the flag's next-state cone. The unused spares have open outputs, so no compare
 point reaches them, and the unused spare flops stay unpaired as in release
 1.4. Scan shift through every chain and the four-state run on the final
 netlist run on the ECO layout as on R14n.
+
+Faster speed grade (release 1.6)
+--------------------------------
+
+Release 1.6 is the 900 MHz part of the same block: clk_pa, and clk_q in perf,
+at 1.111 ns at SS, on release 1.5's outline, pins and pin order, so that the
+abstract and the SoC's slot stay as they are. clk_pb, clk_mesh, clk_reg,
+scan_clk and every port budget are unchanged. Release 1.5's RTL and bench are
+folded into ``rtl/`` and ``tb/``, and the block is built again from synthesis
+with the new period in the constraints.
+
+Budget
+~~~~~~
+
+R15's worst perf path used 1,075 ps of the 1,250 ps period after the
+uncertainty (+137.1 ps at sign-off), so at 1.111 ns it would miss by about
+2 ps by the sign-off's timer. The flow's timer reads release 1.5's flag path
+at -26.1 ps there, so by its figures about 76 ps must be found to reach the
+bar. The release's own bar is +50 ps at SS in perf. It covers the gap between
+the flow's timer and the sign-off's and the spread between runs, and it
+replaces release 1.4's +100 ps at 1.25 ns, because a speed grade spends that
+headroom on frequency. A later metal-only change is judged on the slack of the
+path that it touches, not on this bar.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+We timed R15 as it stands at 1.111 ns with the flow's timer on its own
+extraction (``scripts/path_units.tcl``) and sorted the worst 100 clk_q paths by
+the units that they start and end in (``scripts/path_units.py``). Cell delay is
+the delay of every logic cell after the launching flop, and wire is the delay
+into each input pin.
+
+================  ================  =====  ======  ===========  =====  ====  ======  ============  =============
+start             end               paths  worst   clock to Q   cells  wire  stages  launch clock  capture clock
+================  ================  =====  ======  ===========  =====  ====  ======  ============  =============
+own               own               29     -26.1   78           938    18    19      363           311
+own               mesh_if           5      -9.8    65           924    15    23      366           309
+slot_pipe S1      slot_pipe S2      64     -6.6    91           932    9     23      358           307
+own               DAT FIFO SRAM     1      -0.3    99           881    17    29      357           309
+cmd_buf           regs              1      +8.2    107          875    30    26      365           317
+================  ================  =====  ======  ===========  =====  ====  ======  ============  =============
+
+Figures are means over the paths of a row in ps, except the worst slack. The
+worst path is release 1.5's own flag, which runs from the miss entries'
+states through 28 cells and the spare AND2 to ``flush_done``. The others are
+the miss entries' own next state, the REQ flit into its crossing FIFO, and the
+ticket forwarding from S1 into S2 (``s1_queue`` to ``s2_tail_value``). No SRAM
+output and no wire dominates. Cells take 85% of each path, and every path
+launches from a late clk_q sink (357 to 366 ps) and is captured by an early
+one (307 to 317 ps), of which clock reconvergence gives back 15 to 37 ps, so
+the clock costs 15 to 33 ps a row. Two of the rows are loops that must close
+in one cycle. The ticket forwarding from S1 into S2 is the one-cycle loop of
+consecutive operations on one queue, and the miss entries' state feeds its own
+next state. Both are made of cells, not of wire or SRAM time, so sizing and
+the Vt mix of the repair reach them, and clocks cannot help the second.
+
+Fixes
+~~~~~
+
+The fixes were tried cheapest first and judged after the tree or on the routed
+layout (``runs/speed_grade.rst``).
+
+1. The layout is built again at 1.111 ns (R16a). The repair after the tree
+   aims at +100 ps at the period that it is given, and it sizes cells and
+   moves them between the LVT, RVT and SLVT views. This alone closed perf at
+   +104.3 ps at sign-off, with 7.1% SLVT.
+2. A slack-driven swap to SLVT of the logic cells on the worst path to every
+   clk_q endpoint under a target, in rounds, sparing the clock tree, flops
+   and spares, was tried before the repair (R16b) and after it (R16c). Neither
+   routed better than the repair alone, and the repair moved most of the
+   early swaps back, so the swap is not part of the flow.
+3. The latest clk_q sinks are pulled in. On R16a two SRAM clock pins, the
+   waiter list's and a DAT FIFO's read clock, arrived 7 to 9 ps after every
+   flop and set clk_q's skew (67.8 ps) and insertion (378.4 ps) above
+   release 1.4's targets. The clock evening on the routed design now feeds
+   each such pin's buffer again from the ungated tree net in reach that brings
+   it nearest the flops' median (R16d).
+4. SRAM clock pins could arrive earlier, within the 64 ps skew target. The
+   clock-tree check takes the earliest early arrival against the latest late
+   one, so a pin may move until its early arrival reaches the latest late
+   arrival less 64 ps (304.5 ps on R15, 13 to 54 ps of advance for the SRAMs
+   of R16a). An advance costs setup on the paths into the macro and gains on
+   the paths out of it and on hold at its inputs. No SRAM path is among the
+   worst, so no SRAM clock was moved.
+5. RTL retiming is kept for a loop of the pipeline that limits the period. A
+   retiming that moves an SRAM access, a forwarding source or the S3 outcome
+   between stages goes first into the pipeline table and the pipeline model.
+   None was needed, so the pipeline, its table and its model are release
+   1.5's. Should a later layout fall short on the ticket loop, the forwarded
+   ticket plus one can be formed beside the compare without moving a stage.
+
+Bars
+~~~~
+
+The release layout carries every limit of the specification and these bars of
+its own: setup at SS in perf of at least +50 ps at 1.111 ns; hold in every mode
+and corner; skew at most 64 ps in every domain and mode, clk_q insertion at
+most 378 ps and clk_mesh at most 315 ps; at most R14n's 3,630 hold buffers;
+SLVT at most 35% of the cells; cell power in perf at 900 MHz at most 15 mW
+(R15's 11.9 mW scales to about 13.4 mW); drop at most 3% per rail in every
+mode; the 704 spare cells in release 1.4's islands and mix; outline, pins, pin
+order and LEF equal to R15's; the die goal; throughput of at least 0.99
+operations per cycle at 1.111 ns.
+
+The selector bench runs at both periods. At 1.111 ns a switch must complete
+within 8 clk_pb cycles and no clk_q pulse may be narrower than 0.5555 ns, and
+at 1.25 ns the limit stays 0.625 ns. The sign-off runs the top-level bench with
+clk_pa at 1.111 ns, and the release runs it at 1.25 ns too.
+
 
 Verification
 ------------
