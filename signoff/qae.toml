@@ -53,13 +53,17 @@ model = ["models/fakeram7_256x34.sv"]
 # mutants run on. +quiet_gates marks the runs that must watch every power gate in a quiet block.
 # The last run takes its forwarding case from tests/cases/waiter_case, which parks dequeuers on
 # queues 7, 68 and 96 and wakes them one at a time, so that those waiter lists are linked and popped.
+# The probe at the selector's OR holds every clk_q phase to 0.625 ns, half of the 800 MHz part's
+# period, so these runs keep clk_pa at 1.25 ns; the bench takes the first +period_ns, ahead of
+# the one that the sign-off adds. The selector bench checks half of 1.111 ns (make selector).
 [[extra_bench]]
 top = "qae_tb"
 files = ["tb/qae_tb_pkg.sv", "tb/qae_tb.sv", "tb/qae_tb_probes.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=clock_switch +probe_summary", "+test=forwarding +probe_summary +quiet_gates",
-  "+test=full_empty +probe_summary +quiet_gates",
-  "+test=forwarding +cases=tests/cases/waiter_case +probe_summary +quiet_gates"]
+plusargs = ["+test=clock_switch +probe_summary +period_ns=1.25",
+  "+test=forwarding +probe_summary +quiet_gates +period_ns=1.25",
+  "+test=full_empty +probe_summary +quiet_gates +period_ns=1.25",
+  "+test=forwarding +cases=tests/cases/waiter_case +probe_summary +quiet_gates +period_ns=1.25"]
 
 # Shift mode alone, with a probe on every kit clock gate: each power gate passes scan_clk
 [[extra_bench]]
