@@ -10,7 +10,7 @@ most 64 ps in every domain and mode, clk_q insertion of at most 378 ps in perf
 and eff, and clk_mesh insertion of at most 315 ps. The final layout R14n meets
 all of them.
 
-.. image:: clock_tree.png
+.. image:: clock_tree_r14n.png
 
 The picture is clk_q's tree of R14n in perf at SS (``make
 clock-tree-picture``, drawn by ``scripts/clock_tree_picture.py`` from the

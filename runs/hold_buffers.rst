@@ -246,3 +246,38 @@ worst hold at sign-off, FF (ps)       +5.65  +3.08  n/a    +1.42
 
 R14m was not signed off on its own. The sign-off figures are ``signoff run
 --only slack,electrical`` on each layout, the worst over modes and corners.
+
+Release 1.6 (R16d)
+------------------
+
+R16d, the 900 MHz layout, carries 3,446 hold buffers with 296.6 um2 of cell
+area, under R14n's 3,630, classified by ``make hold-buffers`` on R16d's final
+database.
+
+==========================  =============  =============  =============
+class                       R14n buffers   R16d buffers   R16d area um2
+==========================  =============  =============  =============
+(a) SRAM macro inputs       1,612          1,751          148.264
+(b) scan shift (SI pins)    29             16             1.371
+(c) crossings               94             76             5.686
+(d) functional D pins       1,895          1,603          141.295
+total                       3,630          3,446          296.616
+==========================  =============  =============  =============
+
+===========  ====  ===  ===  =====  =====
+step         (a)   (b)  (c)  (d)    total
+===========  ====  ===  ===  =====  =====
+4_cts        1499  1    1    117    1618
+5_route      249   5    0    266    520
+5_clock      0     0    0    0      0
+5_eco        3     0    0    0      3
+5_eco_shift  0     10   75   1220   1305
+===========  ====  ===  ===  =====  =====
+
+The SRAM inputs take 139 more than on R14n, all in the tree stage (1,499
+against 1,290), and every SRAM input keeps the Liberty view's 50 ps hold
+requirement. The layout has more SLVT cells (7.1% against 4.7%), but which of
+them sit on the short paths into the macros was not traced. The SRAM clocks
+stay at the flops' median, so no SRAM clock was moved earlier to take these
+buffers back (plan, section Faster speed grade). The functional D pins take
+292 fewer, mostly at the mesh inputs in the shift round.

@@ -330,3 +330,21 @@ starts. Gate enables stuck at 1 were planted by hand on ten gates of five units:
 the top-level bench alone caught seven, and the probe caught the other three
 (``u_regs.u_gate_cross``, ``u_cmd_buf.u_gate_older`` and a hold count gate of
 the ownership engine).
+
+Release 1.6
+-----------
+
+Release 1.6 folds release 1.5's one-line change into the RTL and runs the
+top-level bench with clk_pa at 1.111 ns. The first mutant run stopped before
+any mutant: with no mutant on, the probe bench's ``+test=clock_switch`` run
+failed on the RTL, because its clock probe, which the lock holds, requires
+every clk_q phase to be at least 0.625 ns, and at 1.111 ns a correct selector
+gives 0.5555 ns::
+
+  %Error: qae_tb_probes.sv:93: Assertion failed in qae_tb.dut.u_clk_sel.u_or.u_clock_probe.unnamedblk1: clk_q high for 0.556 ns at the selector
+
+The probe bench's runs now name ``+period_ns=1.25`` ahead of the period that
+the sign-off adds, so they run at the period that the probe was written for;
+the selector bench checks half of 1.111 ns. ``signoff run signoff/qae.toml
+--only mutants`` then caught 30 of 30 in all modules and 20 of 20 in control
+logic, and the top-level bench alone 90.0% and 100.0%, as in release 1.5.

@@ -11,11 +11,11 @@ margins taken from this layout's own gap to sign-off. The layout of the
 release is R14n. Its earlier runs are rows of ``runs/runs.rst`` and of the
 clock record.
 
-.. image:: layout.png
+.. image:: layout_r14n.png
 
 The picture is R14n's floorplan (``make pictures``). The congestion map of its
 first global route is ``runs/congestion.png`` (``make congestion-picture``),
-and clk_q's tree is ``runs/clock_tree.png``.
+and clk_q's tree is ``runs/clock_tree_r14n.png``.
 
 Outline and pins
 ----------------
