@@ -1,19 +1,19 @@
 name,figure,value
-qae,bench_full_empty_ops_per_cycle,1
+qae,bench_full_empty_ops_per_cycle,1.0005
 qae,bench_resident_ops_per_cycle,1.0005
-qae,cell_area_um2,12349.5
+qae,cell_area_um2,12398.6
 qae,core_area_um2,29915.8
 qae,die_area_um2,31428.9
 qae,excepted_endpoints,6048
 qae,exceptions,34
-qae,hold_slack_ns,0.001418
-qae,max_delays_ns,18.75
-qae,period_ns,1.25
-qae,power_mw,139.089
-qae,setup_slack_ns,0.137143
-qae,synth_cells,57067
+qae,hold_slack_ns,0.000446
+qae,max_delays_ns,18.611
+qae,period_ns,1.111
+qae,power_mw,146.725
+qae,setup_slack_ns,0.102094
+qae,synth_cells,57237
 qae,timed_endpoints,145562
-qae,wire_length_um,656902
+qae,wire_length_um,648309
 qae_eco,bench_full_empty_ops_per_cycle,1
 qae_eco,bench_resident_ops_per_cycle,1.0005
 qae_eco,cell_area_um2,12349.5
