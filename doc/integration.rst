@@ -10,19 +10,40 @@ formats and port timing are given in the Notchback-QAE interface specification.
 The die is 177.174 by 177.390 um (31,429 um2), with the core 2.16 um inside
 each edge.
 
-Release 1.5 replaces release 1.4 as it is, with the same base layers. It is
+Release 1.6 is the 900 MHz part: clk_pa may run at up to 900 MHz, and the
+same block runs at 800 MHz as before. It replaces release 1.5 in the SoC's
+slot as it is. Its outline, pins, pin order, pin layers and supply straps are
+release 1.5's, but the block inside them is a new layout (R16d), built again
+from synthesis. The netlist, the SPEF, the GDS and the timing and power views
+are therefore new. The Liberty views of each mode and corner must be taken
+from release 1.6, and they are timed with clk_pa at 1.111 ns. A faster part
+closed at 1.111 ns also meets its timing at 1.25 ns, since only setup depends
+on clk_pa's period. The figures below are release 1.6's (R16d) unless they
+name an earlier layout.
+
+The LEF abstracts of R15 and R16d are equal in their outline (177.174 by
+177.390 um) and in every pin's name, direction, use, layer and shapes, for the
+1,162 signal pins and for the two supply pins with their 34 shapes
+(``scripts/lef_compare.py``). Their obstructions lie on the same layers (M1 to
+M9 and the kit's LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP), but the shapes on
+them differ, because R16d was placed and routed again, so the two files are
+not byte-equal. For the top, the slot, the pins and the blocked layers stay as
+they were. A top that routed through gaps between release 1.5's obstruction
+shapes on M1 to M7 must check those wires again with release 1.6's LEF, since
+the shapes have moved.
+
+Release 1.5 replaced release 1.4 as it was, with the same base layers. It is
 a metal-only change of layout R14n: one spare AND2 now clears
 ``STATUS.flush_done`` during a core reset, and only the masks of M1, V1, M2,
 V2 and M3 change. Cells, fill, taps, V3 and every layer above it, the pins,
 the outline and the supply straps are R14n's, so the LEF abstract is release
-1.4's. The netlist, the SPEF, the timing and power views and the GDS are new.
+1.4's.
 
 Release 1.4 replaced release 1.3 as it was. Its outline, pin positions and
 order, pin layers, supply straps and bump plan are release 1.3's (and release
 1.2's): the abstracts of both layouts are equal in their outline and in every
 pin's name, direction, layer and shapes. What changed inside was the clock
-structure, the spare cells and the placement. The figures below are release
-1.4's (R14n) unless they name R15, the layout of release 1.5.
+structure, the spare cells and the placement.
 
 
 Clocks
@@ -31,7 +52,8 @@ Clocks
 ============  =========  ====================================================
 clock         frequency  source
 ============  =========  ====================================================
-``clk_pa``    800 MHz    performance PLL
+``clk_pa``    900 MHz    performance PLL; up to 900 MHz, 800 MHz in the
+                         slower part
 ``clk_pb``    400 MHz    always-on fabric PLL, must run whenever the block is
                          powered
 ``clk_mesh``  1 GHz      mesh stop clock
@@ -71,8 +93,10 @@ reset           what it resets                           synchronized in       s
 ==============  =======================================  ====================  ===================
 
 ``rst_q_n`` reaches clk_mesh only through the command and completion FIFOs,
-which are reset while either ``rst_q_n`` or ``rst_mesh_n`` is asserted. In
-``eff`` a clk_q cycle is 2.5 ns.
+which are reset while either ``rst_q_n`` or ``rst_mesh_n`` is asserted. A
+clk_q cycle is 1.111 ns in ``perf`` and 2.5 ns in ``eff``, so four of them
+take 4.444 ns in ``perf`` (5 ns in the 800 MHz part, clk_q 1.25 ns) and 10 ns
+in ``eff``.
 
 At power-on the block is brought up as follows:
 
@@ -263,10 +287,11 @@ propagated clocks, which the hand-off SDC sets.
 On clk_mesh, with 30 ps of setup uncertainty, the block keeps 1,000 - 450 - 30
 = 520 ps from an input pin to its register, less the register's setup, and
 1,000 - 500 - 30 = 470 ps from a register's clock to its output pin. The top
-must launch and capture with the clock as the block's registers see it. At SS
-in run R12 the clk_mesh registers see the clock 255.3 to 315.3 ps after the pin,
-and the clk_reg registers 127.6 to 145.6 ps after it (``make check-clock-tree``,
-``perf``).
+must launch and capture with the clock as the block's registers see it. On
+R16d at SS the clk_mesh registers see the clock 235.5 to 280.7 ps after the pin
+(45.2 ps of skew), and the clk_reg registers 144.8 to 155.9 ps after it
+(11.1 ps). At FF the same ranges are 142.7 to 167.3 ps and 84.7 to 91.9 ps
+(``make check-clock-tree``, ``perf``).
 
 The asynchronous ports and the scan ports outside ``shift`` have plain bounds
 between the pin and the flop behind or before it, with clock latency ignored and
@@ -275,15 +300,19 @@ no hold check:
 =======================================================  =========================================
 path                                                     maximum delay
 =======================================================  =========================================
-``clk_sel``, ``rst_por_n`` into clk_pa                   1,250 ps
+``clk_sel``, ``rst_por_n`` into clk_pa                   1,111 ps
 ``clk_sel``, ``rst_por_n`` into clk_pb                   2,500 ps
-``rst_q_n``, ``rst_mesh_n`` into clk_q                   1,250 ps in ``perf``, 2,500 ps in ``eff``
+``rst_q_n``, ``rst_mesh_n`` into clk_q                   1,111 ps in ``perf``, 2,500 ps in ``eff``
 ``rst_q_n``, ``rst_mesh_n`` into clk_mesh                1,000 ps
 ``rst_reg_n`` into clk_reg                               10,000 ps
 to ``clk_sel_ack``                                       2,500 ps
 from ``scan_in`` and to ``scan_out``, outside ``shift``  4,000 ps
 ``clk_sel`` and the resets into scan_clk, in ``shift``   10,000 ps
 =======================================================  =========================================
+
+The bounds into clk_pa, and into clk_q in ``perf``, are one clk_pa period,
+1,111 ps at 900 MHz. The 800 MHz part needs only 1,250 ps, which the same
+layout meets.
 
 
 Power
@@ -312,19 +341,20 @@ that lie under the pad, at six points 4 um apart along each strap, which makes
 ``scripts/power_sources.py`` (``make power-sources``) writes these points from
 the M9 straps of the DEF. A different bump plan needs a new IR run of the block.
 
-In the sign-off of R14n the static analysis ran at the workload's power in
-``perf`` at TT, 139.1 mW, with the supply at 0.7 V. The SRAM power in it rests on
-the macros' typical-only views, so the figures are estimates.
+In the sign-off of R16d the static analysis ran at the workload's power in
+``perf`` at TT with clk_pa at 900 MHz, 146.7 mW, with the supply at 0.7 V. The
+SRAM power in it rests on the macros' typical-only views, so the figures are
+estimates.
 
 ======  ============  ========  ==============================================
 rail    worst drop    of 0.7 V  where
 ======  ============  ========  ==============================================
-VDD     14.3 mV       2.05%     tag SRAM ``u_core.u_own.g_tag[1]``
-VSS     13.1 mV       1.88%     tag SRAM ``u_core.u_own.g_tag[3]``
+VDD     15.3 mV       2.19%     tag SRAM ``u_core.u_own.g_tag[1]``
+VSS     14.1 mV       2.01%     tag SRAM ``u_core.u_own.g_tag[3]``
 ======  ============  ========  ==============================================
 
 The sign-off command adds the specification's SRAM power to each macro on top
-of the power of its Liberty view, so the 139.1 mW above count the SRAMs twice
+of the power of its Liberty view, so the 146.7 mW above count the SRAMs twice
 and bound the drop from above. The hand-off reports repeat the analysis for
 each mode with its own activity from a simulation of the final netlist, the
 SRAMs at the specification's power alone, and the same feed points:
@@ -332,20 +362,20 @@ SRAMs at the specification's power alone, and the same feed points:
 =======  =====================  ==========  =================  =================
 mode     activity               power       ``VDD`` drop       ``VSS`` drop
 =======  =====================  ==========  =================  =================
-perf     workload, clk_q        61.5 mW     4.76 mV (0.75%)    4.24 mV (0.67%)
-         at 800 MHz
-eff      workload, clk_q        56.7 mW     4.72 mV (0.75%)    4.18 mV (0.66%)
+perf     workload, clk_q        62.5 mW     4.75 mV (0.75%)    4.25 mV (0.68%)
+         at 900 MHz
+eff      workload, clk_q        56.6 mW     4.71 mV (0.75%)    4.18 mV (0.66%)
          at 400 MHz
 shift    every chain shifting   57.0 mW     4.71 mV (0.75%)    4.18 mV (0.66%)
          at 100 MHz
 =======  =====================  ==========  =================  =================
 
-The percentages are of 0.63 V. The SRAMs set the hot spots, at the sequence
-SRAM ``u_seq_low`` on ``VDD`` and at the tail ticket SRAM on ``VSS``, so the
-three modes differ by less than 1 mV.
+The percentages are of 0.63 V. The SRAMs set the hot spots, at the same tag
+SRAMs as in the sign-off (``g_tag[1]`` on ``VDD`` and ``g_tag[3]`` on
+``VSS``), so the three modes differ by less than 0.1 mV.
 
 The specification allows a static drop of 3% on each rail. The block's own
-drop from the feed points takes 2.05% of it on ``VDD`` and 1.88% on ``VSS`` as
+drop from the feed points takes 2.19% of it on ``VDD`` and 2.01% on ``VSS`` as
 the sign-off counts it, and under 1% on each rail with the specified SRAM
 power. No document gives a budget for the drop in the package and in the
 chip's grid above the bumps. That drop adds to the block's figures.
@@ -411,7 +441,7 @@ The kit has no layout for the SRAM macros, so the GDS holds them as empty
 cells, and the chip's stream must merge their layouts. The netlist leaves out
 fill and tap cells. The LEF has the signal pins on the north and west edges as
 given under Layers and pins, the supply pins ``VDD`` and ``VSS`` as the block's
-M9 straps, and obstructions on M1 to M9.
+M9 straps, and obstructions on M1 to M9 and on the kit's Vt layers.
 
 Each hand-off SDC is plain SDC for the flat netlist ``qae.v`` and sources no
 other file. It holds the clocks, clk_q as a generated clock on the selector's
@@ -425,10 +455,10 @@ while the file is read fails the check, and the worst slack of every clock
 group and port group must lie within 1 ps of the project's constraints on the
 layout.
 
-The SPEF carries the same parasitics as the sign-off run of R14n. The timing
+The SPEF carries the same parasitics as the sign-off run of R16d. The timing
 reports give, for each mode at SS, TT and FF, the worst setup and hold slack
 of each clock group, the worst input and output port of each interface, and
-the worst path of each group. Their figures match the sign-off of R14n.
+the worst path of each group. Their figures match the sign-off of R16d.
 
 The Liberty views are written one mode and one corner at a time, because with
 both corners loaded the fast view gets the slow corner's clock-to-output,
@@ -447,10 +477,11 @@ views, and the top must apply them from the SDC. The SRAM timing inside the
 Liberty views rests on typical-only macro views with a 10% derate, so those
 figures are estimates.
 
-In the sign-off of R14n, the worst hold slack at FF of a path that starts and
-ends inside the block was 5.7 ps in ``perf`` and ``eff``, into a data input of
-slot bank 3, and 1.4 ps in ``shift``, into the Gray-pointer synchronizer of a
-DAT FIFO, since in ``shift`` scan_clk also times the crossings. Flat timing of the chip,
-with this block's netlist and SPEF, can read such paths a few ps worse than
-the block's own run, so a hold miss found there should be compared with these
-figures before the block's layout is changed.
+In the sign-off of R16d, the worst hold slack at FF of a path that starts and
+ends inside the block was 5.5 ps in ``perf`` and ``eff``, into a data input of
+slot bank 0 (``wd_in[51]``), and 0.4 ps in ``shift``, into the outgoing DAT
+flit register (``u_mesh_if.txdat_flit_q[1]``) one gate after the storage of
+its header FIFO, since in ``shift`` scan_clk also times the crossings. Flat
+timing of the chip, with this block's netlist and SPEF, can read such paths a
+few ps worse than the block's own run, so a hold miss found there should be
+compared with these figures before the block's layout is changed.

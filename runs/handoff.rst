@@ -270,3 +270,52 @@ Cell power in ``perf`` is 11.9 mW (clock 5.12, registers 5.50, combinational
 1.21, leakage 0.06), R14n's to the hundredth of a milliwatt, and so is the
 drop of each mode. One AND2 and 48 um of wire change nothing at this
 resolution.
+
+Release 1.6
+===========
+
+``make handoff`` built R16d's views in ``build/qae/handoff/`` in the working
+build, in 12 minutes, with the power runs at ``+period_ns=1.111``. The
+abstract ``qae.lef`` is not byte for byte R15's: ``scripts/lef_compare.py``
+finds the outline and every pin's name, direction, use, layer and shapes
+equal, and the same obstruction layers, while the obstruction shapes follow
+R16d's own placement and routing::
+
+  outline: 177.174 x 177.39 um in R15's qae.lef, 177.174 x 177.39 um in R16d's
+  signal pins: 1162, supply pins: 2 (34 shapes)
+    north  M5   527 shapes
+    north  M7   527 shapes
+    west   M4   54 shapes
+    west   M6   54 shapes
+  obstruction layers: LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP against the same
+  lef_compare: outline, every pin's name, direction, use, layer and shapes equal
+
+The hand-off SDC check::
+
+  PASS perf SS: setup 102.09 (102.09), hold 35.04 (35.04); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS perf FF: setup 303.73 (303.73), hold 5.47 (5.47); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS eff SS: setup 107.67 (107.67), hold 35.04 (35.04); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS eff FF: setup 303.73 (303.73), hold 5.47 (5.47); 33 figures, largest difference +0.00 ps, limit 1 ps
+  PASS shift SS: setup 4174.85 (4174.85), hold 24.95 (24.95); 28 figures, largest difference +0.00 ps, limit 1 ps
+  PASS shift FF: setup 4905.55 (4905.55), hold 0.45 (0.45); 28 figures, largest difference +0.00 ps, limit 1 ps
+
+Power and drop (``reports/power_summary.rpt``; its comparison with the
+sign-off was written again once the sign-off report existed)::
+
+  mode   total   clock  registers  comb.   SRAM  leakage   VDD mV  VDD %   VSS mV  VSS %   (mW; % of 0.63 V)
+  perf    62.5    5.46       6.04   1.32   49.6    0.088     4.75   0.75     4.25   0.68
+  eff     56.6    3.01       3.29   0.70   49.5    0.089     4.71   0.75     4.18   0.66
+  shift   57.0    1.68       4.09   1.61   49.5    0.072     4.71   0.75     4.18   0.66
+  Sign-off (build/signoff/qae/report.json): 146.7 mW; perf here as sign-off counts it: 146.9 mW.
+  Limit 3% of 0.63 V on each rail: PASS in every mode
+
+Cell power in ``perf`` at 900 MHz is 12.9 mW (clock 5.46, registers 6.04,
+combinational 1.32, leakage 0.09) against R15's 11.9 mW at 800 MHz and the
+15 mW bar. The drop of each mode is worst at the tag SRAMs ``g_tag[1]`` on ``VDD`` and
+``g_tag[3]`` on ``VSS``. The report's reference run with the sign-off's
+accounting (the SRAMs counted twice, M8 and M9 at M7's sheet resistance) reads
+19.37 mV on ``VDD`` at ``u_seq_low``, 3.08% of 0.63 V; it bounds the drop from
+above and is not judged against the limit, and the sign-off's own figure is
+2.19% of 0.7 V. The release run
+repeats these views from a clean checkout (``runs/signoff.rst``, section
+Release 1.6).

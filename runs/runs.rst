@@ -42,6 +42,14 @@ R14n  AND-OR test muxes, clock path    sign-off     +137.1     0           +1.42
       ps, port strip at 65%
 R15   metal-only ECO on R14n, one      sign-off     +137.1     0           +1.42      n/a       0      12,350
       spare AND2, four nets on M2-M3
+R16a  release 1.5's RTL from           sign-off     +104.3     0           +0.5       0         0      n/a
+      synthesis at 1.111 ns
+R16b  SLVT swap before the repair      ECO          +102.0     0           +2.0       0         0      n/a
+      after the tree, 1.111 ns
+R16c  SLVT swap after that repair,     ECO          +108.4     0           +6.3       0         0      n/a
+      1.111 ns
+R16d  late SRAM clock pins fed again   sign-off     +102.1     0           +0.45      0         0      12,399
+      on the routed trees, 1.111 ns
 ====  ===============================  ===========  =========  ==========  =========  ========  =====  ==========
 
 R1 to R3 are recorded in the first placement record, R4 to R8 in the record
@@ -70,3 +78,8 @@ except R14n, which the release run signed off whole. R14m's figures are the
 flow's, after its shift round. R15 is release 1.5's layout, R14n with one
 spare AND2 connected and four nets routed again, and has no global route of
 its own (``runs/eco_metal.rst``).
+R16a to R16d are layouts of release 1.6 with clk_pa and clk_q in perf at
+1.111 ns, built again from synthesis on release 1.5's outline
+(``runs/speed_grade.rst``). Their slack is at 1.111 ns. R16a's sign-off row ran
+only the slack and electrical checks, and R16b's and R16c's figures are the
+flow's, from the perf round. R16d is the release layout, signed off whole.

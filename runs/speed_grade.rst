@@ -155,3 +155,51 @@ forwarding loop is no longer among them. The sign-off reads +102.1 ps.
 No SRAM clock was moved earlier and no RTL was retimed. On R16a each SRAM
 could have advanced 13 to 54 ps before reaching the skew target, but no SRAM
 path is among the worst, so an advance would have bought no setup.
+
+R15 against R16d
+----------------
+
+R15 is timed at its own period of 1.25 ns and R16d at 1.111 ns. Slack is from
+each layout's sign-off run with ``--record`` (R16d: SIGNOFF PASS, 28 passed),
+skew and insertion from ``make check-clock-tree`` at SS with the derates off,
+hold buffers from ``make hold-buffers`` (R15 carries R14n's), cell power and
+drop per mode from the hand-off reports at TT with the SRAMs at the
+specification's power.
+
+======================================  ==========================  ==========================
+figure                                  R15 (1.25 ns)               R16d (1.111 ns)
+======================================  ==========================  ==========================
+setup perf, SS / TT / FF (ps)           +137.1 / +281.6 / +325.9    +102.1 / +250.0 / +303.7
+setup eff, SS / TT / FF (ps)            +171.3 / +281.6 / +325.9    +107.7 / +250.0 / +303.7
+setup shift, SS / TT / FF (ns)          +4.32 / +4.78 / +5.02       +4.17 / +4.65 / +4.91
+hold perf and eff, SS / TT / FF (ps)    +36.2 / +18.9 / +5.7        +35.0 / +21.2 / +5.5
+hold shift, SS / TT / FF (ps)           +32.3 / +14.0 / +1.4        +24.9 / +9.5 / +0.45
+clk_q skew perf / eff, SS (ps)          57.0 / 57.4                 60.6 / 60.9
+clk_q insertion perf / eff, SS (ps)     368.5 / 368.9               371.2 / 370.6
+clk_mesh skew, insertion, SS (ps)       41.6, 275.9                 45.2, 280.7
+clk_reg skew, SS (ps)                   11.7                        11.1
+scan_clk skew, SS (ps)                  56.2                        61.0
+clk_q skew perf / eff, FF (ps)          n/a                         39.1 / 38.9
+SLVT share                              4.7%                        7.1%
+hold buffers (a) SRAM inputs            1,612                       1,751
+hold buffers (b) scan inputs            29                          16
+hold buffers (c) crossings              94                          76
+hold buffers (d) flop D pins            1,895                       1,603
+hold buffers, total                     3,630                       3,446
+synthesized cells                       57,293                      57,237
+placed and routed cells                 69,501                      69,284
+standard-cell area (um2)                12,349.5                    12,398.6
+wire (um), vias                         656,950, 837,512            648,309, 833,648
+cell power perf / eff / shift (mW)      11.9 / 7.16 / 7.43          12.9 / 7.09 / 7.45
+drop per mode, worst VDD / VSS          0.75% / 0.67%               0.75% / 0.68%
+sign-off drop, VDD / VSS (TT)           2.05% / 1.88%               2.19% / 2.01%
+router violations, DRC                  0, 0                        0, 0
+======================================  ==========================  ==========================
+
+R15's synthesized count is that of release 1.5's patched copy. Perf cell power
+rose by 1.0 mW to 12.9 mW, under the 13.4 mW that scaling R15's figure by the
+clock rate gives and under the 15 mW bar; what makes up the difference was
+not traced. R16d's abstract
+has R15's outline and every pin's name, direction, use, layer and shapes
+(``scripts/lef_compare.py``), and the same obstruction layers, but its
+obstruction shapes follow the new placement and routing.
