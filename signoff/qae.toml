@@ -1,6 +1,10 @@
 # Sign-off configuration of level qae
 include = ["signoff/qae.limits.toml", "signoff/qae.power.toml"]
 design = "$design"
+# Time-outs at six times their base: at clk_pa 1.111 ns the constraint audit of
+# perf and of eff ran past the 60 minutes of patience 3 in the clean release run
+# of 1eea7db, beside the project's checks (runs/signoff.rst, section Release 1.6)
+patience = 6
 
 # -D layout=build/qae/4_place judges a placed database where no routed one exists yet
 # -D design=... runs the bench from another copy of design.json (make bench-800)
