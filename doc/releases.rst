@@ -1,16 +1,92 @@
 Notchback-QAE release history
 =============================
 
-Notchback-QAE has had six releases of its one block at level ``qae``. Release
-1.0 is the block without clock gates, and each later release builds on the one
-before it. Release 1.1 adds clock gates for power, 1.2 moves the block into a
-smaller outline, 1.3 changes its function by an ECO, 1.4 builds it again
-with a new clock structure, and 1.5 mends one status flag by a metal-only
-ECO. Each release is a commit, and ``make release`` in a
+Notchback-QAE has had seven releases of its one block at level ``qae``.
+Release 1.0 is the block without clock gates, and each later release builds on
+the one before it. Release 1.1 adds clock gates for power, 1.2 moves the block
+into a smaller outline, 1.3 changes its function by an ECO, 1.4 builds it
+again with a new clock structure, 1.5 mends one status flag by a metal-only
+ECO, and 1.6 is the 900 MHz part on release 1.5's outline. Each release is a commit, and ``make release`` in a
 clean checkout of that commit with an empty build folder rebuilds it. Every
 figure below names the run that made it, and the records of those runs are in
 ``runs/``.
 
+
+Release 1.6
+-----------
+
+Release 1.6 is commit ad4197e, layout R16d, built by ``git checkout
+ad4197e; make release``. It is the faster speed grade of release 1.5:
+clk_pa, and clk_q in perf, at 1.111 ns (900 MHz) at SS, with clk_pb,
+clk_mesh, clk_reg, scan_clk and every port budget unchanged, on release 1.5's
+outline, pins, pin order and abstract. The same layout serves the 800 MHz
+part, since only setup depends on clk_pa's period (the plan, section Faster
+speed grade).
+
+Release 1.5's RTL change (``flush_done`` cleared while the core is in reset)
+and bench changes are folded into ``rtl/`` and ``tb/``, and ``eco/`` no
+longer holds them or R14n's start sums. The metal-only and functional ECO
+flows stay for a later change, with their start layout in ``ECO_START``, and
+are not part of CI or the release. The constraints, design.json, the sign-off
+bench runs (``+period_ns=1.111``), the hand-off power runs and the interface
+specification's bounds in ns are at the new period. The selector bench takes
+clk_pa's period as an option, runs at 1 fs and limits clk_q's pulses to half
+the simulated period, and ``make selector`` runs it at 1.111 and 1.25 ns. The
+probe bench's runs keep clk_pa at 1.25 ns, the period that its locked clock
+probe was written for (``runs/mutants.rst``).
+
+The block was built again from synthesis. That alone closed setup at SS in
+perf at +104.3 ps (R16a), but two SRAM clock pins left clk_q's skew at
+67.8 ps and its insertion at 378.4 ps, over release 1.4's targets of 64 and
+378 ps. A slack-driven swap to SLVT, before or after the repair after the
+tree (R16b, R16c), routed no better and left the flow. The clock stage on the
+routed design now feeds each clk_q SRAM clock pin that lies above every flop
+again from an earlier tree net (R16d). No SRAM clock was moved earlier and no
+RTL was retimed (``runs/speed_grade.rst``).
+
+Release 1.6 was declared on commit ad4197e, whose clean-checkout ``make
+release`` passed in 2 h 9 min: R16d rebuilt byte for byte, SIGNOFF PASS with
+the release bars (29 passed, record 17 of 17), every project check, the
+selector at both periods, the top-level bench at 1.25 ns, the selector's
+planted reversal at both periods, and the hand-off views with the hand-off
+SDC check and both of its bad cases (``runs/signoff.rst``, section Release
+1.6). The first clean run, of commit 1eea7db, failed the constraint audit on
+the sign-off's 60-minute time-out, and the configuration now allows 120.
+
+R15 against R16d, from their sign-off runs, ``make check-clock-tree``, ``make
+hold-buffers``, ``make check-slvt`` and the hand-off reports (``runs/speed_grade.rst``
+has every mode and corner). R15 is timed at 1.25 ns and R16d at 1.111 ns.
+
+================================  =============================  =============================
+figure                            R15 (1.25 ns)                  R16d (1.111 ns)
+================================  =============================  =============================
+setup perf / eff / shift at SS    +137.1 / +171.3 ps / +4.32 ns  +102.1 / +107.7 ps / +4.17 ns
+hold at FF, perf and eff / shift  +5.7 / +1.4 ps                 +5.5 / +0.45 ps
+clk_q skew perf / eff             57.0 / 57.4 ps                 60.6 / 60.9 ps
+clk_q insertion perf / eff        368.5 / 368.9 ps               371.2 / 370.6 ps
+clk_mesh skew, insertion          41.6, 275.9 ps                 45.2, 280.7 ps
+scan_clk skew                     56.2 ps                        61.0 ps
+SLVT share                        4.7%                           7.1%
+hold buffers, SRAM inputs         3,630, 1,612                   3,446, 1,751
+standard cells, area              69,501, 12,349.5 um2           69,284, 12,398.6 um2
+wire, vias                        656,950 um, 837,512            648,309 um, 833,648
+cell power perf / eff / shift     11.9 / 7.16 / 7.43 mW          12.9 / 7.09 / 7.45 mW
+drop per mode, VDD / VSS          0.75% / 0.67%                  0.75% / 0.68%
+DRC                               0                              0
+================================  =============================  =============================
+
+Release 1.6's own bars, each against its figure on R16d: setup at SS in perf
+at least +50 ps at 1.111 ns (+102.1 ps), which stands for the gap between the
+flow's timer and the sign-off's and the spread between runs and replaces
+release 1.4's +100 ps at 1.25 ns; hold in every mode and corner (+0.45 ps at
+least); skew at most 64 ps and insertion at most 378 and 315 ps (60.6, 60.9
+and 61.0 ps; 371.2 and 280.7 ps); at most 3,630 hold buffers (3,446); SLVT at
+most 35% (7.1%); cell power in perf at 900 MHz at most 15 mW (12.9 mW);
+drop at most 3% per rail in every mode (0.75% on VDD and 0.68% on VSS at worst); 704 spare cells in the same
+islands and mix (704); outline, pins, pin order and LEF equal to R15's
+(outline, pins, pin order and obstruction layers equal; the obstruction shapes follow the new placement, so the LEF is not byte-equal); the die goal (31,429 um2); throughput at least 0.99 at
+1.111 ns (1.0005); mutants and coverage at least release 1.5's (90.0% and
+100.0%, 99.1% and 97.7%).
 
 Release 1.5
 -----------

@@ -796,3 +796,84 @@ CI (``.ci/run`` in a clean clone with an empty HOME) passed on 37a96a2 in
 4 min 52 s and on 90769f6 in 5 min 20 s, with the ECO's patched bench
 (``ci-bench-eco``). The commits after 609eba4 touch documents and records
 only.
+
+Release 1.6
+===========
+
+The working build's R16d was signed off whole with ``make signoff-run
+SIGNOFF_FLAGS=--record`` on commit 8c496d9's inputs, in 48 minutes, most of
+them in the SDC audit of the three modes. It renewed ``runs/signoff.csv``
+with 15 figures from R16d (setup +102.1 ps at 1.111 ns, hold +0.45 ps, cell
+area 12,399 um2, wire 648.3 mm, 57,237 synthesized cells, power 146.7 mW at
+TT) and gave SIGNOFF PASS, 28 passed, with the record not compared. The
+project's checks of ``make signoff`` (selector at both periods, scan shift,
+four-state runs, clock tree, SLVT share, cell count, floorplan) had passed on
+the same build in an earlier whole run, which was stopped once its coverage
+and mutant checks had failed on the probe bench's runs at 1.111 ns::
+
+  error run: run test=clock_switch,probe_summary of qae_tb does not pass: %Error: qae_tb_probes.sv:93: Assertion failed in qae_tb.dut.u_clk_sel.u_or.u_clock_probe.unnamedblk1: clk_q high for 0.556 ns at the selector
+
+The probe bench's runs now keep clk_pa at 1.25 ns, the period that its
+locked clock probe was written for (``runs/mutants.rst``).
+
+Release 1.6 is declared on commit ad4197e. ``/usr/bin/time make release`` in
+a clean clone of it, with ``build/`` linked to an empty folder, ran for
+2 h 8 min 56 s and ended with exit status 0. It built R16d again from
+synthesis byte for byte (``1_synth.v``, ``6_final.v`` and ``6_final.def`` have
+the working build's SHA-256 sums, c4d30c39..., e454965c... and 8b480459...),
+and the sign-off with the release bars gave, in 84 minutes (an excerpt; the
+groups left out passed or were not applicable, as the last line says)::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  bench        19 of 19 items passed, 220 s
+  PASS  coverage     3 of 3 items passed, 339 s
+  PASS  equiv        6 of 6 items passed, 385 s
+  PASS  slack        63 of 63 items passed, 731 s
+  PASS  gatesim      24 of 24 items passed, 1362 s
+  PASS  mutants      2 of 2 items passed, 1509 s
+  PASS  ir           2 of 2 items passed, 1617 s
+  PASS  exceptions   3 of 3 items passed, 5038 s
+  PASS  clocks       21 of 21 items passed, 5040 s
+  PASS  constrained  26 of 26 items passed, 5040 s
+  PASS  sdc          33 of 33 items passed, 5043 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS qae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +102.1 ps at 1.111 ns and hold +0.45 ps, as recorded. Beside it
+every project check of ``make signoff`` passed (four-state runs of the RTL,
+the synthesized and the final netlist, 57,258 instances with the macros, SLVT
+7.1% of 69,284 cells, scan shift on the final netlist, clock tree, floorplan),
+and the selector bench gave 5.33 cycles and 0.5555 ns at 1.111 ns, 5.50
+cycles and 0.6250 ns at 1.25 ns. Then::
+
+  PASS  bench        19 of 19 items passed, 94 s           (make bench-800, clk_pa at 1.25 ns)
+  selector-reversal-bad: failed on the enable assertion at 1.111 ns, as it must
+  selector-reversal-bad: failed on the enable assertion at 1.25 ns, as it must
+
+``make handoff`` built the 39 hand-off files with their reports; the hand-off
+SDC check passed in every mode at SS and FF with the figures of the working
+build (perf SS setup 102.09 ps, shift FF hold 0.45 ps), cell power in perf is
+12.9 mW and the drop at most 0.75% on VDD and 0.68% on VSS, and both bad
+cases were rejected::
+
+  handoff-sdc-check-bad: the misspelt_pin case was rejected, as it must be
+  handoff-sdc-check-bad: the lost_hold_uncertainty case was rejected, as it must be
+
+The first clean release run, of commit 1eea7db, failed. It rebuilt R16d byte
+for byte and passed every other check, but the constraint audit of perf and
+of eff at SS had not finished when the sign-off's time-out of 60 minutes
+(patience 3) stopped it::
+
+  ERROR sdc          0 of 1 items passed, 4604 s
+          error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../signoff/qae/timing/perf/SS/audit.log
+  FAIL  record       12 of 13 items passed, 0 s
+  SIGNOFF FAIL qae (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The audit of perf walks each of the 1,090 ports' paths before and after the
+exceptions. In that run it had written 47,476 lines of its table when it was
+stopped; in the passing run the same audit wrote 47,407 lines in its first 60
+minutes and finished at 69 minutes, that of eff at 70 minutes and that of
+shift at 54 minutes (the table's length sampled every minute). The
+configuration now sets ``patience = 6``, so the time-out is 120 minutes. The
+working build's run with ``--record`` had ended within its time-out.

@@ -7,73 +7,79 @@ multi-producer, multi-consumer rings that stay in coherent memory. It keeps the
 head and tail tickets of 128 queues, owns the ring lines that it works on
 through a CHI-style request-node port, and completes one operation per core
 cycle on resident lines. The block is a flat ASAP7 hard macro (level `qae`)
-with 21 SRAM macros, built for 800 MHz at the slow corner (SS, 0.63 V, 100 C),
-with three modes on one layout: `perf` (clk_q from clk_pa), `eff` (clk_q from
-clk_pb) and `shift` (scan).
+with 21 SRAM macros. It is a 900 MHz part at the slow corner (SS, 0.63 V,
+100 C) that also serves as the 800 MHz part, with three modes on one layout:
+`perf` (clk_q from clk_pa), `eff` (clk_q from clk_pb) and `shift` (scan).
 
 ![Floorplan of level qae](runs/layout.png)
 
-The picture is the floorplan of run R14n in `runs/runs.rst`, the layout of
-release 1.4, whose cells and placement release 1.5's layout R15 keeps, drawn
-by `flow/floorplan_picture.py` from the final DEF (`make pictures`, part of
-`make gds`): 177.2 x 177.4 um, north edge up, with the SRAM macros by
-function, the placed standard cells, and the port groups of the north and west
-edges. Routing and supply straps are left out. Release 1.5's change is drawn
-in `runs/eco_metal.png` (`make eco-picture`). The congestion map of R14n's
-first global route is `runs/congestion.png` (`make congestion-picture`), and
-clk_q's tree over the floorplan is `runs/clock_tree.png` (`make
-clock-tree-picture`).
+The picture is the floorplan of run R16d in `runs/runs.rst`, the layout of
+release 1.6, drawn by `flow/floorplan_picture.py` from the final DEF (`make
+pictures`, part of `make gds`): 177.2 x 177.4 um, north edge up, with the SRAM
+macros by function, the placed standard cells, and the port groups of the
+north and west edges. Routing and supply straps are left out. clk_q's tree
+over the floorplan is `runs/clock_tree.png` (`make clock-tree-picture`), and
+the congestion map of R14n's first global route is `runs/congestion.png`
+(`make congestion-picture`).
 
 Status
 ------
 
-Release 1.5 (layout R15, commit 609eba4) is the current release and replaces
-release 1.4 in the SoC as it is, with the same base layers. It is a metal-only
-ECO of R14n that clears `STATUS.flush_done` during a core reset with one spare
-AND2, changing only the M1, V1, M2, V2 and M3 masks. Its clean-checkout `make
-release` gave SIGNOFF PASS with the release bars on R14n and on R15, with the
-ECO's frozen check and goals, passed every project check on both and built
-R15's hand-off views, in 80 min 21 s. Every target of the release is met,
-so `signoff/pending` is empty. Its records are `runs/eco_metal.rst` and `runs/signoff.rst` (section Release 1.5), and the
-release history (`doc/releases.rst`) covers every release.
+Release 1.6 (layout R16d, commit ad4197e) is the current release. It is the
+900 MHz speed grade of release 1.5 on the same outline, pins and pin order,
+built again from synthesis with clk_pa, and clk_q in perf, at 1.111 ns, and
+it replaces release 1.5 in the SoC's slot; the same part serves 800 MHz. Its
+clean-checkout `make release` gave SIGNOFF PASS with the release bars, passed
+every project check, ran the selector at both periods and the top-level bench
+at 1.25 ns, and built the hand-off views with the hand-off SDC check and its
+bad cases, in 2 h 9 min (`runs/signoff.rst`, section Release 1.6). Every
+target of the specification is met, so `signoff/pending` is empty. Every bar
+of the release is met but one, which is met only in part: the abstract equals
+release 1.5's in outline, pins, pin order and obstruction layers, but not in
+its obstruction shapes, which follow the new placement, so the LEF is not
+byte-equal to release 1.5's (Open points).
+The records are `runs/speed_grade.rst` and `runs/signoff.rst` (section Release
+1.6), and the release history (`doc/releases.rst`) covers every release.
 
 Targets and results
 -------------------
 
-Figures are from the sign-off run of R15 with `--record`
-(`signoff/qae_eco.toml`) unless the run column says otherwise, and the release
-run of 609eba4 gave the same figures. R15 keeps R14n's cells, clock trees and worst
-paths, so most figures equal R14n's. Release 1.4's own targets (clock
-margins, spare cells, density, hold buffers, setup and area) are in the
-release history, section Release 1.4, and hold on R15.
+Figures are from the sign-off run of R16d with `--record` unless the run
+column says otherwise, and the release run of ad4197e gave the same
+figures. Timing is at clk_pa = 1.111 ns; a layout closed there also meets
+every timing target at 1.25 ns, where only setup changes, and the top-level
+bench passes at both periods. Release 1.4's own targets (clock margins, spare
+cells, density, hold buffers) hold on R16d with the speed grade's setup bar
+(the release history, sections Release 1.4 and Release 1.6).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_q in perf (800 MHz, SS) | setup and hold met at SS, TT, FF | setup +137.1 ps, hold +5.7 ps (FF) | sign-off R15 |
-| clk_q in eff (400 MHz) | setup and hold met at SS, TT, FF | setup +171.3 ps, hold +5.7 ps (FF) | sign-off R15 |
-| scan shift and capture (100 MHz) | setup and hold met at SS, TT, FF | setup +4.32 ns, hold +1.4 ps (FF) | sign-off R15 |
-| clock gates | setup and hold of every gate met in every mode and corner | met (part of the slack above) | sign-off R15 |
-| minimum pulse width | clean at every clock pin | clean | sign-off R15 |
-| throughput | one operation per core cycle on resident lines | 1.0005 per clk_q cycle (bench figure) | bench workload |
-| skew | 80 ps per domain, gated and ungated flops together | clk_q 57.0 (perf) and 57.4 (eff), clk_mesh 41.6, clk_reg 11.7, scan_clk 56.2 ps at SS | `make check-clock-tree` on R15 |
-| insertion delay | clk_mesh 350 ps, clk_q 420 ps | clk_mesh 275.9 ps, clk_q 368.5 ps (perf) and 368.9 ps (eff) at SS | `make check-clock-tree` on R15 |
-| Vt mix | SLVT at most 35% of cells | 4.7% | `make check-slvt` on R15 |
-| static IR drop | 3% per rail | VDD 2.05%, VSS 1.88% of 0.7 V at TT, with the SRAMs counted twice (views and specification) | sign-off R15 |
-| static IR drop per mode | 3% per rail | at most 0.75% VDD, 0.67% VSS of 0.63 V, SRAMs at the specified power | `make handoff-eco` on R15 |
-| cell power in perf | at most 15 mW (release 1.1) | 11.9 mW, from 29.7 mW in release 1.0 | `make handoff-eco` on R15 |
-| selector switch | within 8 cycles of the slower source | 5.49 cycles, with 200 switches back | `make selector` on the patched bench (`runs/selector.rst`) |
-| narrowest clk_q pulse | 0.625 ns | 0.625 ns | `make selector` on the patched bench (`runs/selector.rst`) |
+| clk_q in perf (900 MHz, SS) | setup and hold met at SS, TT, FF; release bar +50 ps at SS | setup +102.1 ps, hold +5.5 ps (FF) | sign-off R16d |
+| clk_q in eff (400 MHz) | setup and hold met at SS, TT, FF | setup +107.7 ps, hold +5.5 ps (FF) | sign-off R16d |
+| scan shift and capture (100 MHz) | setup and hold met at SS, TT, FF | setup +4.17 ns, hold +0.45 ps (FF) | sign-off R16d |
+| clock gates | setup and hold of every gate met in every mode and corner | met (part of the slack above) | sign-off R16d |
+| minimum pulse width | clean at every clock pin in both functional modes | clean, perf at 1.111 ns | sign-off R16d |
+| throughput | one operation per core cycle on resident lines | 1.0005 per clk_q cycle at 1.111 ns and at 1.25 ns | bench workload; `make bench-800` |
+| skew | 80 ps per domain (release target 64 ps) | clk_q 60.6 (perf) and 60.9 (eff), clk_mesh 45.2, clk_reg 11.1, scan_clk 61.0 ps at SS | `make check-clock-tree` on R16d |
+| insertion delay | clk_mesh 350 ps, clk_q 420 ps (release targets 315 and 378 ps) | clk_mesh 280.7 ps, clk_q 371.2 ps (perf) and 370.6 ps (eff) at SS | `make check-clock-tree` on R16d |
+| Vt mix | SLVT at most 35% of cells | 7.1% | `make check-slvt` on R16d |
+| hold buffers | at most R14n's 3,630 (release 1.4) | 3,446, of which 1,751 at SRAM inputs (R14n 1,612) | `make hold-buffers` on R16d |
+| static IR drop | 3% per rail | VDD 2.19%, VSS 2.01% of 0.7 V at TT, with the SRAMs counted twice (views and specification) | sign-off R16d |
+| static IR drop per mode | 3% per rail | at most 0.75% VDD, 0.68% VSS of 0.63 V, SRAMs at the specified power | `make handoff` on R16d |
+| cell power in perf | at most 15 mW at 900 MHz (release 1.1, 1.6) | 12.9 mW at 900 MHz (R15: 11.9 mW at 800 MHz) | `make handoff` on R16d |
+| selector switch | within 8 cycles of the slower source | 5.33 cycles at 1.111 ns, 5.50 at 1.25 ns, with 200 switches back | `make selector` (`runs/selector.rst`) |
+| narrowest clk_q pulse | half the faster period: 0.5555 ns at 1.111 ns, 0.625 ns at 1.25 ns | 0.5555 ns and 0.6250 ns, zero-delay cells | `make selector` (`runs/selector.rst`) |
 | aspect | at most 1.3 | 1.001 | `make check-floorplan` |
-| starting utilization | 56% at the outline's freeze | 55.9% at the outline, 58.0% placed | `make check-floorplan-eco` on R15 |
-| die area | at most 31,600 um2 (goal) | 31,429 um2 | sign-off R15 |
-| instances | about 50,000 | 57,088 synthesized, 69,501 placed and routed | synthesis of release 1.4's RTL, sign-off R15 |
-| SRAM macros | 21, placed flat | 21 | sign-off R15 |
-| signal and power layers | signals M1 to M7, power on M8 and M9 | as specified | sign-off R15 |
-| coverage | 90% of lines and branches | 99.1% lines, 97.7% branches (patched top-level bench alone) | release run of R15 |
-| mutants | 85% of all, 70% of control | 90.0% and 100.0% (patched top-level bench alone) | release run of R15 |
-| router violations, DRC | none | 0 | sign-off R15 |
-| `STATUS.flush_done` after a core reset (release 1.5) | 0 from the core reset until the automatic flush ends, as the interface specification says | read 0 through the flush and 1 after it; release 1.4's RTL fails the same run | `+test=reset_q` of the patched bench |
-| metal-only change (release 1.5 goals) | no cell added, removed, moved or resized; at most 4 nets rerouted; M4 to M9 and V3 to V9 held | 0, 0, 0, 0 cells; 4 nets; only M1, V1, M2, V2 and M3 changed | sign-off R15 (frozen and goals) |
+| starting utilization | 56% at the outline's freeze | 56.2% at the outline, 58.2% placed | `make check-floorplan` |
+| spare cells | 704 in release 1.4's 32 islands and mix | 704, 1.09% of the placed cells | `make check-floorplan` |
+| die area | at most 31,600 um2 (goal) | 31,429 um2, outline and pins of release 1.5 | sign-off R16d |
+| abstract | equal to release 1.5's | outline, every pin's name, direction, layer and shapes, and the obstruction layers equal (`scripts/lef_compare.py`); obstruction shapes new, since R16d is placed and routed again | `make handoff` on R16d |
+| instances | about 50,000 | 57,237 synthesized, 69,284 placed and routed | synthesis, sign-off R16d |
+| SRAM macros | 21, placed flat | 21 | sign-off R16d |
+| signal and power layers | signals M1 to M7, power on M8 and M9 | as specified | sign-off R16d |
+| coverage | 90% of lines and branches | 99.1% lines, 97.7% branches (top-level bench alone) | sign-off R16d |
+| mutants | 85% of all, 70% of control | 90.0% and 100.0% (top-level bench alone) | sign-off R16d |
+| router violations, DRC | none | 0 | sign-off R16d |
 
 Timing of paths that touch the SRAM macros, their power and the IR drop rest on
 the macros' typical-only views and are estimates.
@@ -83,6 +89,7 @@ Releases
 
 | release | commit | layout | what changed | build |
 |---|---|---|---|---|
+| 1.6 | ad4197e | R16d | the 900 MHz part: clk_pa and clk_q in perf at 1.111 ns, rebuilt from synthesis on release 1.5's outline, pins and abstract | `git checkout ad4197e && make release` |
 | 1.5 | 609eba4 | R15 | metal-only ECO of R14n: one spare AND2 clears `STATUS.flush_done` during a core reset | `git checkout 609eba4 && make release` |
 | 1.4 | 0918a7f | R14n | release 1.3's function rebuilt on R12's outline with a new clock structure and spare cells | `git checkout 0918a7f && make release` |
 | 1.3 | f6bc448 | R12, ECO layout R13 | functional ECO on R12 (snoop hold, mesh reset, snoop bound) | `git checkout f6bc448 && make release` |
@@ -90,7 +97,11 @@ Releases
 | 1.1 | 4e99402 | R10 | clock gates for power | `git checkout 4e99402 && make release` |
 | 1.0 | d0f6d9c | R8 | the block without clock gates | `git checkout d0f6d9c && make release` |
 
-Each release is built in a clean checkout with an empty build folder.
+Each release is built in a clean checkout with an empty build folder. The
+sign-off's lock check of releases 1.0 to 1.5 compares their checkout with
+today's locked files, which now hold clk_pa at 1.111 ns and release 1.5's
+benches, so `make release` of an older commit builds its layout as before
+and its sign-off fails the lock check.
 
 Building and testing
 --------------------
@@ -109,17 +120,16 @@ with their planted faults. Other targets:
 | `make gds` | synthesis, floorplan, power grid, placement with scan, clock trees, routing, two ECO rounds, final views and GDS in `build/qae/` |
 | `make signoff` | everything above, then the sign-off command on the routed layout and the project's own checks (four-state run, SLVT share, cell count, selector bench, scan shift on the final netlist, skew and insertion, floorplan) |
 | `make handoff` | GDS, netlist, DEF, LEF, SPEF, stand-alone SDC and Liberty per mode and corner, and timing, power and drop reports per mode in `build/qae/handoff/` |
-| `make release` | `make signoff` with the sign-off command's release bars, then the ECO: the rebuilt start against `eco/start.sha256`, `make signoff-eco` with the release bars and `make handoff-eco` |
-| `make eco` | release 1.5's metal-only ECO on R14n: the patched copy under `build/qae_eco/src` and the layout R15 in `build/qae_eco/` |
-| `make signoff-eco` | the sign-off command on R15 with `signoff/qae_eco.toml`, and the project's checks on it |
-| `make handoff-eco` | the hand-off views of R15 in `build/qae_eco/handoff/` |
-| `make eco-picture` | the spares and wires of the ECO over the floorplan |
+| `make release` | `make signoff` with the sign-off command's release bars, the bench at 1.25 ns, the selector's planted reversal at both periods, `make handoff` and the hand-off SDC check's bad cases |
+| `make bench-800` | the top-level bench with clk_pa at 1.25 ns, through the sign-off's bench check |
+| `make eco` | a metal-only ECO (`ECO_FLOW=metal`) or functional ECO on the layout in `ECO_START`, from the patches in `eco/`, which is empty in release 1.6 |
+| `make signoff-eco`, `make handoff-eco` | the sign-off, checks and hand-off views of such an ECO, with `signoff/qae_eco.toml` |
 | `make hold-buffers` | the hold buffers of the final layout by what they protect (`runs/hold_buffers.rst`) |
 | `make pictures` | the floorplan picture of the final layout |
 | `make congestion-picture` | the congestion map of the first global route |
 | `make clock-tree-picture` | clk_q's tree over the floorplan, sinks shaded by their arrival in perf at SS |
 | `make model` | the two Murphi models of the link protocol and the slot pipeline (outside CI) |
-| `make selector` | the selector bench, with its switch time and narrowest clk_q pulse |
+| `make selector` | the selector bench at clk_pa 1.111 ns and 1.25 ns, with its switch time and narrowest clk_q pulse |
 
 `build/` may be a link to a folder elsewhere. A stage is run again only when
 the content of one of its inputs changes.
@@ -157,56 +167,52 @@ Open points
 -----------
 
 * The locked bench alone catches 27 of 30 mutants in all modules and 20 of
-  20 in control logic (sign-off of R14n). Three mutants of its draw survive
-  the bench alone and change nothing at a port: an inverted clock at the gate
-  of command buffer entry 4 (its entry loads half a cycle early while it is
-  free), the selector's interlock, and an extra read of the head ticket SRAM.
-  Probes catch all three (`runs/mutants.rst`).
+  20 in control logic (sign-off of R16d's RTL). Three mutants of its draw
+  survive the bench alone and change nothing at a port: an inverted clock at
+  the gate of command buffer entry 4, the selector's interlock, and an extra
+  read of the head ticket SRAM. Probes catch all three (`runs/mutants.rst`).
+* The probe bench's clock probe, which is locked, holds every clk_q phase to
+  0.625 ns, half of the 800 MHz period, so its runs in the sign-off keep clk_pa
+  at 1.25 ns. At 1.111 ns the narrowest clk_q pulse is checked by the selector
+  bench alone, against 0.5555 ns.
+* The selector bench uses the kit's zero-delay cell models, so its narrowest
+  pulse is the logical one. In the layout the selector's OR falls about 7 ps
+  later than it rises, and the narrowest clk_q phase at a sink is about 477 ps
+  low at SS on R16a, against a widest minimum pulse width of about 136 ps in
+  the clock path (design review V6). `test_mode` must change only with the
+  clocks stopped or `rst_por_n` asserted (P7), which no simulation exercises.
 * In release 1.3's function the squashed waiter of design review E10 is shown
   squashed only by a planted fault, not at a port, and a waiting command that
-  misses on its own tags right behind its fill was not produced (by the RTL's
-  order of events it cannot occur). The message model has no squash. The
-  bench's bound on that held snoop counts from the waiter's completion at the
-  port, not from its pass at S3, and skips no cycle without credit.
-* cmd_ready stays 0 for about 320 ns after the first credits that follow a
-  mesh reset, while the engine scans its 256 lines. The interface specification
-  now gives the bound that an integrator can rely on (262 clk_q plus 4
-  clk_mesh cycles from `rst_mesh_n`, 331.5 ns in perf and 659 ns in eff); the
-  RTL is unchanged, so the wait itself remains.
-* `test_mode` must change only with the clocks stopped or `rst_por_n`
-  asserted (design review P7), which no simulation exercises. The selector
-  bench now reverses `clk_sel` on the first clk_pb edge at which
-  `clk_sel_ack` follows and asserts that the two enables are never high
-  together (P8), but with the kit's zero-delay cell models, so its narrowest
-  pulse is not a figure of the layout.
+  misses on its own tags right behind its fill was not produced. The message
+  model has no squash.
+* cmd_ready stays 0 for about 290 ns in perf after a mesh reset, while the
+  engine scans its 256 lines. The interface specification gives the bound
+  (262 clk_q plus 4 clk_mesh cycles from `rst_mesh_n`, 295.1 ns in perf at
+  1.111 ns, 331.5 ns at 1.25 ns and 659 ns in eff).
 * A core reset shorter than one clk_reg cycle may never show in
-  `STATUS.core_ready`, and a read just after such a reset may return the bits
-  from before it. The interface specification now says so (design review M3);
-  the bench's `+test=reset_q` holds the reset for six clk_reg cycles, and no
-  run simulates a short one.
-* Skew keeps 7.0 ps of its 64 ps target in clk_q (perf), 6.6 ps in eff and 7.8
-  ps in scan_clk at SS, and clk_q's insertion 9.5 ps of its 378 ps target.
-  Gates are still copied by pin count alone, so a copy can span two regions
-  (P1). The early and late readings of a pin still differ by 19.8 ps on
-  average.
-* SRAM clocks are fed at the middle of the flops' arrival, so 1,612 hold
-  buffers sit on SRAM inputs (P3). The flow's hold at flops read up to 3.8 ps
-  above sign-off's on R14n against the 3 ps margin, at endpoints with at least
-  6.8 ps of sign-off slack (`runs/respin.rst`).
+  `STATUS.core_ready` (design review M3); no run simulates a short one.
+* Skew keeps 3.4 ps of its 64 ps target in clk_q (perf), 3.1 ps in eff and
+  3.0 ps in scan_clk at SS, and clk_q's insertion 6.8 ps of its 378 ps target,
+  less than R14n kept (7.0, 6.6, 7.8 and 9.5 ps). Shift hold at FF is +0.45 ps.
+* SRAM clocks are fed at the flops' median, and none was moved earlier, so
+  1,751 hold buffers sit on SRAM inputs, 139 more than on R14n (P3, F4).
+* The flow's timer on a fresh extraction reads R16d's worst perf path at
+  +87.5 ps against the sign-off's +102.1 ps.
 * The spare cells are RVT and mostly x1, with one of most types an island and
-  no tie-high, so a 10-gate change on the S3 loop may need several islands or
-  miss timing (P11, P12). A spare flop has only QN, no reset and no scan,
-  and exists only on clk_q, so a flop that a metal-only change uses is not
-  scanned (P10). One tie cell drives 52 inputs; no limit in the Liberty views
-  or the constraints bounds that fanout.
-* Release 1.5 took one AND2 of island `grid8`, so 703 spares remain. The
-  functional ECO flow (`ECO_FLOW=functional`) was not run on R14n; its cones
-  by function and repair rounds are as release 1.3 ran them on R12, and its
-  frozen sign-off configuration would have to be written again for a change
-  that adds cells.
-* Groups whose enable follows the S3 outcome stay on multiplexers (the miss
-  entries' allocation fields, the line dirty bits, the command buffer entries'
-  state and wait fields), so 4,719 AO32 cells remain in synthesis.
-* The planted faults of the floorplan check (`make check-floorplan-bad`, 3
-  minutes) and the Murphi models (`make model`) run outside CI.
-* The design is 57,088 synthesized instances against the planned 50,000.
+  no tie-high (P10 to P12). All 704 are unused on R16d, since release 1.5's
+  change is now in the RTL. The metal-only and functional ECO flows stay in
+  the tree for a later change and were not run on R16d.
+* Groups whose enable follows the S3 outcome stay on multiplexers, so 4,332
+  AO32 cells remain in synthesis.
+* The planted faults of the floorplan check (`make check-floorplan-bad`) and
+  the Murphi models (`make model`) run outside CI.
+* The abstract of R16d has release 1.5's outline, pins and obstruction
+  layers, but its obstruction shapes follow R16d's own placement and routing,
+  so the LEF is not byte-equal to release 1.5's. A top that routed through
+  gaps between release 1.5's obstruction shapes on M1 to M7 must check those
+  wires again (integration notes).
+* The design is 57,237 synthesized instances against the planned 50,000.
+* The sign-off's constraint audit of perf takes about 69 minutes at 1.111 ns
+  (70 for eff), beyond the 60 minutes that the default time-out gave, so
+  `signoff/qae.toml` sets `patience = 6`, and a clean `make release` takes
+  about 2 h 10 min (`runs/signoff.rst`, section Release 1.6).
