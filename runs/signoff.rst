@@ -877,3 +877,7 @@ minutes and finished at 69 minutes, that of eff at 70 minutes and that of
 shift at 54 minutes (the table's length sampled every minute). The
 configuration now sets ``patience = 6``, so the time-out is 120 minutes. The
 working build's run with ``--record`` had ended within its time-out.
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed on 635294e, the
+commit that records this release, in 13 min 58 s. The commits after ad4197e
+touch documents and records only.
