@@ -881,3 +881,11 @@ working build's run with ``--record`` had ended within its time-out.
 CI (``.ci/run`` in a clean clone with an empty HOME) passed on 635294e, the
 commit that records this release, in 13 min 58 s. The commits after ad4197e
 touch documents and records only.
+
+Two checks that run outside CI were run on the clean build of ad4197e after
+the release: ``make check-floorplan-bad`` rejected each of its 16 planted
+faults (``16 passed, 0 failed``, 30 minutes, two minutes a case), and ``make
+model`` found no error in either Murphi model::
+
+  msg: 6918402 states, 43698054 rules fired in 168s.
+  pipe: 2458693 states, 5666468 rules fired in 37s.

@@ -205,7 +205,9 @@ Open points
 * Groups whose enable follows the S3 outcome stay on multiplexers, so 4,332
   AO32 cells remain in synthesis.
 * The planted faults of the floorplan check (`make check-floorplan-bad`) and
-  the Murphi models (`make model`) run outside CI.
+  the Murphi models (`make model`) run outside CI. Both ran on release 1.6's
+  clean build of ad4197e: 16 of 16 planted faults rejected, and both models
+  without error (`runs/signoff.rst`, section Release 1.6).
 * The abstract of R16d has release 1.5's outline, pins and obstruction
   layers, but its obstruction shapes follow R16d's own placement and routing,
   so the LEF is not byte-equal to release 1.5's. A top that routed through
