@@ -20,7 +20,7 @@ ss_liberty := $(foreach vt,LVT RVT SLVT,\
   $(foreach macro,$(macros),$(kit_lib)/$(macro).lib)
 
 .PHONY: all synth floorplan place model selector selector-reversal-bad test ci signoff early equiv checks \
-  ci-bench ci-mutants check-slvt check-slvt-bad check-cells check-cells-bad hash-force \
+  ci-bench ci-coverage ci-mutants check-slvt check-slvt-bad check-cells check-cells-bad hash-force \
   power-sources equiv-synth equiv-place early-synth ci-steps \
   xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-bad xcheck-case \
   signoff-steps signoff-run release ci-bench-eco signoff-eco signoff-eco-steps signoff-eco-run \
@@ -145,6 +145,9 @@ power-sources: $(QAE_BUILD)/4_place.def scripts/power_sources.py
 ci-bench:
 	signoff run signoff/qae.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/ci-bench
 
+ci-coverage: ci-bench
+	signoff run signoff/qae.toml --only coverage --out $(SIGNOFF_BUILD)/ci-coverage
+
 ci-mutants: ci-bench
 	signoff run signoff/qae.toml --only mutants --out $(SIGNOFF_BUILD)/ci-mutants
 
@@ -161,7 +164,7 @@ test: ci
 ci:
 	$(MAKE) -k -j2 ci-steps
 
-ci-steps: ci-bench ci-mutants synth place equiv early check-floorplan \
+ci-steps: ci-bench ci-coverage ci-mutants synth place equiv early check-floorplan \
   checks check-slvt-bad check-cells-bad xcheck-bad assertion-cases
 
 # The whole sign-off, outside CI: every stage, the command, and the project's
