@@ -124,7 +124,8 @@ each one loses:
 
 * A core reset loses every command outstanding in the block, and none of them
   will complete. The block writes back its lines by itself before it opens the
-  command port again, and software must set the queues up again.
+  command port again, and software must set the queues up again. ``WINDOW``,
+  ``HOLD`` and ``NODE`` keep their values.
 * A mesh reset drops every line the block owns without writing it back. The
   mesh stop must drop its link credits for the block whenever ``rst_mesh_n`` is
   asserted. The home node and the mesh stop must be reset with the block, or
@@ -139,12 +140,18 @@ lost:
 1. Stop sending commands and wait for their completions. Blocking dequeues that
    are parked may stay outstanding.
 2. Write 0 to ``CTRL.enable``, so that no wake-up fetches a line again.
-3. Write 1 to ``CTRL.flush`` and wait until ``STATUS.flush_done`` reads 1.
+3. Write 1 to ``CTRL.flush`` and wait until ``STATUS.flush_done`` reads 1. By
+   then every line has been written back or evicted, and every CopyBackWrData,
+   CompAck and snoop answer has left the block, so the block has nothing open
+   on the link.
 4. Assert ``rst_mesh_n``, release it, and write 1 to ``CTRL.enable``.
 
 The queues then carry on with their counters kept, and parked dequeuers stay
-parked. After an unplanned mesh reset, the rings whose lines were held must be
-set up again.
+parked. ``WINDOW``, ``HOLD`` and ``NODE`` keep their values through a mesh reset
+alone, so software does not write them again. After an unplanned mesh reset,
+the rings whose lines were held must be set up again, while the buffered
+commands and the other queues go on through the home node and window that
+``NODE`` and ``WINDOW`` hold.
 
 
 Layers and pins

@@ -106,12 +106,16 @@ Command port
 A command is transferred when ``cmd_valid`` and ``cmd_ready`` are both 1 at a
 rising edge of clk_mesh. The mesh stop holds ``cmd_valid`` and ``cmd_data``
 until the transfer. ``cmd_ready`` does not depend on ``cmd_valid`` in the same
-cycle, and it drops when the command buffer and crossing are full.
+cycle. It is 0 during a flush, and otherwise it drops when the command buffer
+and crossing are full as clk_mesh sees them. While one place is left, it is 1
+only in alternate cycles.
 
-The command port holds 23 commands that have not issued. The command buffer has
-8 entries (``CMD_DEPTH``), one of which is kept for wake-ups of parked
-dequeuers, and the crossing into clk_q holds 16. So with ``CTRL.enable`` at 0
-the port takes exactly 23 commands, and ``cmd_ready`` then stays low until issue
+The command port holds up to 23 commands that have not issued. The command
+buffer has 8 entries (``CMD_DEPTH``), one of which is kept for wake-ups of
+parked dequeuers, and the crossing into clk_q holds 16. A woken dequeuer that
+waits in the buffer takes one of the seven places left to commands. So with
+``CTRL.enable`` at 0 the port takes 23 commands, less one for each woken
+dequeuer that waits in the buffer, and ``cmd_ready`` then stays low until issue
 resumes. Every one of them completes once after that.
 
 ======  ============================================
@@ -214,9 +218,10 @@ block drops ``reg_ack``, and only then may a new request start.
 ``ID`` and ``STATUS`` are answered on clk_reg. The other registers live on
 clk_q, and an access to them is acknowledged only after the clk_q side has made
 it. Such an access waits, with ``reg_ack`` at 0, while the clk_q side is in core
-reset. An access to ``WINDOW``, ``HOLD`` or ``NODE`` also waits while the link
-reset is asserted. Unmapped addresses are acknowledged normally, ignore writes
-and read 0. Bits not listed below read 0 and ignore writes.
+reset. An access to ``WINDOW``, ``HOLD`` or ``NODE``, and a ``QCFG`` write, also
+wait while the link reset is asserted. Unmapped addresses are acknowledged
+normally, ignore writes and read 0. Bits not listed below read 0 and ignore
+writes.
 
 ==========  ===========  ======  ======================================  ===========  ==============
 address     name         access  fields                                  reset value  cleared by
@@ -225,26 +230,45 @@ address     name         access  fields                                  reset v
 0x004       ``CTRL``     RW      [0] enable, [1] flush                   0            ``rst_q_n``
 0x008       ``STATUS``   RO      [0] flush_done, [1] core_ready,         0            ``rst_reg_n``
                                  [2] link_ready, [3] clk_sel_ack
-0x00C       ``WINDOW``   RW      [7:0] address bits 47:40 of every ring  0            ``rst_mesh_n``
-0x010       ``HOLD``     RW      [15:0] hold window, clk_q cycles        64           ``rst_mesh_n``
+0x00C       ``WINDOW``   RW      [7:0] address bits 47:40 of every ring  0            ``rst_q_n`` with
+                                                                                      ``rst_mesh_n``
+0x010       ``HOLD``     RW      [15:0] hold window, clk_q cycles        64           ``rst_q_n`` with
+                                                                                      ``rst_mesh_n``
 0x014       ``POLL``     RW      [15:0] poll interval, clk_q cycles      0            ``rst_q_n``
-0x018       ``NODE``     RW      [6:0] own node ID, [14:8] home node ID  0            ``rst_mesh_n``
+0x018       ``NODE``     RW      [6:0] own node ID, [14:8] home node ID  0            ``rst_q_n`` with
+                                                                                      ``rst_mesh_n``
 0x400 + 8q  ``QBASE`` q  RW      [31:6] ring base bits 31:6              0            ``rst_q_n``
 0x404 + 8q  ``QCFG`` q   RW      [7:0] ring base bits 39:32,             0            ``rst_q_n``
                                  [11:8] log2n, [31] enable
 ==========  ===========  ======  ======================================  ===========  ==============
 
-``CTRL.enable`` lets the command buffer issue. While it is 0, commands are still
-accepted until the buffer is full, and fills, writebacks and snoops go on.
-Writing 1 to ``CTRL.flush`` starts a flush, and the bit reads 0.
+``WINDOW``, ``HOLD`` and ``NODE`` return to their reset values only while
+``rst_q_n`` and ``rst_mesh_n`` are both asserted, as at power-on. They keep
+their values through a core reset alone and through a mesh reset alone.
+
+``CTRL.enable`` lets the command buffer issue. While it is 0 no command issues,
+so none completes, BAD_REQUEST included. Commands are still accepted until the
+buffer and crossing are full, and fills, writebacks and snoops go on. Writing 1
+to ``CTRL.flush`` starts a flush, and the bit reads 0.
+
+A parked dequeuer is woken when an enqueue of its queue commits, or when a
+dequeue of its queue commits and leaves items in the ring. Either wakes the
+oldest waiter of the queue. The enqueues of other agents are seen only by
+polling. While ``POLL`` is not 0, every ``POLL`` interval wakes the head of
+every non-empty list, one list after another. A woken dequeuer issues like a
+new blocking dequeue, and it parks again if it finds the ring empty.
 
 ``STATUS`` holds synchronized copies of levels from other clocks, so each bit
 follows its source within three clk_reg cycles. ``flush_done`` is 0 during a
-flush, from a ``CTRL.flush`` write until the flush ends. It is also 0 from
-the assertion of a core reset or a link reset until the automatic flush that
-follows the reset ends, and it is 1 otherwise. ``core_ready`` is 1 when the
-clk_q side is out of core reset, and ``link_ready`` when the engine is out of
-link reset. ``clk_sel_ack`` copies the port of that name.
+flush, from a ``CTRL.flush`` write until the flush ends. A flush ends only once
+every owned line has been written back or evicted, every Evict has had its
+Comp, and every CopyBackWrData, CompAck and snoop answer has left the block, so
+the block has no transaction open on the link when ``flush_done`` rises.
+``flush_done`` is also 0 from the assertion of a core reset or a link reset
+until the automatic flush that follows the reset ends, and it is 1 otherwise.
+``core_ready`` is 1 when the clk_q side is out of core reset, and
+``link_ready`` when the engine is out of link reset. ``clk_sel_ack`` copies
+the port of that name.
 
 A reset reaches the clk_q side on the second clk_q edge after its assertion,
 through the reset synchronizer, ``flush_done`` falls on the next edge, and
@@ -340,11 +364,15 @@ miss          REQ ReadUnique (txn_id = miss entry 0 to 7, exp_comp_ack 1). The h
               src_id, txn_id = its dbid).
 dirty victim  REQ WriteBackFull (txn_id = 8 + writeback entry, exp_comp_ack 0). The home
               answers RSP CompDBIDResp. Two DAT CopyBackWrData beats follow (tgt_id = the
-              CompDBIDResp src_id, txn_id = its dbid, resp UD_PD).
+              CompDBIDResp src_id, txn_id = its dbid, resp UD_PD, or I where a snoop has
+              taken the line's data, see Requests that meet).
 clean victim  REQ Evict (txn_id = 8 + writeback entry). The home answers RSP Comp.
 snoop         SNP from the home. One RSP SnpResp or two DAT SnpRespData beats answer it,
               with tgt_id = the snoop's src_id and txn_id = the snoop's txn_id.
 ============  ==============================================================================
+
+Of the two beats of a SnpRespData or CopyBackWrData, the block sends the beat
+with DataID 0 first.
 
 ===============  =======================  =======================  =============
 snoop            line held clean          line held dirty          line not held
@@ -355,23 +383,34 @@ SnpUnique,       SnpResp I, line dropped  SnpRespData I_PD, line   SnpResp I
 SnpCleanInvalid                           dropped
 ===============  =======================  =======================  =============
 
-A line is dirty when it was filled as UD_PD or when an operation has committed
-on it since its fill. A line whose ReadUnique has not yet received both CompData
-beats is not held. Line data always carries each slot's 64-bit sequence up to
-date. Slot p of a line lies in the beat with DataID 0 for p = 0 and 1, and 2 for
-p = 2 and 3. Within the beat, slot p has its sequence at data[128m+63:128m] and
-its payload at data[128m+127:128m+64], where m = p mod 2.
+A line is dirty when it was filled as UD_PD or when an OK enqueue or dequeue has
+written it since its fill. A line whose ReadUnique has not yet received both
+CompData beats is not held. A snoop to a line whose WriteBackFull or Evict is
+open is answered as given under Requests that meet. A line counts as one whose
+WriteBackFull or Evict is open from its choice as a victim, also while the
+request waits for a REQ credit, and that request still leaves after the snoop's
+answer. Line data always carries each slot's 64-bit sequence up to date. Slot p
+of a line lies in the beat with DataID 0 for p = 0 and 1, and 2 for p = 2 and 3.
+Within the beat, slot p has its sequence at data[128m+63:128m] and its payload
+at data[128m+127:128m+64], where m = p mod 2.
 
 The block keeps these rules:
 
 * At most eight ReadUniques are open, at most one per line, and no ReadUnique is
   sent for a line whose WriteBackFull or Evict is still open. At most eight
   writebacks and evicts are open (txn_id 8 to 15).
+* A WriteBackFull is open until its second CopyBackWrData beat has left the
+  block, and an Evict until its Comp has arrived. Until then the line counts as
+  the block's for snoops, and the txn_id stays in use.
+* A miss entry and its txn_id are free once both CompData beats are in, so a new
+  ReadUnique, on that txn_id or for the same line, may leave before the CompAck
+  of the last one. The home matches a CompAck by its dbid.
+* A line may be written back or evicted before its CompAck has left the block.
 * CompAck follows both CompData beats, and CopyBackWrData follows CompDBIDResp.
 * Each snoop gets exactly one response. A snoop to a line that is not held is
-  answered with SnpResp I without waiting for any operation. A snoop to a held
-  line is answered within the hold window rules below and never waits on the
-  completion port.
+  answered with SnpResp I and waits for no operation. A snoop to a held line is
+  answered within the hold window rules below and never waits on the completion
+  port.
 * Line data leaves the block only for a line that it owns, or one whose writeback
   is open.
 
@@ -381,6 +420,8 @@ The home node must keep these:
 * No snoop is sent for a line between its CompData and the matching CompAck, and
   at most one snoop per line is outstanding to the block.
 * Every WriteBackFull gets CompDBIDResp and every Evict gets Comp.
+* A ReadUnique may arrive before the answer to the home's snoop of the same
+  line, and the home sends its CompData only after that answer.
 
 A snoop to a held line closes the line to new operations, and is answered once
 no operation on the line is in S3 or S4. An operation that reaches S3 after the
@@ -401,8 +442,10 @@ that missed only on another line, or that waits for a line only because its own 
 is that fill's victim, never holds a snoop, even when it belongs to the same
 queue. A line under a snoop is never chosen as a victim or flushed before the
 snoop is answered. ``HOLD`` bounds the wait, and the block may answer sooner
-only once no command waits for the line.
-Snoops to different lines may be answered in any order.
+only once no command waits for the line. A snoop also waits for the snoop ahead
+of it, so a snoop to a line that is not held can wait out another line's hold
+window. The home must not rely on the order in which snoops to different lines
+are answered.
 
 The block takes snoops one at a time in the order in which they arrive. Outside
 a hold window, the answer leaves within 125 clk_q cycles plus 18 clk_mesh
@@ -411,9 +454,9 @@ that takes the snoop's flit from ``chi_rxsnp``, the departure of the answer to
 the previous snoop that was answered, the end of the last mesh reset, and, for a
 snoop that was held, the end of its hold window.
 It ends at the rising clk_mesh edge after which ``flitv`` carries the answer,
-and a SnpRespData has left when its second beat has. clk_mesh cycles in which
-the block holds no credit on RSP or on DAT are not counted. The bound covers the
-worst contention inside the block:
+and a SnpRespData has left when its second beat has. A clk_mesh cycle in which
+the block holds no RSP credit, or no DAT credit, is not counted. The bound
+covers the worst contention inside the block:
 
 ===================================================  =======================
 part                                                 worst case
@@ -454,7 +497,11 @@ released in any order, and each port opens when the logic behind it is ready.
 
 No port accepts a transfer while the logic behind it is in reset. While a reset
 holds a port closed, its ready, valid, ``flitv`` and ``lcrdv`` outputs and
-``reg_ack`` are 0. The table gives what each reset alone shows at the ports.
+``reg_ack`` are 0. From the third rising clk_mesh edge after ``rst_q_n`` or
+``rst_mesh_n`` falls, ``cmd_ready`` and ``cpl_valid`` stay 0, and a transfer at
+an earlier edge counts. From the fourth rising clk_reg edge after ``rst_reg_n``
+falls, ``reg_ack`` stays 0. The table gives what each reset alone shows at the
+ports.
 
 =============  ==================================  =================================  ====================
 port           ``rst_q_n`` alone                   ``rst_mesh_n`` alone               ``rst_reg_n`` alone
@@ -465,8 +512,9 @@ port           ``rst_q_n`` alone                   ``rst_mesh_n`` alone         
                withdrawn                           withdrawn
 CHI channels   unaffected, fills, writebacks and   all 0, credits void on both sides  unaffected
                snoop answers go on
-``reg_ack``    clk_q registers wait, ``ID`` and    ``WINDOW``, ``HOLD`` and ``NODE``  0, requests ignored
-               ``STATUS`` answer                   wait, the rest answer
+``reg_ack``    clk_q registers wait, ``ID`` and    ``WINDOW``, ``HOLD``, ``NODE``     0, requests ignored
+               ``STATUS`` answer                   and writes to ``QCFG`` wait, the
+                                                   rest answer
 ``STATUS``     ``core_ready`` 0                    ``link_ready`` 0                   may read 0 for three
                                                                                       cycles after release
 =============  ==================================  =================================  ====================
@@ -485,20 +533,23 @@ need the ring's contents can set the ring up afresh instead.
 
 A mesh reset loses the commands and completions in the crossing and the
 operations in the pipeline. Commands already in the command buffer complete
-after the reset ends. A command waits for a fill from its miss until it issues
-again, and every such command completes with LINK_ERROR, also one whose fill
-had arrived before the reset. Every other command in the buffer completes
-normally. Owned lines are dropped without a writeback. After an
+after the reset ends, and they and the queues go on through the home node and
+window that ``NODE`` and ``WINDOW`` hold. A command waits for a fill from its
+miss until it issues again, and every such command completes with LINK_ERROR,
+also one whose fill had arrived before the reset. Every other command in the
+buffer completes normally. Owned lines are dropped without a writeback. After an
 unplanned mesh reset the rings whose lines were held are therefore undefined,
 and software must set their slots up again and write their ``QCFG``. Before a
 planned mesh reset, software stops sending commands, waits for their
 completions, clears ``CTRL.enable`` and flushes. Parked dequeuers survive a mesh
 reset. The mesh stop must drop its credits for this link whenever ``rst_mesh_n``
-is asserted, and the block grants its receive credits again after the reset.
-The mesh stop and the home must reset with the block, or the link must be quiet
-(no CHI transaction or snoop open) when ``rst_mesh_n`` is asserted, because a
-response that arrives after the reset, such as CompData for a ReadUnique sent
-before it, finds no record of its request.
+is asserted, and the block grants its receive credits again after the reset. The
+mesh stop grants its credits again from the cycle after it sees the block's
+first receive credit, and a credit granted earlier may be lost. The mesh stop
+and the home must reset with the block, or the link must be quiet (no CHI
+transaction or snoop open) when ``rst_mesh_n`` is asserted, because a response
+that arrives after the reset, such as CompData for a ReadUnique sent before it,
+finds no record of its request.
 
 A mesh reset also voids every snoop that the block has not answered, whether it
 waits in the SNP crossing or in the engine, inside a hold window or not. From
@@ -546,12 +597,17 @@ after ``rst_mesh_n`` rises (331.5 ns in the 800 MHz part, clk_q 1.25 ns), and
 in ``eff`` (clk_q 2.5 ns) by 659 ns.
 
 A register reset drops an access in progress. If the access had already reached
-clk_q, it is made there and only its acknowledge is lost.
+clk_q, it is made there and only its acknowledge is lost. A dropped ``WINDOW``,
+``HOLD`` or ``NODE`` write, or the counter setting of a dropped ``QCFG`` write,
+that waits for the link reset is made when the link reset ends.
 
-After each reset, the first access is served at once. A command with
-``cmd_valid`` at 1 in the first cycle that ``cmd_ready`` is 1 is taken. The home
-may send a flit in the cycle after it sees the first credit. A register request
-raised at the first clk_reg edge after ``rst_reg_n`` releases is served.
+After each reset, the first access is served at once. After a register reset
+this holds also while a dropped access waits for the link reset, unless the
+first access must itself wait for the link reset, and then it waits behind the
+dropped one. A command with ``cmd_valid`` at 1 in the first cycle that
+``cmd_ready`` is 1 is taken. The home may send a flit in the cycle after it sees
+the first credit. A register request raised at the first clk_reg edge after
+``rst_reg_n`` releases is served.
 
 Release 1.2 differs in three rules. Its snoop inside a hold window also waits
 for any command of the line's queue in the command buffer. A command whose fill
@@ -586,18 +642,28 @@ open                                  cross into clk_q on separate channels, and
                                       CompData beats, but looked up after the fill has entered,
                                       finds the line held and gets the answer of a held line.
 snoop to a line whose WriteBackFull   Any snoop gets SnpRespData I_PD with both beats of the
-is open                               line's data. The two CopyBackWrData beats that follow carry
-                                      resp I, and the home ignores their data.
+is open                               line's data, and the CopyBackWrData that follows carries
+                                      resp I, unless the block has begun the CopyBackWrData,
+                                      which then carries UD_PD while the snoop gets SnpResp I.
+                                      Once a snoop has taken the line's data, the block holds
+                                      nothing of the line. Every later snoop of it gets SnpResp
+                                      I, and a WriteBackFull that still waits for a REQ credit
+                                      leaves afterwards with CopyBackWrData resp I. The home
+                                      ignores the data of a CopyBackWrData with resp I.
 snoop to a line whose Evict is open   SnpResp I.
 victim choice against operations      A line with an operation pending is never chosen.
 wake-up against a new dequeue of the  The order is free. Whichever issues first takes the item.
 same queue                            The other parks again if it blocks, or completes EMPTY.
-poll and enqueue wake-up of one       The waiter is woken once.
+                                      A woken dequeuer gives its waiter entry up when it leaves
+                                      the list, so with the other 255 entries in use it or a new
+                                      blocking dequeue may complete WAIT_FULL.
+poll and commit wake-ups of one       The waiter is woken once.
 waiter
 ``QBASE`` or ``QCFG`` write against   Not allowed while the queue has commands outstanding,
-traffic                               parked dequeuers included, or lines resident. Commands
-                                      accepted after the write's ``reg_ack`` see the new entry
-                                      and counters from 0.
+traffic                               parked dequeuers included, or lines resident. Parked
+                                      dequeuers are excepted after an unplanned mesh reset, and
+                                      they stay parked. Commands accepted after the write's
+                                      ``reg_ack`` see the new entry and counters from 0.
 ``CTRL.enable`` write                 Operations issued before the write complete. The new value
                                       applies to every issue after ``reg_ack``.
 ``HOLD`` or ``POLL`` write            ``HOLD`` applies to fills after ``reg_ack``, ``POLL`` from
@@ -605,8 +671,8 @@ traffic                               parked dequeuers included, or lines reside
 ``WINDOW`` or ``NODE`` write          Not allowed while a line is owned or a transaction is open.
 flush against traffic                 Issue of slot operations pauses, issued operations finish,
                                       open fills complete, and every owned line is written back
-                                      or evicted. ``flush_done`` then rises and issue resumes.
-                                      Commands are accepted meanwhile until the buffer is full,
-                                      and snoops are answered. A flush write during a flush has
-                                      no further effect.
+                                      or evicted. When the flush ends (see Register port),
+                                      ``flush_done`` rises and issue resumes. ``cmd_ready`` is 0
+                                      meanwhile, and snoops are answered. A flush write during a
+                                      flush adds a pass of the 256 line entries.
 ====================================  ============================================================

@@ -195,13 +195,22 @@ second pass. Had they gone round again they would read the same counter and the
 same slot, and nothing can change that slot while we hold the line. The
 exception is an operation on the other counter that commits between the two,
 because it can change the slot. The younger operation's guessed ticket is then
-wrong, so it does not take the behind outcome. It is squashed and retries, with
-every younger operation of its queue. From release 1.3 a repeat is also squashed
-while a snoop has a line closed, because the repeat does not look its line up
-again and a stream of repeats would keep the snoop's drain waiting. Ahead and miss outcomes squash the younger
-operations of the queue that took tickets after them, and those return to the
-buffer in age order. This keeps the completions of each queue in ticket order,
-and it keeps a queue that reports FULL or EMPTY at one operation per cycle.
+wrong, so it does not take the behind outcome. Where the operation between them
+is an OK enqueue or dequeue of the queue, it has freed or filled exactly the
+slot that was found behind. For example, when an enqueue finds the ring FULL at
+ticket t and a dequeue commits right behind it, that dequeue took the item of
+ticket t - N, which was what kept slot t from the enqueue. The next enqueue of
+the queue then completes at ticket t without losing an issue cycle, so mixed
+enqueues and dequeues on one queue keep one operation per cycle. After any
+other write of the counters in between (a fill's correction, a queue
+initialization or an ahead outcome) the younger operation is squashed and
+retries, with every younger operation of its queue. From release 1.3 a repeat
+is also squashed while a snoop has a line closed, because the repeat does not
+look its line up again and a stream of repeats would keep the snoop's drain
+waiting. Ahead and miss outcomes squash the younger operations of the queue that
+took tickets after them, and those return to the buffer in age order. This keeps
+the completions of each queue in ticket order, and it keeps a queue that reports
+FULL or EMPTY at one operation per cycle.
 
 A tag miss, or a line that is held but no longer unique, or a line closed to new
 operations, all count as a miss. An operation that missed in S2 but finds its
@@ -258,13 +267,19 @@ The engine holds the four tag SRAMs (address bits 39:12, set from address bits
 the writeback entries. A miss allocates a miss entry and sends ReadUnique. At
 most one miss entry exists per line, and a later miss on the same line waits on
 it. The two 256-bit CompData beats fill the four banks and the sequence SRAMs,
-and CompAck follows both beats. A line filled as UD_PD is dirty from the start.
+and CompAck follows both beats. The miss entry and its txn_id are free again
+once both beats are in, even while the CompAck still waits to leave. A line
+filled as UD_PD is dirty from the start, and any other line becomes dirty when
+an OK enqueue or dequeue writes it.
 A line that a SnpShared left shared is never upgraded in place. An operation on
 it misses, and the engine drops the shared copy and sends a new ReadUnique.
 
 A victim is chosen among lines with no pending operation. It is written back
-with WriteBackFull when dirty, or dropped with Evict when clean. A ReadUnique is
-never sent for a line whose writeback or evict is still open.
+with WriteBackFull when dirty, or dropped with Evict when clean. A WriteBackFull
+stays open until its second CopyBackWrData beat has left the block, and an
+Evict until its Comp has arrived. Until then the entry is held, the line counts
+as the block's for snoops, its txn_id stays in use and a flush cannot end. A
+ReadUnique is never sent for a line whose writeback or evict is still open.
 
 Fills, snoop reads and writeback reads of the banks and sequence SRAMs enter the
 pipeline at S0 as operations of their own, ahead of slot operations, so they
@@ -290,12 +305,17 @@ answered. With it, the message model bounds the answer at the hold window plus
 two cycles. Answering before S3 and S4 have drained would let an S4 bank write
 land in a line that is no longer unique (Notchback-QAE design review, R2).
 
-A flush (``CTRL.flush``) pauses issue of slot operations, lets the issued ones
-finish, waits for open fills, writes back or evicts every owned line and then
-sets ``STATUS.flush_done``. No ReadUnique is sent during a flush. Issue then
-resumes. When ``rst_q_n`` releases, the
-engine runs the same flush before the command port opens, because lines resident
-from before the core reset can carry sequences far from the new counters.
+A flush (``CTRL.flush``) closes the command port, pauses issue of slot
+operations, lets the issued ones finish, waits for open fills and writes back
+or evicts every owned line. No new slot operation issues during a flush, so the
+only ReadUniques sent during it are those of misses taken before it or by the
+operations that it lets finish. The flush sets ``STATUS.flush_done`` only once
+every owned line has been written back or evicted and every CopyBackWrData,
+CompAck and snoop answer has left the block, so the block has nothing open on
+the link when software sees the flag. Issue then resumes. When ``rst_q_n``
+releases, the engine runs the same flush before the command port opens, because
+lines resident from before the core reset can carry sequences far from the new
+counters.
 
 
 Waiter lists
@@ -307,12 +327,15 @@ tag and next index, with head and tail pointers in flops and a free list. A
 parked dequeue holds no ticket. A committed enqueue wakes the oldest parked
 dequeuer of its queue, which re-enters the command buffer through the kept entry
 and issues like a new blocking dequeue. If it finds the ring empty again, it
-parks again.
+parks again. A committed dequeue that leaves items in its ring also wakes the
+oldest waiter of its queue. A queue's wake-up requests are held in one flag, so
+an enqueue that commits while the flag is set adds no wake-up, and the dequeue
+makes up for it.
 
-Our own enqueues wake waiters, but the enqueues of other agents are seen only by
-polling. When ``POLL`` is not zero, the waiter unit wakes the head of the next
-non-empty list every ``POLL`` clk_q cycles, taking the queues in turn. A
-blocking dequeue that would park when all 256 entries are in use completes with
+Our own operations wake waiters, but the enqueues of other agents are seen only
+by polling. When ``POLL`` is not zero, every ``POLL`` clk_q cycles the waiter
+unit wakes the head of every non-empty list, one list after another. A blocking
+dequeue that would park when all 256 entries are in use completes with
 WAIT_FULL instead.
 
 
@@ -561,17 +584,21 @@ reset           synchronized in             resets
                                             ``CTRL`` and ``POLL``, slot operations in S0 to S2
 ``rst_mesh_n``  clk_mesh, and clk_q as the  mesh side and credits, and on clk_q the ownership
                 link reset                  engine, line states, miss entries, S3 to S5, every
-                                            engine operation, ``WINDOW``, ``HOLD``, ``NODE``
+                                            engine operation
 ``rst_reg_n``   clk_reg                     register port side
 ==============  ==========================  ==================================================
 
 The command and completion FIFOs are reset while either ``rst_mesh_n`` or
 ``rst_q_n`` is asserted, and the CHI FIFOs and DAT FIFOs while ``rst_mesh_n``
-is. Each FIFO leaves reset only when both its sides have.
+is. Each FIFO leaves reset only when both its sides have. ``WINDOW``, ``HOLD``
+and ``NODE`` are reset only while ``rst_q_n`` and ``rst_mesh_n`` are both
+asserted, as at power-on. The flush after a core reset writes lines back
+through the home node that ``NODE`` names, and the buffered commands go on
+after a mesh reset, so neither reset alone may clear them.
 
 No port accepts a transfer while the logic behind it is in reset. ``cmd_ready``
 rises only when the mesh side, the clk_q side and the engine are out of reset
-and the flush after a core reset has finished. That condition is a level
+and no flush is running. That condition is a level
 (``core_open``) from clk_q, synchronized into clk_mesh. Receive credits on the
 CHI link are granted only when the mesh side and the engine are out of reset. An
 access to a clk_q register is acknowledged only when the clk_q side has made it.
@@ -589,11 +616,15 @@ A mesh reset alone (``rst_mesh_n``) resets the mesh side and, as a link reset,
 the engine. Every owned line is dropped without a writeback, so its data is
 lost, and a planned mesh reset must follow a flush. Operations waiting for a
 fill complete with LINK_ERROR once the reset ends. Other commands in the buffer
-carry on. The contents of the command and completion FIFOs are lost.
+carry on, through the window and home node that ``WINDOW`` and ``NODE`` still
+hold. The contents of the command and completion FIFOs are lost.
 
 A register reset alone (``rst_reg_n``) resets the register port side only. An
 access already passed to clk_q is completed there, and its acknowledge is
-dropped.
+dropped. If that access waits for the link reset (a ``WINDOW``, ``HOLD`` or
+``NODE`` write, or the counter setting of a ``QCFG`` write), it is made when the
+link reset ends. The next access is served at once, unless it must wait for the
+link reset too, and then it waits behind the dropped one.
 
 ``rst_por_n`` is asserted at power-on while both PLLs run, and never during
 operation. With it on its own, a core reset can never stop or glitch clk_q.
@@ -1564,17 +1595,19 @@ bench does not test them yet.
 The models contain the decisions stated above: speculative ticket forwarding
 and exact sequence forwarding, the squash that replaces an inherited behind
 outcome, a miss that finds its line resident by S3, tag reads without
-forwarding, no upgrade in place from SC, no ReadUnique during a flush, the flush
-after a core reset before the command port opens, and the hold window for
-commands that wait for the line's fill. They also answer any snoop during an
-open WriteBackFull with SnpRespData I_PD, as the interface specification
-states.
+forwarding, no upgrade in place from SC, no slot operation issued during a
+flush, the flush after a core reset before the command port opens, and the hold
+window for commands that wait for the line's fill. They also answer a snoop
+that meets a WriteBackFull before its CopyBackWrData with SnpRespData I_PD,
+followed by CopyBackWrData resp I, and a snoop after it with SnpResp I, as the
+interface specification states.
 
 Both models are kept small, and they leave things out. In the message model the
 two CompData beats travel as one message, each channel holds one message in
 place of link credits, the peer's own exchanges with the home are atomic, the
-home never passes dirty data, and the hold window runs from 0 to 4 cycles with
-at most three local operations. A waiter needs three cycles from issue to S3,
+home never passes dirty data, a miss taken before a flush sends its ReadUnique
+only after the flush, and the hold window runs from 0 to 4 cycles with at most
+three local operations. A waiter needs three cycles from issue to S3,
 so a window shorter than three cycles never lets a lone waiter commit, and
 four cycles are needed to see a ready command at a close inside a running
 window. A window never ends early, and no pass of a waiter is squashed or
