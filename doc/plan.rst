@@ -194,14 +194,40 @@ of the same queue and counter then take the same outcome in age order without a
 second pass. Had they gone round again they would read the same counter and the
 same slot, and nothing can change that slot while we hold the line. The
 exception is an operation on the other counter that commits between the two,
-because it can change the slot. The younger operation's guessed ticket is then
-wrong, so it does not take the behind outcome. It is squashed and retries, with
-every younger operation of its queue. From release 1.3 a repeat is also squashed
-while a snoop has a line closed, because the repeat does not look its line up
-again and a stream of repeats would keep the snoop's drain waiting. Ahead and miss outcomes squash the younger
-operations of the queue that took tickets after them, and those return to the
-buffer in age order. This keeps the completions of each queue in ticket order,
+because it can change the slot. The younger operation then does not take the
+behind outcome, and it is repaired or squashed as described below. From release
+1.3 a repeat is also squashed while a snoop has a line closed, because the
+repeat does not look its line up again and a stream of repeats would keep the
+snoop's drain waiting. Ahead and miss outcomes squash the younger operations of
+the queue that took tickets after them, and those return to the buffer in age
+order. This keeps the completions of each queue in ticket order,
 and it keeps a queue that reports FULL or EMPTY at one operation per cycle.
+
+The commit between is usually the one operation of the other kind that a ring
+at its edge lets through, and then we know where the younger operation commits.
+Take a ring of four slots with the tail at 8 and the head at 4. An enqueue A at
+ticket 8 finds slot 0 holding item 4 and reports FULL. A dequeue B then commits
+at ticket 4, takes item 4 and writes sequence 8 into slot 0. The next enqueue C
+took ticket 9 from A in S3, but its real ticket is 8, which is exactly the slot
+that B has just freed. So C commits at ticket 8 in B's slot, with the counter
+value that A carried (tail 9), and the ring is full again. This is a repair.
+The same holds for dequeues at an empty ring with one enqueue between.
+
+A repair is decided from registers. When C is in S2 it sees that its ticket was
+forwarded from S3 and that A, now in S4, left the ring at its edge (a behind
+outcome or a repair). C then drops its own lookup and takes A's counter value
+and the slot that the operation in S3 writes, together with the sequence it
+would write there. In S3, C commits if that operation committed on the other
+counter of the same queue and wrote exactly the sequence that C's real ticket
+expects. Any other write to the queue's counters between the two squashes C as
+before. After a repair the ring is back at its edge, so the operation after C
+repeats the behind outcome, and the counter value that it takes over is one more
+than C's. The repair's sequence write is not forwarded to S2. The next operation
+on its counter does not use its lookup, and the next two on the other counter
+work on other slots of the ring, which an assertion in the RTL checks. A queue
+at its edge with commands back to back therefore keeps one operation per
+cycle when single operations of the other kind come between its FULL or EMPTY
+outcomes.
 
 A tag miss, or a line that is held but no longer unique, or a line closed to new
 operations, all count as a miss. An operation that missed in S2 but finds its
@@ -1498,9 +1524,9 @@ and each must finish within five minutes.
 * ``model/murphi/pipe.m`` covers the slot pipeline cycle by cycle. It has one
   queue on a ring of four slots in one line, the stages S0 to S4, the counter
   and sequence tables with the SRAM read-before-write timing, the forwarding
-  window, the squash rules and the counter correction at a fill, with a peer
-  that uses tickets while the line is away. It checks that completions come in
-  ticket order, that a slot is written only when its sequence matches the
+  window, the squash and repair rules and the counter correction at a fill,
+  with a peer that uses tickets while the line is away. It checks that
+  completions come in ticket order, that a slot is written only when its sequence matches the
   ticket, that the compare never aliases, that the correction never passes an
   unused ticket, that the 64-bit sequence is rebuilt exactly, and that every
   command completes. It has no hold window and no link reset.
@@ -1562,9 +1588,9 @@ bench does not test them yet.
   the waiter misses and waits for a refill (one trace with a window of 0).
 
 The models contain the decisions stated above: speculative ticket forwarding
-and exact sequence forwarding, the squash that replaces an inherited behind
-outcome, a miss that finds its line resident by S3, tag reads without
-forwarding, no upgrade in place from SC, no ReadUnique during a flush, the flush
+and exact sequence forwarding, the repair or squash that replaces an inherited
+behind outcome after a commit of the other kind, a miss that finds its line
+resident by S3, tag reads without forwarding, no upgrade in place from SC, no ReadUnique during a flush, the flush
 after a core reset before the command port opens, and the hold window for
 commands that wait for the line's fill. They also answer any snoop during an
 open WriteBackFull with SnpRespData I_PD, as the interface specification
@@ -1599,9 +1625,10 @@ several miss entries, the register port or the clock crossings. For liveness
 both show only that an answer can always be reached, not that it always comes,
 and the snoop is the one event with a hard bound.
 
-Eight patches plant faults, and ``make model-faults`` expects each model to end
+Nine patches plant faults, and ``make model-faults`` expects each model to end
 in an error with them. Seven under ``model/faults/`` target the message model,
-and the eighth is the pipeline patch of release 1.2 under ``tests/cases/``.
+the eighth is the pipeline patch of release 1.2 under ``tests/cases/``, and the
+ninth moves a repair one ticket past the counter with no sequence check.
 The two message patches of release 1.2 no longer apply to the model and are
 carried over under ``model/faults/``. The third message patch restores the
 window rule of release 1.2, and the seventh ends the wait at the waiter's
@@ -1620,6 +1647,7 @@ answer also waits for the misses at S3      answer within the drain after the wi
 window stops counting while a snoop waits   answer within the hold window and the drain
 wait ends at the waiter's issue             lone waiter commits before the close (cover)
 no forwarding from S4 (pipeline model)      stale sequence at S3
+repair one ticket late (pipeline model)     repair on a slot that its ticket does not match
 ==========================================  ===============================================
 
 A Python reference model of this specification (``model/qae_ref.py``) gives the

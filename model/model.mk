@@ -11,7 +11,8 @@ MODEL_NAMES := msg pipe
 MODEL_FAULTS := model/faults/msg_stale_snoop.patch:msg model/faults/msg_no_close.patch:msg \
   model/faults/msg_queue_hold.patch:msg model/faults/msg_void_snoop_answered.patch:msg \
   model/faults/msg_late_answer.patch:msg model/faults/msg_frozen_window.patch:msg \
-  model/faults/msg_window_ends_at_issue.patch:msg tests/cases/model_pipe_r1_gap.patch:pipe
+  model/faults/msg_window_ends_at_issue.patch:msg tests/cases/model_pipe_r1_gap.patch:pipe \
+  model/faults/pipe_repair_ticket.patch:pipe
 
 # $(1) model source, $(2) verifier path
 define model_build

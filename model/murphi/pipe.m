@@ -23,8 +23,8 @@ type
   Stage: 1..4;
   Kind: enum { ENQ, DEQ };
   Status: enum { ABSENT, BUFFERED, FILL_WAIT, IN_PIPE, DONE };
-  Outcome: enum { NO_OUTCOME, COMMIT, BEHIND };
-  Chain: enum { NO_CHAIN, BEHIND_OPEN, BEHIND_CLOSED };
+  Outcome: enum { NO_OUTCOME, COMMIT, REPAIR, BEHIND };
+  Chain: enum { NO_CHAIN, BEHIND_OPEN, BEHIND_ONE, BEHIND_CLOSED };
 
   StageEntry: record
     id: OpId;
@@ -171,7 +171,7 @@ begin
     k := kind[old[4].id];
     t := old[4].ticket;
     p := t % N;
-    if old[4].outcome = COMMIT then
+    if old[4].outcome = COMMIT | old[4].outcome = REPAIR then
       assert resident "bank accessed while the line is away";
       if k = ENQ then
         bank_item[p] := t;
@@ -225,7 +225,32 @@ begin
       pipe[4] := old[3];
       pipe[4].outcome := BEHIND;
       retire_fields(pipe[4]);
-    elsif old[3].forwarded & chain[k] = BEHIND_CLOSED then
+    elsif old[3].forwarded & chain[k] = BEHIND_ONE &
+          signed16(seq_ram[counter[k] % N], expected(k, counter[k]) % M) = 0 then
+      -- One commit of the other kind since the ring reached its edge: the repair commits at the
+      -- counter's own ticket on the slot that commit freed or filled, and the edge holds again.
+      -- Its sequence write is not forwarded to S2.
+      t := counter[k];
+      p := t % N;
+      assert ring_seq[p] = expected(k, t) "repair on a slot that its ticket does not match";
+      if k = ENQ then
+        assert t = ring_tail "enqueue ticket out of order";
+        ring_tail := t + 1;
+      else
+        assert t = ring_head "dequeue ticket out of order";
+        ring_head := t + 1;
+      endif;
+      ring_seq[p] := written(k, t);
+      seq_ram[p] := written(k, t) % M;
+      counter[k] := t + 1;
+      chain[k] := BEHIND_OPEN;
+      if chain[other(k)] = BEHIND_OPEN then chain[other(k)] := BEHIND_ONE;
+      elsif chain[other(k)] = BEHIND_ONE then chain[other(k)] := BEHIND_CLOSED; endif;
+      pipe[4] := old[3];
+      pipe[4].ticket := t;
+      pipe[4].outcome := REPAIR;
+      retire_fields(pipe[4]);
+    elsif old[3].forwarded & (chain[k] = BEHIND_ONE | chain[k] = BEHIND_CLOSED) then
       squash := true;
       status[old[3].id] := BUFFERED;
     else
@@ -247,7 +272,8 @@ begin
         seq_ram[p] := written(k, t) % M;
         counter[k] := t + 1;
         chain[k] := NO_CHAIN;
-        if chain[other(k)] = BEHIND_OPEN then chain[other(k)] := BEHIND_CLOSED; endif;
+        if chain[other(k)] = BEHIND_OPEN then chain[other(k)] := BEHIND_ONE;
+        elsif chain[other(k)] = BEHIND_ONE then chain[other(k)] := BEHIND_CLOSED; endif;
         s3_writes := true;
         s3_pos := p;
         s3_value := seq_ram[p];
@@ -453,6 +479,9 @@ cover "enqueue and dequeue of one ticket two apart"
 
 cover "inherited behind outcome"
   is_op(pipe[4]) & pipe[4].outcome = BEHIND & pipe[4].forwarded;
+
+cover "repair after a commit of the other kind"
+  is_op(pipe[4]) & pipe[4].outcome = REPAIR;
 
 cover "fill after the peer moved the ring a lap"
   pipe[3].fill & ring_tail >= counter[ENQ] + N;
