@@ -1693,9 +1693,11 @@ unknown after reset.
 ======================  ================================================================
 run                     content
 ======================  ================================================================
-``+test=workload``      sustained traffic on resident lines, prints
-                        ``FIGURE resident_ops_per_cycle X``, gives the activity for
-                        power
+``+test=workload``      sustained traffic on resident lines, then one 4-slot ring
+                        kept near full by 90% enqueues, then eight queues with runs
+                        on one queue and FULL and EMPTY outcomes, 2,200 cycles each;
+                        prints ``FIGURE resident_ops_per_cycle X``, the lowest of
+                        the three, and gives the activity for power
 ``+test=forwarding``    one queue at issue distances 1, 2 and 3, enqueue and dequeue
                         of one ticket
 ``+test=full_empty``    full and empty rings, parked dequeuers, wake-ups, polling,
@@ -1704,8 +1706,14 @@ run                     content
 ``+test=snoop``         snoops inside and after the hold window, against traffic,
                         with ``cpl_ready`` held low, steady polling against a snoop,
                         three snoops in flight, flushes against upgrades from SC,
-                        snoops to lines not held inside and outside ``WINDOW``
-``+test=peer_lap``      a peer that shares a ring and laps it by more than 2^16 slots
+                        snoops to lines not held inside and outside ``WINDOW``,
+                        writebacks held open while DAT credits are withheld, a
+                        flush against a CompAck held back, snoops 2 to 20 cycles
+                        before a CompDBIDResp, and a second snoop of a victim whose
+                        data a snoop took
+``+test=peer_lap``      a peer that shares a ring and laps it by more than 2^16 slots,
+                        an upgrade and a victim choice in one set in one cycle, and
+                        commands that meet their line closed as its snoop ends
 ``+test=interleave``    several misses with CompData beats interleaved and reordered,
                         writebacks and evicts, snoops during an open writeback or
                         evict, UD_PD fills that must leave by WriteBackFull and UC
@@ -1718,9 +1726,12 @@ run                     content
                         after, the command port depth unchanged across mesh resets,
                         LINK_ERROR for all 7 commands waiting for fills, with one
                         miss each, with three behind another's miss, and with two
-                        behind the fifth of five misses
+                        behind the fifth of five misses, the planned mesh reset of
+                        the integration notes and an unplanned one with commands
+                        buffered, with ``WINDOW``, ``HOLD`` and ``NODE`` kept
 ``+test=reset_reg``     register reset alone in mid-traffic, access in the first cycle
-                        after
+                        after, register resets while a ``HOLD`` or ``QCFG`` write
+                        waits for a link reset
 ``+test=clock_switch``  switches between clk_pa and clk_pb under load
 ``+test=registers``     register map, flush, register writes against traffic, the
                         command port depth with issue off, BAD_REQUEST from a queue
