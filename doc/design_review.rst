@@ -27,7 +27,12 @@ to F5 and V1 to V8 from a review of the speed grade of release 1.6, in which
 the worst perf paths of R15 at 1.111 ns, the SLVT share and its cost, an SRAM
 clock schedule within the skew target, the selector's pulse at both periods,
 the clk_q to clk_mesh crossings at the new ratio and retiming were worked
-through the plan. Each row
+through the plan, and K1 to K6 from a review of the mends of release 1.7, in
+which the repair at a full or empty ring, repairs back to back, an operation of
+either kind right after a repair, a fill's correction, a snoop that closes the
+line, a victim's way refilled, a flush against snoops and register accesses
+dropped by a register reset were worked through the plan and the interface
+specification. Each row
 gives
 the failing case, the fix now in the specification, and the run or model that
 covers it. Bench runs are named by their ``+test`` argument.
@@ -690,3 +695,59 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Both tables are at 1.111 ns (708 and 674 ps for the SRAM path, 770
        and 733 ps for an enable), with the limiting flop-to-flop paths named.
      - Arithmetic in the plan; enable paths in the sign-off of R16d
+   * - K1
+     - high
+     - The plan said that S1 takes its ticket from an operation in S2 to S4
+       whatever that operation's outcome. Taken at its word, an enqueue that
+       follows a FULL enqueue in S4 guesses one ticket too far, reports FULL
+       beside a free slot or, behind later dequeues, skips a ticket for good.
+     - The plan now says that S4 forwards only the value that its operation
+       wrote to the counter, as the RTL does, so only S2 and S3 guess.
+     - ``+test=forwarding``; the near-full and queue-run windows of
+       ``+test=workload``; ``model/murphi/pipe.m`` at three commands, which
+       cannot reach the cases with four or six
+   * - K2
+     - medium
+     - The plan left open which counter value a repeat of a behind outcome
+       carries, and so the real ticket of a repair after a run of FULLs.
+     - Each repeat carries the value of the operation that it repeats, and a
+       repair's real ticket is one less than the value it takes over.
+     - Near-full window of ``+test=workload`` (runs of FULLs with repairs,
+       1.000 per cycle); ``model/murphi/pipe.m``
+   * - K3
+     - medium
+     - A flush that waited for every flit in the transmit crossings could be
+       held open by a home that keeps snooping or holds back RSP credits,
+       also in the scan after a mesh reset, against its ``cmd_ready`` bound.
+     - The flush waits only for the block's own CopyBackWrData and CompAcks.
+       The home has no snoop of the block open before a planned mesh reset.
+     - ``+test=snoop`` (a flush while a CompAck waits for an RSP credit, and
+       under withheld DAT credits)
+   * - K4
+     - medium
+     - A fill into a victim's way while the victim's WriteBackFull is open
+       would let a snoop of the victim read the new line's data.
+     - The plan now states the RTL's order: the entry sends its own
+       ReadUnique only after the victim's writeback or evict has ended.
+     - ``+test=snoop`` (writebacks held open while DAT credits are withheld),
+       ``+test=interleave``
+   * - K5
+     - low
+     - A repair one cycle after a snoop closes the line would write a closed
+       line, against the rule that an operation reaching S3 after the close
+       misses.
+     - A repair, like a repeat, is squashed while a snoop has a line closed,
+       which the RTL does with the same term.
+     - No directed case; the closed-line squash of repeats in ``+test=snoop``
+   * - K6
+     - low
+     - Three cases are left to the reader: whether a CopyBackWrData has begun
+       when a snoop meets it, an access dropped while the core reset is
+       asserted, and core and mesh resets that overlap for less than one
+       clk_q cycle.
+     - Both snoop answers are allowed and the bench accepts both. The clk_q
+       side and its synchronized request are reset with the core, so such an
+       access is lost whole. An overlap that spans no clk_q edge leaves
+       ``WINDOW``, ``HOLD`` and ``NODE`` as they were, and power-on holds
+       both resets long enough, so no fix.
+     - ``+test=snoop`` reaches both answers; the others are not simulated

@@ -141,9 +141,9 @@ lost:
    are parked may stay outstanding.
 2. Write 0 to ``CTRL.enable``, so that no wake-up fetches a line again.
 3. Write 1 to ``CTRL.flush`` and wait until ``STATUS.flush_done`` reads 1. By
-   then every line has been written back or evicted, and every CopyBackWrData,
-   CompAck and snoop answer has left the block, so the block has nothing open
-   on the link.
+   then every line has been written back or evicted, and every CopyBackWrData
+   and CompAck has left the block, so the block has nothing of its own open on
+   the link. The home must have no snoop of the block open by then.
 4. Assert ``rst_mesh_n``, release it, and write 1 to ``CTRL.enable``.
 
 The queues then carry on with their counters kept, and parked dequeuers stay

@@ -262,8 +262,10 @@ new blocking dequeue, and it parks again if it finds the ring empty.
 follows its source within three clk_reg cycles. ``flush_done`` is 0 during a
 flush, from a ``CTRL.flush`` write until the flush ends. A flush ends only once
 every owned line has been written back or evicted, every Evict has had its
-Comp, and every CopyBackWrData, CompAck and snoop answer has left the block, so
-the block has no transaction open on the link when ``flush_done`` rises.
+Comp, and every CopyBackWrData and CompAck has left the block, so the block has
+no transaction of its own open on the link when ``flush_done`` rises. A snoop
+answer may still be on its way, so the home must have no snoop of the block
+open before a planned mesh reset.
 ``flush_done`` is also 0 from the assertion of a core reset or a link reset
 until the automatic flush that follows the reset ends, and it is 1 otherwise.
 ``core_ready`` is 1 when the clk_q side is out of core reset, and

@@ -156,10 +156,13 @@ ticket t, issued in three consecutive cycles. The enqueue writes sequence t+1 at
 the end of its S3, on the same edge that captures the dequeue's sequence read.
 Without forwarding from S4 the dequeue would read t and report the ring empty.
 
-Ticket forwarding is speculative. An operation in S2 has not committed yet, so
-S1 takes the ticket plus one of the youngest older operation of the same queue
-and counter in S2 to S4, whatever that operation's outcome turns out to be, and
-the outcome rules below repair the guess. Sequence forwarding is exact, because
+Ticket forwarding from S2 and S3 is speculative. An operation there has not
+committed yet, so S1 takes the ticket plus one of the youngest older operation
+of the same queue and counter in S2 or S3, whatever that operation's outcome
+turns out to be, and the outcome rules below repair the guess. From S4 it takes
+only the value that the operation there actually wrote to the counter, so an
+operation in S4 that wrote nothing is passed over for the next older source or
+the ticket SRAM. Sequence forwarding is exact, because
 it takes the value actually written in S3, or failing that the one in S4. Tag
 reads are not forwarded. An operation that looks its line up right behind the
 line's fill therefore misses and retries.
@@ -191,14 +194,15 @@ miss     waits for the fill,  waits for the fill,    waits for the fill,   squas
 A counter moves only at a commit, by one on an ahead outcome, or by the
 correction at a fill. A behind outcome keeps the counter. The younger operations
 of the same queue and counter then take the same outcome in age order without a
-second pass. Had they gone round again they would read the same counter and the
+second pass, and each carries the counter value of the operation that it repeats.
+Had they gone round again they would read the same counter and the
 same slot, and nothing can change that slot while we hold the line. The
 exception is an operation on the other counter that commits between the two,
 because it can change the slot. The younger operation then does not take the
 behind outcome, and it is repaired or squashed as described below. From release
-1.3 a repeat is also squashed while a snoop has a line closed, because the
-repeat does not look its line up again and a stream of repeats would keep the
-snoop's drain waiting. Ahead and miss outcomes squash the younger operations of
+1.3 a repeat, and likewise a repair, is squashed while a snoop has a line
+closed, because neither looks its line up again and a stream of them would keep
+the snoop's drain waiting. Ahead and miss outcomes squash the younger operations of
 the queue that took tickets after them, and those return to the buffer in age
 order. This keeps the completions of each queue in ticket order,
 and it keeps a queue that reports FULL or EMPTY at one operation per cycle.
@@ -215,9 +219,9 @@ The same holds for dequeues at an empty ring with one enqueue between.
 
 A repair is decided from registers. When C is in S2 it sees that its ticket was
 forwarded from S3 and that A, now in S4, left the ring at its edge (a behind
-outcome or a repair). C then drops its own lookup and takes A's counter value
-and the slot that the operation in S3 writes, together with the sequence it
-would write there. In S3, C commits if that operation committed on the other
+outcome or a repair). C then drops its own lookup and takes A's counter value,
+whose ticket, one less than that value, is C's real ticket, and the slot that
+the operation in S3 writes, together with the sequence it would write there. In S3, C commits if that operation committed on the other
 counter of the same queue and wrote exactly the sequence that C's real ticket
 expects. Any other write to the queue's counters between the two squashes C as
 before. After a repair the ring is back at its edge, so the operation after C
@@ -296,7 +300,9 @@ with WriteBackFull when dirty, or dropped with Evict when clean. A WriteBackFull
 stays open until its second CopyBackWrData beat has left the block, and an
 Evict until its Comp has arrived. Until then the entry is held, the line counts
 as the block's for snoops, its txn_id stays in use and a flush cannot end. A
-ReadUnique is never sent for a line whose writeback or evict is still open.
+ReadUnique is never sent for a line whose writeback or evict is still open. The
+entry that evicts a line sends its own ReadUnique only after that writeback or
+evict has ended, so a fill never lands in a way whose old line is still open.
 
 Fills, snoop reads and writeback reads of the banks and sequence SRAMs enter the
 pipeline at S0 as operations of their own, ahead of slot operations, so they
@@ -327,9 +333,9 @@ operations, lets the issued ones finish, waits for open fills and writes back
 or evicts every owned line. No new slot operation issues during a flush, so the
 only ReadUniques sent during it are those of misses taken before it or by the
 operations that it lets finish. The flush sets ``STATUS.flush_done`` only once
-every owned line has been written back or evicted and every CopyBackWrData,
-CompAck and snoop answer has left the block, so the block has nothing open on
-the link when software sees the flag. Issue then resumes. When ``rst_q_n``
+every owned line has been written back or evicted and every CopyBackWrData and
+CompAck has left the block, so the block has nothing of its own open on the
+link when software sees the flag. Issue then resumes. When ``rst_q_n``
 releases, the engine runs the same flush before the command port opens, because
 lines resident from before the core reset can carry sequences far from the new
 counters.

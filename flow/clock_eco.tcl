@@ -173,6 +173,7 @@ foreach name {clk_mesh clk_reg clk_pa clk_pb} {
   puts [format "clock eco: %s median in shift %.1f ps against clk_q's %.1f ps, %d delay buffers of %.1f ps off" \
     $name $median $target $count $step]
   if {$count > 0} {
+    $mux setDoNotTouch 0
     for {set removed 0} {$removed < $count} {incr removed} {
       set last [chain_last $name]
       if {$last eq ""} {
@@ -188,6 +189,7 @@ foreach name {clk_mesh clk_reg clk_pa clk_pb} {
       odb::dbInst_destroy $last
       odb::dbNet_destroy $output_net
     }
+    $mux setDoNotTouch 1
   } elseif {$count < 0} {
     set pins {}
     foreach iterm [[[$last findITerm Y] getNet] getITerms] {
