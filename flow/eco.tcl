@@ -79,6 +79,22 @@ global_connect
 
 lassign [extracted_slack $build_dir/${eco_out}.spef] setup_slack hold_slack
 puts [format "eco: %s after, setup %.1f ps, hold %.1f ps" $mode $setup_slack $hold_slack]
+
+# The repair above sees estimated wires for the nets that it touches. Where the routed wires of a
+# port path in shift came out faster than the ports' margin allows, one more pass repairs hold on
+# the extracted wires and routes the touched nets again.
+if {$mode eq "shift" && $hold_slack < 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_hold $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/${eco_out}_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  lassign [extracted_slack $build_dir/${eco_out}.spef] setup_slack hold_slack
+  puts [format "eco: %s after a second pass on routed wires, setup %.1f ps, hold %.1f ps" $mode $setup_slack $hold_slack]
+}
 report_check_types -max_slew -max_capacitance -violators
 
 write_db $build_dir/$eco_out.odb
