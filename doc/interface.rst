@@ -606,7 +606,10 @@ that waits for the link reset is made when the link reset ends.
 After each reset, the first access is served at once. After a register reset
 this holds also while a dropped access waits for the link reset, unless the
 first access must itself wait for the link reset, and then it waits behind the
-dropped one. A command with ``cmd_valid`` at 1 in the first cycle that
+dropped one. The exception is a second register reset in one link reset that
+drops an access waiting behind the first dropped one: the first access after it
+may then wait until the link reset ends. Every dropped access is made, in
+order. A command with ``cmd_valid`` at 1 in the first cycle that
 ``cmd_ready`` is 1 is taken. The home may send a flit in the cycle after it sees
 the first credit. A register request raised at the first clk_reg edge after
 ``rst_reg_n`` releases is served.

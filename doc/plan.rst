@@ -647,7 +647,10 @@ access already passed to clk_q is completed there, and its acknowledge is
 dropped. If that access waits for the link reset (a ``WINDOW``, ``HOLD`` or
 ``NODE`` write, or the counter setting of a ``QCFG`` write), it is made when the
 link reset ends. The next access is served at once, unless it must wait for the
-link reset too, and then it waits behind the dropped one.
+link reset too, and then it waits behind the dropped one. Only one dropped
+access is parked: one that a second register reset drops while it waits behind
+the parked one stays in the clk_q side until the link reset ends, and the
+access after it waits too.
 
 ``rst_por_n`` is asserted at power-on while both PLLs run, and never during
 operation. With it on its own, a core reset can never stop or glitch clk_q.
