@@ -792,7 +792,10 @@ The outline step of release 1.2 is that release's freeze, and its die joins
 the limits at 31,600 um2. Placement then adds port buffers and the repair's
 buffers, so the placed layout reads 57.8%, as release 1.0's read 57.9% over
 its 56.0% at the outline, and the floorplan check holds it within the 3%
-tolerance. The core is 9.8 um narrower and 10.0 um lower than release 1.0's.
+tolerance. The check holds the outline step, which puts the netlist at hand
+into the frozen core, within 3 points of 56%, and what placement adds within
+3 points of that, so RTL changes after the freeze count against the first
+budget (release 1.7: 56.8% at the outline, 59.0% placed). The core is 9.8 um narrower and 10.0 um lower than release 1.0's.
 The cell area, not the macro arrangement, still sets it. The east column keeps its width
 of 94.96 um (four banks of 16.72 um and two bank channels of 14.04 um, matched
 by eight FIFOs of 8.36 um and four FIFO channels of 7.02 um) and its stack of

@@ -188,14 +188,16 @@ def main():
     utilization = cell_area / (width * height - macro_area)
     target = float(settings["utilization"])
     tolerance = float(settings["utilization_tolerance"])
-    # The outline step sizes the core at the starting utilization, and placement may only add to it
-    # (port and repair buffers), never beyond the tolerance.
+    # The outline step puts the netlist at hand into the frozen core, within the tolerance of the
+    # starting utilization, and placement may only add to that (port and repair buffers), never more
+    # than the tolerance. RTL changes after the freeze move the first figure, not the second.
     at_outline = outline["utilization_planned"]
     check.expect(abs(at_outline - target) <= tolerance + 1e-9,
                  f"utilization at the outline {at_outline:.3f}, within {tolerance:.2f} of {target:.2f}")
-    check.expect(utilization <= target + tolerance,
+    check.expect(utilization <= at_outline + tolerance,
                  f"utilization {utilization:.3f} (cells {cell_area:.0f} um2 over core {width * height:.0f} "
-                 f"less macros {macro_area:.0f} um2), at most {target + tolerance:.2f} in the frozen outline")
+                 f"less macros {macro_area:.0f} um2), at most {tolerance:.2f} over the {at_outline:.3f} "
+                 f"at the outline")
     planned = sum(int(count) for count in settings["macro_counts"].split())
     check.expect(len(macros) == planned, f"all {planned} planned macros placed ({len(macros)} found)")
 
