@@ -10,27 +10,27 @@ formats and port timing are given in the Notchback-QAE interface specification.
 The die is 177.174 by 177.390 um (31,429 um2), with the core 2.16 um inside
 each edge.
 
-Release 1.6 is the 900 MHz part: clk_pa may run at up to 900 MHz, and the
-same block runs at 800 MHz as before. It replaces release 1.5 in the SoC's
+Release 1.7 is the 900 MHz part: clk_pa may run at up to 900 MHz, and the
+same block runs at 800 MHz as before. It replaces release 1.6 in the SoC's
 slot as it is. Its outline, pins, pin order, pin layers and supply straps are
-release 1.5's, but the block inside them is a new layout (R16d), built again
-from synthesis. The netlist, the SPEF, the GDS and the timing and power views
-are therefore new. The Liberty views of each mode and corner must be taken
-from release 1.6, and they are timed with clk_pa at 1.111 ns. A faster part
-closed at 1.111 ns also meets its timing at 1.25 ns, since only setup depends
-on clk_pa's period. The figures below are release 1.6's (R16d) unless they
-name an earlier layout.
+release 1.5's and 1.6's, but the block inside them is a new layout (R17c),
+built again from synthesis with the RTL mends of release 1.7. The netlist, the
+SPEF, the GDS and the timing and power views are therefore new. The Liberty
+views of each mode and corner must be taken from release 1.7, and they are
+timed with clk_pa at 1.111 ns. A faster part closed at 1.111 ns also meets its
+timing at 1.25 ns, since only setup depends on clk_pa's period. The figures
+below are release 1.7's (R17c) unless they name an earlier layout.
 
-The LEF abstracts of R15 and R16d are equal in their outline (177.174 by
+The LEF abstract of R17c is equal to R16d's, and R16d's to R15's, in their outline (177.174 by
 177.390 um) and in every pin's name, direction, use, layer and shapes, for the
 1,162 signal pins and for the two supply pins with their 34 shapes
 (``scripts/lef_compare.py``). Their obstructions lie on the same layers (M1 to
 M9 and the kit's LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP), but the shapes on
-them differ, because R16d was placed and routed again, so the two files are
+them differ, because each layout was placed and routed again, so the files are
 not byte-equal. For the top, the slot, the pins and the blocked layers stay as
-they were. A top that routed through gaps between release 1.5's obstruction
-shapes on M1 to M7 must check those wires again with release 1.6's LEF, since
-the shapes have moved.
+they were. A top that routed through gaps between the obstruction shapes of an
+earlier release on M1 to M7 must check those wires again with release 1.7's
+LEF, since the shapes have moved.
 
 Release 1.5 replaced release 1.4 as it was, with the same base layers. It is
 a metal-only change of layout R14n: one spare AND2 now clears
@@ -295,9 +295,9 @@ On clk_mesh, with 30 ps of setup uncertainty, the block keeps 1,000 - 450 - 30
 = 520 ps from an input pin to its register, less the register's setup, and
 1,000 - 500 - 30 = 470 ps from a register's clock to its output pin. The top
 must launch and capture with the clock as the block's registers see it. On
-R16d at SS the clk_mesh registers see the clock 235.5 to 280.7 ps after the pin
-(45.2 ps of skew), and the clk_reg registers 144.8 to 155.9 ps after it
-(11.1 ps). At FF the same ranges are 142.7 to 167.3 ps and 84.7 to 91.9 ps
+R17c at SS the clk_mesh registers see the clock 259.6 to 296.3 ps after the pin
+(36.7 ps of skew), and the clk_reg registers 124.4 to 135.0 ps after it
+(10.6 ps). At FF the same ranges are 161.7 to 182.9 ps and 72.8 to 79.4 ps
 (``make check-clock-tree``, ``perf``).
 
 The asynchronous ports and the scan ports outside ``shift`` have plain bounds
@@ -348,20 +348,20 @@ that lie under the pad, at six points 4 um apart along each strap, which makes
 ``scripts/power_sources.py`` (``make power-sources``) writes these points from
 the M9 straps of the DEF. A different bump plan needs a new IR run of the block.
 
-In the sign-off of R16d the static analysis ran at the workload's power in
-``perf`` at TT with clk_pa at 900 MHz, 146.7 mW, with the supply at 0.7 V. The
+In the sign-off of R17c the static analysis ran at the workload's power in
+``perf`` at TT with clk_pa at 900 MHz, 147.8 mW, with the supply at 0.7 V. The
 SRAM power in it rests on the macros' typical-only views, so the figures are
 estimates.
 
 ======  ============  ========  ==============================================
 rail    worst drop    of 0.7 V  where
 ======  ============  ========  ==============================================
-VDD     15.3 mV       2.19%     tag SRAM ``u_core.u_own.g_tag[1]``
+VDD     15.4 mV       2.19%     tag SRAM ``u_core.u_own.g_tag[1]``
 VSS     14.1 mV       2.01%     tag SRAM ``u_core.u_own.g_tag[3]``
 ======  ============  ========  ==============================================
 
 The sign-off command adds the specification's SRAM power to each macro on top
-of the power of its Liberty view, so the 146.7 mW above count the SRAMs twice
+of the power of its Liberty view, so the 147.8 mW above count the SRAMs twice
 and bound the drop from above. The hand-off reports repeat the analysis for
 each mode with its own activity from a simulation of the final netlist, the
 SRAMs at the specification's power alone, and the same feed points:
@@ -369,17 +369,19 @@ SRAMs at the specification's power alone, and the same feed points:
 =======  =====================  ==========  =================  =================
 mode     activity               power       ``VDD`` drop       ``VSS`` drop
 =======  =====================  ==========  =================  =================
-perf     workload, clk_q        62.5 mW     4.75 mV (0.75%)    4.25 mV (0.68%)
+perf     workload, clk_q        63.3 mW     6.07 mV (0.96%)    4.31 mV (0.68%)
          at 900 MHz
-eff      workload, clk_q        56.6 mW     4.71 mV (0.75%)    4.18 mV (0.66%)
+eff      workload, clk_q        57.1 mW     4.73 mV (0.75%)    4.17 mV (0.66%)
          at 400 MHz
-shift    every chain shifting   57.0 mW     4.71 mV (0.75%)    4.18 mV (0.66%)
+shift    every chain shifting   57.0 mW     4.71 mV (0.75%)    4.19 mV (0.66%)
          at 100 MHz
 =======  =====================  ==========  =================  =================
 
-The percentages are of 0.63 V. The SRAMs set the hot spots, at the same tag
-SRAMs as in the sign-off (``g_tag[1]`` on ``VDD`` and ``g_tag[3]`` on
-``VSS``), so the three modes differ by less than 0.1 mV.
+The percentages are of 0.63 V. The worst points lie at SRAM clock buffers,
+one beside the DAT FIFOs on ``VDD`` in ``perf`` and ``eff`` and one beside
+the sequence SRAMs on ``VSS`` in ``perf``, and at the tag SRAM ``g_tag[3]`` on
+``VSS`` in ``eff``. The clock buffers switch every clk_q cycle, so ``perf``
+reads 1.3 mV more on ``VDD`` than the slower modes.
 
 The specification allows a static drop of 3% on each rail. The block's own
 drop from the feed points takes 2.19% of it on ``VDD`` and 2.01% on ``VSS`` as
@@ -462,10 +464,10 @@ while the file is read fails the check, and the worst slack of every clock
 group and port group must lie within 1 ps of the project's constraints on the
 layout.
 
-The SPEF carries the same parasitics as the sign-off run of R16d. The timing
+The SPEF carries the same parasitics as the sign-off run of R17c. The timing
 reports give, for each mode at SS, TT and FF, the worst setup and hold slack
 of each clock group, the worst input and output port of each interface, and
-the worst path of each group. Their figures match the sign-off of R16d.
+the worst path of each group. Their figures match the sign-off of R17c.
 
 The Liberty views are written one mode and one corner at a time, because with
 both corners loaded the fast view gets the slow corner's clock-to-output,
@@ -484,11 +486,11 @@ views, and the top must apply them from the SDC. The SRAM timing inside the
 Liberty views rests on typical-only macro views with a 10% derate, so those
 figures are estimates.
 
-In the sign-off of R16d, the worst hold slack at FF of a path that starts and
-ends inside the block was 5.5 ps in ``perf`` and ``eff``, into a data input of
-slot bank 0 (``wd_in[51]``), and 0.4 ps in ``shift``, into the outgoing DAT
-flit register (``u_mesh_if.txdat_flit_q[1]``) one gate after the storage of
-its header FIFO, since in ``shift`` scan_clk also times the crossings. Flat
+On R17c, the worst hold slack at FF of a path that starts and ends inside the
+block is 6.9 ps in ``perf`` and ``eff``, into a data input of slot bank 2
+(``wd_in[51]``), and 2.6 ps in ``shift``, into the register port's access
+register (``u_regs.access_wdata[17]``) from its held request, since in
+``shift`` scan_clk also times the crossings (hand-off timing reports). Flat
 timing of the chip, with this block's netlist and SPEF, can read such paths a
 few ps worse than the block's own run, so a hold miss found there should be
 compared with these figures before the block's layout is changed.

@@ -983,8 +983,8 @@ easy.
 
 For IR drop the SRAMs count at 5 mW per 256x128, 2 mW per 64x64 and 1.5 mW for
 each other macro, 4 x 5 + 8 x 2 + 9 x 1.5 = 49.5 mW. The logic adds about 25 mW
-at 800 MHz, an estimate that the workload run's activity replaces (12.9 mW of
-cells in perf at 900 MHz on R16d). That is about
+at 800 MHz, an estimate that the workload run's activity replaces (13.8 mW of
+cells in perf at 900 MHz on R17c). That is about
 75 mW over 24,500 um2, or 3 W/mm2 on average, and near 4 W/mm2 over the FIFO and
 bank column, which holds 36 mW of SRAM. The feed is taken at bumps on a 40 um
 grid for each rail, about 16 per rail over the core. With one feed point per
