@@ -17,53 +17,46 @@ bench check, at clk_pa 1.111 ns, on a copy of the tree with ad4197e's ``rtl/``):
 the five runs that hold them failed, and the other seven passed. On release
 1.7's RTL all twelve pass at 1.111 ns and at 1.25 ns (``make bench-800``).
 
-===  ==========================================  ====================  =============================================
-no.  cause in release 1.6 and mend               test (run, task)      release 1.6's first failing line
-===  ==========================================  ====================  =============================================
-1    A writeback ended when its second beat      ``snoop``,            ``WriteBackFull for line 1100c02000a reuses
-     entered the DAT crossing, and the flush     ``flush_behind_data`` txn_id 8 before both CopyBackWrData beats of
-     looked at entries and lines only. A new                           line 1100c020008 left the block``; later
-     entry state holds the writeback until the                         ``ReadUnique for line 1100c020004 before the
-     crossing has drained, and the flush also                          CopyBackWrData of its WriteBackFull`` and
-     waits for the CompAcks still in the RSP                           ``STATUS.flush_done read 1 while 0 writebacks
-     crossing (the mesh interface keeps the                            still owed CopyBackWrData and 1 fills their
-     kind of its last four RSP pushes).                                CompAck``
-2    A snoop that marked a victim in the cycle   ``snoop``,            ``line 1100c028000 sent twice for one
-     in which the line reader started its        ``snoop_before_comp_  writeback: CopyBackWrData resp 110 and
-     CopyBackWrData let both go. The reader now  dbid``                SnpRespData resp 100, snoop 9 cycles before
-     waits for such a snoop.                                           CompDBIDResp``
-3    A victim whose data a snoop had taken went  ``snoop``,            ``second snoop of line 1100c024007, whose
-     on counting as the line's holder. Such      ``snoop_taken_        victim data a snoop already took, answered
-     entries no longer count for snoops.         victim``              resp 100, data 1 (slot 2 sequence 30, memory
-                                                                       31)``
-4    A victim choice did not see an upgrade that ``peer_lap``,         ``Evict for line 16810004000 while its
-     S3 allocated in the same cycle at the same  ``upgrade_against_    ReadUnique is open: the line is not held, so
-     way. No victim is taken in the set of an    victim``              it is no victim``
-     S3 miss on a held line in that cycle.
-5    A command that met its line closed at S2    ``peer_lap``,         ``tag 762 (opcode 0, queue 37), sent 5
-     as the snoop finished waited for an event   ``closed_line_sweep`` clk_mesh cycles after a snoop of line
-     that had passed. The command buffer also                          16810008001, has not completed 2000 ns after
-     counts the previous cycle's event.                                the answer, 0 ReadUnique since``
-6    A mesh reset cleared WINDOW, HOLD and NODE  ``reset_mesh``,       ``first ReadUnique after the planned mesh
-     while the queues and buffered commands      ``link_registers_     reset: address 000007800040, tgt_id 0, src_id
-     went on. They are now reset only while the  across_mesh_reset``   0, expected window 5a, tgt_id 34, src_id 17``
-     core and mesh resets are both asserted.
-7    After a register reset, a new request took  ``reset_reg``,        ``POLL write asked at 3755.4 ns, the first
-     the acknowledge of the dropped access that  ``register_reset_in_  access after a register reset, still not
-     still waited for the link reset. The clk_q  link_reset``          acknowledged 1500 ns later in the link
-     side now finishes a dropped access without                        reset``
-     an acknowledge, parking a link-register
-     write or a QCFG initialization until the
-     link reset ends.
-8    An operation whose ticket came from a FULL  ``workload``,         ``near_full_ops_per_cycle 0.8236: fewer than
-     or EMPTY outcome two stages ahead was       ``run_workload``      0.99 completions per clk_q cycle on resident
-     squashed whenever the operation between     (windows (a) and (b)) lines``
-     wrote the queue's counters. When that
-     operation is one commit of the other kind
-     on the same queue, the younger one now
-     commits in the slot just freed or filled
-     (a repair, the plan's Outcomes).
-===  ==========================================  ====================  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 18 38
+
+   * - no.
+     - cause in release 1.6 and mend
+     - test (run, task)
+     - release 1.6's first failing line
+   * - 1
+     - A writeback ended when its second beat entered the DAT crossing, and the flush looked at entries and lines only. A new entry state holds the writeback until the crossing has drained, and the flush also waits for the CompAcks still in the RSP crossing (the mesh interface keeps the kind of its last four RSP pushes).
+     - ``snoop``, ``flush_behind_data``
+     - ``WriteBackFull for line 1100c02000a reuses txn_id 8 before both CopyBackWrData beats of line 1100c020008 left the block``, then ``ReadUnique for line 1100c020004 before the CopyBackWrData of its WriteBackFull`` and ``STATUS.flush_done read 1 while 0 writebacks still owed CopyBackWrData and 1 fills their CompAck``
+   * - 2
+     - A snoop that marked a victim in the cycle in which the line reader started its CopyBackWrData let both go. The reader now waits for such a snoop.
+     - ``snoop``, ``snoop_before_comp_dbid``
+     - ``line 1100c028000 sent twice for one writeback: CopyBackWrData resp 110 and SnpRespData resp 100, snoop 9 cycles before CompDBIDResp``
+   * - 3
+     - A victim whose data a snoop had taken went on counting as the line's holder. Such entries no longer count for snoops.
+     - ``snoop``, ``snoop_taken_victim``
+     - ``second snoop of line 1100c024007, whose victim data a snoop already took, answered resp 100, data 1 (slot 2 sequence 30, memory 31)``
+   * - 4
+     - A victim choice did not see an upgrade that S3 allocated in the same cycle at the same way. No victim is taken in the set of an S3 miss on a held line in that cycle.
+     - ``peer_lap``, ``upgrade_against_victim``
+     - ``Evict for line 16810004000 while its ReadUnique is open: the line is not held, so it is no victim``
+   * - 5
+     - A command that met its line closed at S2 as the snoop finished waited for an event that had passed. The command buffer also counts the previous cycle's event.
+     - ``peer_lap``, ``closed_line_sweep``
+     - ``tag 762 (opcode 0, queue 37), sent 5 clk_mesh cycles after a snoop of line 16810008001, has not completed 2000 ns after the answer, 0 ReadUnique since``
+   * - 6
+     - A mesh reset cleared WINDOW, HOLD and NODE while the queues and buffered commands went on. They are now reset only while the core and mesh resets are both asserted.
+     - ``reset_mesh``, ``link_registers_across_mesh_reset``
+     - ``first ReadUnique after the planned mesh reset: address 000007800040, tgt_id 0, src_id 0, expected window 5a, tgt_id 34, src_id 17``
+   * - 7
+     - After a register reset, a new request took the acknowledge of the dropped access that still waited for the link reset. The clk_q side now finishes a dropped access without an acknowledge, parking a link-register write or a QCFG initialization until the link reset ends.
+     - ``reset_reg``, ``register_reset_in_link_reset``
+     - ``POLL write asked at 3755.4 ns, the first access after a register reset, still not acknowledged 1500 ns later in the link reset``
+   * - 8
+     - An operation whose ticket came from a FULL or EMPTY outcome two stages ahead was squashed whenever the operation between wrote the queue's counters. When that operation is one commit of the other kind on the same queue, the younger one now commits in the slot just freed or filled (a repair, the plan's Outcomes).
+     - ``workload``, ``run_workload`` (windows (a) and (b))
+     - ``near_full_ops_per_cycle 0.8236: fewer than 0.99 completions per clk_q cycle on resident lines``
 
 The workload run now measures three windows of 2,200 clk_q cycles on resident
 lines and prints the lowest as ``resident_ops_per_cycle``:

@@ -50,6 +50,13 @@ R16c  SLVT swap after that repair,     ECO          +108.4     0           +6.3 
       1.111 ns
 R16d  late SRAM clock pins fed again   sign-off     +102.1     0           +0.45      0         0      12,399
       on the routed trees, 1.111 ns
+R17a  release 1.7's mends, clock       ECO          +77.8      0           +6.5       0         0      n/a
+      stage's mux guard lifted to
+      shorten a chain
+R17b  the flush waits for CompAcks      ECO          +111.2     0           -1.7       0         0      n/a
+      only, 1.111 ns
+R17c  a second shift pass on the        sign-off     +121.7     0           +2.6       0         0      12,501
+      routed wires, 1.111 ns
 ====  ===============================  ===========  =========  ==========  =========  ========  =====  ==========
 
 R1 to R3 are recorded in the first placement record, R4 to R8 in the record
@@ -83,3 +90,9 @@ R16a to R16d are layouts of release 1.6 with clk_pa and clk_q in perf at
 (``runs/speed_grade.rst``). Their slack is at 1.111 ns. R16a's sign-off row ran
 only the slack and electrical checks, and R16b's and R16c's figures are the
 flow's, from the perf round. R16d is the release layout, signed off whole.
+R17a to R17c are layouts of release 1.7, with the RTL mends of eight port
+faults, built again from synthesis on release 1.6's outline
+(``runs/port_faults.rst``). R17a's and R17b's figures are the flow's from the
+perf round, R17b's hold its shift round's at FF without the ports' margin, and
+R17c was signed off with every group but the constraint audit, which the
+release run adds.
