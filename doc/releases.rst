@@ -1,15 +1,91 @@
 Notchback-QAE release history
 =============================
 
-Notchback-QAE has had seven releases of its one block at level ``qae``.
+Notchback-QAE has had eight releases of its one block at level ``qae``.
 Release 1.0 is the block without clock gates, and each later release builds on
 the one before it. Release 1.1 adds clock gates for power, 1.2 moves the block
 into a smaller outline, 1.3 changes its function by an ECO, 1.4 builds it
 again with a new clock structure, 1.5 mends one status flag by a metal-only
-ECO, and 1.6 is the 900 MHz part on release 1.5's outline. Each release is a commit, and ``make release`` in a
+ECO, 1.6 is the 900 MHz part on release 1.5's outline, and 1.7 mends eight
+faults that release 1.6 showed at its ports. Each release is a commit, and ``make release`` in a
 clean checkout of that commit with an empty build folder rebuilds it. Every
 figure below names the run that made it, and the records of those runs are in
 ``runs/``.
+
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 09f6e16, layout R17c, built by ``git checkout 09f6e16;
+make release``. It is release 1.6 with eight faults at its ports mended in the
+RTL, each with a test in the top-level bench that fails on release 1.6's RTL
+(``runs/port_faults.rst``): writebacks stay open until their data has left the
+block and a flush waits for its CompAcks, a snoop that meets a victim as its
+CopyBackWrData starts goes first, a victim whose data a snoop took no longer
+answers snoops, no victim is taken beside an upgrade allocated in the same
+cycle, a command that meets its line closed as the snoop ends no longer loses
+its wake-up, WINDOW, HOLD and NODE survive a mesh reset, a register reset no
+longer hands a dropped access's acknowledge to the next access, and an
+operation behind a FULL or EMPTY outcome and one commit of the other kind is
+repaired in place of being squashed. The interface specification, the plan
+and the integration notes describe the mended block, and a review of the
+mends (K1 to K6) is in the design review. The top-level bench is no longer a
+locked file, and the size limit is now the planned 50,000 instances; CI runs
+the sign-off's coverage group.
+
+The block was built again from synthesis on release 1.6's outline, pins and
+pin order at clk_pa 1.111 ns. Two flow scripts changed on the way: the clock
+stage on the routed design lifts the test mux's guard when it shortens a
+shift delay chain, which R16d never did, and the shift round repairs hold
+once more on the routed wires when its first pass leaves a miss. The floorplan
+check now holds what placement adds to the outline step within its tolerance,
+since the mends grow the netlist in the frozen outline.
+
+Release 1.7 was declared on commit 09f6e16, whose clean-checkout ``make
+release`` passed in 1 h 20 min: R17c rebuilt byte for byte, SIGNOFF PASS with
+the release bars (28 passed, record 20 of 20), every project check, the
+selector at both periods, the top-level bench at 1.25 ns, the selector's
+planted reversal at both periods, and the hand-off views with the hand-off
+SDC check and both of its bad cases (``runs/signoff.rst``, section Release
+1.7). The clone had no locked files beside it, so that run's lock check had
+nothing to compare; the same checkout passed the lock check on its own.
+
+R16d against R17c, from their sign-off runs, ``make check-clock-tree``, ``make
+hold-buffers``, ``make check-slvt`` and the hand-off reports; both at 1.111 ns.
+
+================================  =============================  =============================
+figure                            R16d                           R17c
+================================  =============================  =============================
+setup perf / eff / shift at SS    +102.1 / +107.7 ps / +4.17 ns  +121.7 / +133.7 ps / +4.02 ns
+hold at FF, perf and eff / shift  +5.5 / +0.45 ps                +6.9 / +2.6 ps
+clk_q skew perf / eff             60.6 / 60.9 ps                 50.1 / 50.5 ps
+clk_q insertion perf / eff        371.2 / 370.6 ps               372.2 / 371.5 ps
+clk_mesh skew, insertion          45.2, 280.7 ps                 36.7, 296.3 ps
+scan_clk skew                     61.0 ps                        51.1 ps
+SLVT share                        7.1%                           8.1%
+hold buffers, SRAM inputs         3,446, 1,751                   2,824, 1,218
+synthesized, placed cells         57,237, 69,284                 58,488, 70,503
+standard-cell area                12,398.6 um2                   12,500.5 um2
+wire                              648,309 um                     693,135 um
+cell power perf / eff / shift     12.9 / 7.09 / 7.45 mW          13.8 / 7.57 / 7.48 mW
+drop per mode, VDD / VSS          0.75% / 0.68%                  0.96% / 0.68%
+throughput, lowest window         1.0005 (one window)            0.9995 (three windows)
+DRC                               0                              0
+================================  =============================  =============================
+
+Release 1.6's bars, each against its figure on R17c: setup at SS in perf at
+least +50 ps (+121.7 ps); hold in every mode and corner (+2.6 ps at least);
+skew at most 64 ps and insertion at most 378 and 315 ps (50.1, 50.5 and 51.1
+ps; 372.2 and 296.3 ps); at most 3,630 hold buffers (2,824); SLVT at most 35%
+(8.1%); cell power in perf at 900 MHz at most 15 mW (13.8 mW); drop at most 3%
+per rail in every mode (0.96% on VDD and 0.68% on VSS at worst); 704 spare
+cells in the same islands and mix (704); outline, pins, pin order and LEF
+equal to R15's (outline, pins, pin order and obstruction layers equal, as
+R16d's; the obstruction shapes follow the new placement); the die goal
+(31,429 um2); throughput at least 0.99 at 1.111 ns (0.9995); mutants and
+coverage at least release 1.5's: 99.3% of lines and 98.3% of branches against 99.1% and 97.7%, and 90.0% of all mutants
+but 95.0% of control mutants against 100.0%, a bar not met (one survivor
+that only delays a SnpResp I by a cycle, README, Open points).
 
 
 Release 1.6
